@@ -69,3 +69,10 @@ endef
 define route_violations
 	@grep -h "Number of violations" $(1) | tail -1 | sed 's/^.*Number of violations = /detailed route violations: /'
 endef
+
+# $(call route_violation_check,LOG): fail unless the detailed router's last pass in LOG left no violations
+define route_violation_check
+	@awk '/DRT-0199/ { count = $$NF; sub(/\.$$/, "", count); found = 1 } \
+	  END { if (!found) { print "check_route: no violation count in $(1)"; exit 1 } \
+	  print "check_route: " count " violations after detailed routing"; exit (count != 0) }' $(1)
+endef
