@@ -75,8 +75,12 @@ set_input_delay {*}$core -max 476.190 $reset_inputs
 set_input_delay {*}$core -min 0.0 $reset_inputs
 
 # Scan ports
-# With scan_en held at 0 these paths carry nothing, and half the period keeps them constrained.
+# The ports keep their hold checks here. Setup is timed in shift mode only, because with scan_en held at 0
+# no scan input is selected, and a scan output is read only by the tester while it shifts. A chain's end in
+# u_sub3 leaves its partition about 580 ps after the clock and crosses 550 um of the top to the west edge.
 set_input_delay {*}$core -max 476.190 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max 476.190 $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs

@@ -22,12 +22,6 @@ modes = ["func"]
 input_ns = [0.0, 0.4762]
 
 [[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.4762]
-output_ns = [0.0, 0.4762]
-
-[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
