@@ -2,7 +2,7 @@
 
 .PHONY: all FORCE
 .DELETE_ON_ERROR:
-all: gds-dmc_subchannel views-dmc_subchannel place-okehampton_dmc trunk-okehampton_dmc congestion-okehampton_dmc
+all: gds-dmc_subchannel views-dmc_subchannel gds-okehampton_dmc
 
 FORCE:
 
@@ -59,8 +59,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-level_files = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard flow/scripts/*.tcl) \
-  $(wildcard constraints/$(1).*.sdc) tools/flow.mk tools/clock_tree_repair.tcl
+# Inputs of every stage of a level, and the hook scripts that a stage's settings name
+level_files = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1).*.sdc) tools/flow.mk
+hook_scripts = $(shell awk -v names='$(2)' 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1 } \
+  $$1 == "export" && ($$2 in wanted) { for (i = 4; i <= NF; i++) if (match($$i, /flow\/scripts\/[a-z_]+\.tcl/)) \
+  print substr($$i, RSTART, RLENGTH) }' flow/$(1)/config.mk)
+floorplan_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
+  MACRO_PLACEMENT_TCL TAPCELL_TCL PDN_TCL POST_PDN_TCL)
+place_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
+  POST_DETAIL_PLACE_TCL)
+cts_files = $(call level_files,$(1)) $(wildcard flow/scripts/*clock_tree*.tcl) tools/clock_tree_repair.tcl
+grt_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL)
+route_files = $(call level_files,$(1)) $(call hook_scripts,$(1),POST_FILLCELL_TCL)
+final_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FINAL_REPORT_TCL)
 
 # Synthesis
 $(FLOW_DIR)/$(PARTITION)/synth.sha: $(SHARED_RTL) $(PARTITION_RTL) $(wildcard constraints/$(PARTITION).*.sdc) \
@@ -82,7 +93,7 @@ $(call netlist,$(TOP)): $(FLOW_DIR)/$(TOP)/synth.sha
 # Floorplan: outline, macros, taps and grid
 # The netlist and SDC go where the flow's own synthesis would leave them, so that the flow starts from them.
 define floorplan_rule
-$(FLOW_DIR)/$(1)/floorplan.sha: $(call netlist,$(1)) $(call level_files,$(1)) $(2) FORCE
+$(FLOW_DIR)/$(1)/floorplan.sha: $(call netlist,$(1)) $(call floorplan_files,$(1)) $(2) FORCE
 	$$(stamp)
 
 $(call floorplan_def,$(1)): $(FLOW_DIR)/$(1)/floorplan.sha
@@ -97,7 +108,7 @@ endef
 
 # Placement: global placement, pins, repair and detailed placement, with timing at the slow corner
 define place_rule
-$(FLOW_DIR)/$(1)/place.sha: $(call floorplan_def,$(1)) $(call level_files,$(1)) FORCE
+$(FLOW_DIR)/$(1)/place.sha: $(call floorplan_def,$(1)) $(call place_files,$(1)) FORCE
 	$$(stamp)
 
 $(call place_def,$(1)): $(FLOW_DIR)/$(1)/place.sha
@@ -113,7 +124,7 @@ $(eval $(call place_rule,$(TOP)))
 
 # Clock tree: the tree, the constraints read again, and repair at both corners
 define cts_rule
-$(FLOW_DIR)/$(1)/cts.sha: $(call place_def,$(1)) $(call level_files,$(1)) FORCE
+$(FLOW_DIR)/$(1)/cts.sha: $(call place_def,$(1)) $(call cts_files,$(1)) $(2) FORCE
 	$$(stamp)
 
 $(call cts_def,$(1)): $(FLOW_DIR)/$(1)/cts.sha
@@ -125,7 +136,7 @@ endef
 # Routing: global route with repair, then detailed route and fill
 # Detailed routing starts only from a global route that leaves no gcell edge short of tracks.
 define route_rule
-$(FLOW_DIR)/$(1)/grt.sha: $(call cts_def,$(1)) $(call level_files,$(1)) FORCE
+$(FLOW_DIR)/$(1)/grt.sha: $(call cts_def,$(1)) $(call grt_files,$(1)) FORCE
 	$$(stamp)
 
 $(call grt_def,$(1)): $(FLOW_DIR)/$(1)/grt.sha
@@ -134,7 +145,7 @@ $(call grt_def,$(1)): $(FLOW_DIR)/$(1)/grt.sha
 	@head -3 $(call reports,$(1))/5_1_grt_timing.rpt
 	$$(call global_route_overflow,$(FLOW_DIR)/$(1)/do-5_1_grt.log)
 
-$(FLOW_DIR)/$(1)/route.sha: $(call grt_def,$(1)) $(call level_files,$(1)) FORCE
+$(FLOW_DIR)/$(1)/route.sha: $(call grt_def,$(1)) $(call route_files,$(1)) FORCE
 	$$(stamp)
 
 $(call route_def,$(1)): $(FLOW_DIR)/$(1)/route.sha
@@ -145,7 +156,7 @@ endef
 
 # Final database, parasitics and reports, then the GDS merge
 define gds_rule
-$(FLOW_DIR)/$(1)/gds.sha: $(call route_def,$(1)) $(call level_files,$(1)) FORCE
+$(FLOW_DIR)/$(1)/gds.sha: $(call route_def,$(1)) $(call final_files,$(1)) $(2) FORCE
 	$$(stamp)
 
 $(call final_gds,$(1)): $(FLOW_DIR)/$(1)/gds.sha
@@ -155,9 +166,9 @@ $(call final_gds,$(1)): $(FLOW_DIR)/$(1)/gds.sha
 	@ls -l $$@ | awk '{print "gds: " $$$$5 " bytes in " $$$$NF}'
 endef
 
-$(eval $(call cts_rule,$(PARTITION)))
+$(eval $(call cts_rule,$(PARTITION),))
 $(eval $(call route_rule,$(PARTITION)))
-$(eval $(call gds_rule,$(PARTITION)))
+$(eval $(call gds_rule,$(PARTITION),))
 
 # Partition views for the top: the abstract and one timing view a corner of the routed partition
 # Each corner has a session of its own, because a second corner loaded leaks its clock-to-output into the view.
@@ -178,6 +189,18 @@ $(eval $(call view_rule,ss,$(PARTITION_VIEWS)/$(PARTITION).lef,SS))
 $(eval $(call view_rule,tt,,TT))
 $(eval $(call view_rule,ff,,FF))
 $(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_VIEWS)/$(PARTITION)_ss.lib ;
+
+# Mean clock latency from the partition's pin to its registers, which the top's tree is balanced to
+PARTITION_LATENCY = $(PARTITION_VIEWS)/$(PARTITION)_latency.txt
+$(PARTITION_LATENCY): $(PARTITION_VIEWS)/$(PARTITION)_ss.lib flow/scripts/partition_latency.tcl
+	$(call layout_script,flow/scripts/partition_latency.tcl,$(PARTITION_VIEWS)/latency.log,\
+	  FINAL_ODB=$(call results,$(PARTITION))/6_final.odb LATENCY_SPEF=$(PARTITION_VIEWS)/$(PARTITION)_ss.spef \
+	  LATENCY_FILE=$@ LATENCY_LIBS='$(SLOW_CELL_LIBS) $(SRAM_LIBS)')
+
+# Top from its clock tree to the GDS, with the partition's GDS merged in
+$(eval $(call cts_rule,$(TOP),$(PARTITION_LATENCY)))
+$(eval $(call route_rule,$(TOP)))
+$(eval $(call gds_rule,$(TOP),$(call final_gds,$(PARTITION))))
 
 # Trial clock trunk of the top, on a copy of the placed top
 TRUNK_DIR = $(FLOW_DIR)/$(TOP)/trunk
@@ -212,7 +235,7 @@ check-floorplan-$(1): $(call place_def,$(1))
 	@echo "check_floorplan: $(1)"
 	@CHECK_LEVEL=$(1) CHECK_CONFIG=flow/$(1)/config.mk CHECK_LEFS='$(KIT_LEFS) $(2)' \
 	  CHECK_FLOORPLAN_DEF=$(call floorplan_def,$(1)) CHECK_DEF=$(call place_def,$(1)) \
-	  CHECK_TOP_LAYER=$(3) CHECK_PIN_SIDES='$(4)' openroad -no_init -exit scripts/check_floorplan.tcl \
+	  CHECK_TOP_LAYER=$(3) CHECK_PIN_SIDES='$(4)' CHECK_CHAINS=$(FLOW_DIR)/$(1)/scan_chains.json openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/$(1)/check_floorplan.log 2>&1; status=$$$$?; \
 	  grep "^PASS\|^FAIL\|^check_floorplan\|rror" $(FLOW_DIR)/$(1)/check_floorplan.log; exit $$$$status
 
@@ -234,14 +257,28 @@ endef
 
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call stage_targets,$(level))))
 
-.PHONY: cts-$(PARTITION) grt-$(PARTITION) route-$(PARTITION) gds-$(PARTITION) views-$(PARTITION) route-$(TOP)
-cts-$(PARTITION): $(call cts_def,$(PARTITION))
-grt-$(PARTITION): $(call grt_def,$(PARTITION))
-route-$(PARTITION): $(call route_def,$(PARTITION))
-gds-$(PARTITION): $(call final_gds,$(PARTITION))
-views-$(PARTITION): $(PARTITION_VIEWS)/$(PARTITION).lef $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
-route-$(TOP):
-	@echo "route-$(TOP): the top's routing stages are not set up yet"; false
+define layout_targets
+.PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1)
+cts-$(1): $(call cts_def,$(1))
+grt-$(1): $(call grt_def,$(1))
+route-$(1): $(call route_def,$(1))
+gds-$(1): $(call final_gds,$(1))
+endef
+
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call layout_targets,$(level))))
+
+# Router violations of each level, from the detailed router's log
+define route_check_rule
+.PHONY: check-route-$(1)
+check-route-$(1):
+	$$(call route_violation_check,$(FLOW_DIR)/$(1)/logs/asap7/$(1)/base/5_2_route.log)
+endef
+
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call route_check_rule,$(level))))
+
+.PHONY: views-$(PARTITION)
+views-$(PARTITION): $(PARTITION_VIEWS)/$(PARTITION).lef $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib) \
+  $(PARTITION_LATENCY)
 
 # Picture of the routed partition
 $(FLOW_DIR)/$(PARTITION)/route.png: $(call final_gds,$(PARTITION)) flow/scripts/picture.tcl

@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set band [ord::microns_to_dbu 5.4]
 
 # Group the scan flops by the clock net at their pin
@@ -70,7 +71,9 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set description {}
 set latch_count 0
-foreach chain $chains index [lsearch -all $chains *] {
+# The top's own chains follow the partitions' on the scan ports
+foreach chain $chains offset [lsearch -all $chains *] {
+    set index [expr {$first_chain + $offset}]
     set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
     if {$in_net eq "NULL"} {
         set in_net [odb::dbNet_create $block "scan_in\[$index\]"]

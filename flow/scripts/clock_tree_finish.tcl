@@ -1,0 +1,31 @@
+# Clock tree finish
+
+# Read the constraints again with the tree built
+# Port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Report the tree before repair
+set report [file join $::env(REPORTS_DIR) 4_cts_clocks.rpt]
+report_clock_latency -corner slow -digits 1 > $report
+report_clock_latency -corner fast -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Record the stage
+set report [file join $::env(REPORTS_DIR) 4_cts_timing.rpt]
+report_wns -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+write_def $::env(RESULTS_DIR)/4_cts.def
