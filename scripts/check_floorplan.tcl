@@ -219,5 +219,84 @@ check pin_layers [expr {[llength $too_high] == 0}] "[llength $too_high] pins abo
 check routing_layers [expr {[dict get $settings MAX_ROUTING_LAYER] eq $::env(CHECK_TOP_LAYER)}] \
     "signals up to [dict get $settings MAX_ROUTING_LAYER], wanted $::env(CHECK_TOP_LAYER)"
 
+# Check the scan chains against the placed netlist
+# Every scan flop must be on one chain, each link must run from a flop's QN to the next SI through buffers,
+# pairs of inverters or one lockup latch, and no chain may end on a synchronizer's first stage.
+package require json
+set channel [open $::env(CHECK_CHAINS)]
+set chains [dict get [json::json2dict [read $channel]] chains]
+close $channel
+set first_chain [expr {[dict exists $settings SCAN_FIRST_CHAIN] ? [dict get $settings SCAN_FIRST_CHAIN] : 0}]
+set chain_count [dict get $settings SCAN_CHAINS]
+
+# Return the flop or latch that drives a net through buffers and pairs of inverters
+proc scan_driver {net} {
+    set inversions 0
+    for {set hop 0} {$hop < 16} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![string match BUF* $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$inversions % 2 ? "inverted" : $driver}]
+}
+
+set chained [dict create]
+set ports {}
+set broken {}
+foreach chain $chains {
+    lappend ports [dict get $chain scan_in]
+    set previous ""
+    foreach name [dict get $chain flops] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend broken "$name missing"
+            continue
+        }
+        dict set chained $name 1
+        set driver [scan_driver [[$inst findITerm SI] getNet]]
+        if {$previous eq ""} {
+            set ok [expr {$driver eq "" && [[$inst findITerm SI] getNet] ne "NULL"}]
+        } elseif {$driver ne "" && [string match DLL* [[$driver getMaster] getName]]} {
+            set ok [expr {[scan_driver [[$driver findITerm D] getNet]] eq $previous}]
+        } else {
+            set ok [expr {$driver eq $previous}]
+        }
+        if {!$ok} {
+            lappend broken "$name/SI"
+        }
+        set previous $inst
+    }
+    if {$previous ne "" && [regexp {stage1_q} [$previous getName]]} {
+        lappend broken "[dict get $chain name] ends on [$previous getName]"
+    }
+}
+set wanted_ports {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    lappend wanted_ports "scan_in\[[expr {$first_chain + $index}]\]"
+}
+set unchained {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+        lappend unchained [$inst getName]
+    }
+}
+check scan_chains [expr {[lsort $ports] eq [lsort $wanted_ports]}] "[llength $chains] chains on [lindex $ports 0] to [lindex $ports end]"
+check scan_links [expr {[llength $broken] == 0}] "[llength $broken] broken links [lrange $broken 0 4]"
+check scan_flops [expr {[llength $unchained] == 0 && [dict size $chained] > 0}] \
+    "[dict size $chained] flops chained, [llength $unchained] scan flops left out [lrange $unchained 0 4]"
+
 puts "check_floorplan: $level, $failures failed"
 exit [expr {$failures > 0}]
