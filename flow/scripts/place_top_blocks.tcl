@@ -29,11 +29,12 @@ proc macro_size {name} {
 }
 
 # Row the partitions along the south edge in subchannel order
+# Each partition is moved onto the routing tracks by up to a pitch, or the router finds no access to its pins.
 set x [expr {$core_left + $column_width}]
 set partition_bottom [expr {$core_bottom + $south_band}]
 foreach name $partitions {
     lassign [macro_size $name] width height
-    place_macro -macro_name $name -location [list $x $partition_bottom] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $partition_bottom] -orientation R0
     set x [expr {$x + $width + $channel}]
 }
 
