@@ -143,6 +143,7 @@ module okehampton_dmc
   logic [3:0] egress_moved;
   logic [3:0] egress_room [4];
   logic [3:0] launched [4];
+  logic [3:0] launching [4];
 
   request_t bus_a;
   logic [3:0] bus_a_destination;
@@ -162,6 +163,11 @@ module okehampton_dmc
   logic [4:0] rsp_room [4];
   logic [3:0] rsp_want [4];
   logic [3:0] wanted [4];
+  logic [3:0] ready_q;
+  logic [1:0] credit_host_q [4];
+  logic [1:0] credit_ctl_q [4];
+  logic [3:0] launched_q;
+  logic [1:0] launched_lane_q [4];
 
   logic offer_valid;
   logic [1:0] offer_partition;
@@ -298,6 +304,7 @@ module okehampton_dmc
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
     .launched(launched[0]),
+    .launching(launching[0]),
     .wanted(wanted[0]),
     .moved(egress_moved[0]),
     .out_valid(host_rsp0_valid),
@@ -350,6 +357,7 @@ module okehampton_dmc
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
     .launched(launched[1]),
+    .launching(launching[1]),
     .wanted(wanted[1]),
     .moved(egress_moved[1]),
     .out_valid(host_rsp1_valid),
@@ -402,6 +410,7 @@ module okehampton_dmc
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
     .launched(launched[2]),
+    .launching(launching[2]),
     .wanted(wanted[2]),
     .moved(egress_moved[2]),
     .out_valid(host_rsp2_valid),
@@ -454,6 +463,7 @@ module okehampton_dmc
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
     .launched(launched[3]),
+    .launching(launching[3]),
     .wanted(wanted[3]),
     .moved(egress_moved[3]),
     .out_valid(host_rsp3_valid),
@@ -462,11 +472,37 @@ module okehampton_dmc
     .room(egress_room[3])
   );
 
-  // Responses launched at the last ck_half edge, per lane and partition
+  // Capture the partitions' host-port outputs beside their pins
+  // The credits and the response valid, control and lane hold for a whole ck_half cycle and are
+  // used only at the next ck_half edge, so a copy taken one ck_core cycle after the edge carries the
+  // same value. req_ready comes from a ck_core register, so the request FIFOs take it at the pins
+  // for the exact handshake, and the arbiter takes the copy. It rises late in the copy, which only
+  // leaves a FIFO entry unused for an edge, and it falls only in a reset or at the start of a
+  // restart, when the arbiter grants nothing.
+  always_ff @(posedge ck_root) begin
+    for (int partition = 0; partition < 4; partition++) begin
+      ready_q[partition] <= req_ready[partition];
+      credit_host_q[partition] <= req_credit_host[partition];
+      credit_ctl_q[partition] <= req_credit_ctl[partition];
+      launched_q[partition] <= partition_response[partition].valid && !partition_response[partition].ctl;
+      launched_lane_q[partition] <= partition_response[partition].lane;
+    end
+  end
+
+  // Captured launches of the last ck_half edge, per lane and partition
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int partition = 0; partition < 4; partition++) begin
-        launched[lane][partition] = partition_response[partition].valid && !partition_response[partition].ctl
+        launched[lane][partition] = launched_q[partition] && launched_lane_q[partition] == 2'(lane);
+      end
+    end
+  end
+
+  // Launches at the pins, for the room decision alone
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int partition = 0; partition < 4; partition++) begin
+        launching[lane][partition] = partition_response[partition].valid && !partition_response[partition].ctl
           && partition_response[partition].lane == 2'(lane);
       end
     end
@@ -499,9 +535,9 @@ module okehampton_dmc
     .control_slot_second(control_slot_second),
     .fifo_count(fifo_count),
     .fifo_head_valid(fifo_head_valid),
-    .req_ready(req_ready),
-    .req_credit_host(req_credit_host),
-    .req_credit_ctl(req_credit_ctl)
+    .req_ready(ready_q),
+    .req_credit_host(credit_host_q),
+    .req_credit_ctl(credit_ctl_q)
   );
 
   // Lane bus

@@ -13,6 +13,7 @@ module okh_egress_fifo
   input response_t bus_a,
   input response_t bus_b,
   input logic [3:0] launched,
+  input logic [3:0] launching,
   input logic [3:0] wanted,
   input logic moved,
   input logic out_valid,
@@ -32,20 +33,39 @@ module okh_egress_fifo
   logic half_edge_q;
   logic slot_first_q;
   logic slot_first;
+  logic slot_second;
   logic load_a;
   logic load_b;
   logic pop;
+  logic [1:0] first_loads_q;
+  logic [2:0] first_loads;
+  logic [2:0] all_loads;
+  logic [POINTER_BITS-1:0] write_a;
   logic [POINTER_BITS-1:0] write_b;
   logic [1:0] turn_q;
-  logic [1:0] served_partition;
+  logic [2:0] arrivals;
+  logic [1:0] order [4];
+  logic [3:0] order_wanted;
+  logic [2:0] wanted_total;
+  logic [2:0] wanted_before;
+  logic [2:0] others_before;
   logic [3:0] room_q;
   logic [3:0] room_next;
+  logic granted_q;
   logic drain_next;
   logic drain_q;
   int budget;
 
-  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
-    advance = (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input logic [2:0] steps);
+    int sum;
+    sum = int'(pointer) + int'(steps);
+    if (sum >= DEPTH) begin
+      sum = sum - DEPTH;
+    end
+    if (sum >= DEPTH) begin
+      sum = sum - DEPTH;
+    end
+    advance = POINTER_BITS'(sum);
   endfunction
 
   // Mark the first ck_core cycle after every ck_half edge
@@ -56,11 +76,29 @@ module okh_egress_fifo
   end
 
   assign slot_first = slot_first_q;
+  assign slot_second = half_edge_q;
 
   // Take this lane's responses off both buses
+  // The entry enables see the partitions' pins, and so does the room below. Pointers and count
+  // follow the captured launches, which are known from the second slot on.
   assign load_a = bus_a.valid && !bus_a.ctl && bus_a.lane == LANE;
   assign load_b = bus_b.valid && !bus_b.ctl && bus_b.lane == LANE;
-  assign write_b = load_a ? advance(write_q) : write_q;
+
+  // Place the second slot behind the first slot's responses
+  // Partitions 0 and 2 use the first slot, 1 and 3 the second. The first slot's loads are kept
+  // as they happened, because a restart can hold the second slot back past a partition's edge.
+  always_ff @(posedge ck_root) begin
+    if (reset) begin
+      first_loads_q <= 2'd0;
+    end else if (slot_first) begin
+      first_loads_q <= 2'(load_a) + 2'(load_b);
+    end
+  end
+
+  assign first_loads = 3'(first_loads_q);
+  assign all_loads = first_loads + 3'(launched[1]) + 3'(launched[3]);
+  assign write_a = slot_second ? advance(write_q, first_loads) : write_q;
+  assign write_b = slot_second ? advance(write_a, 3'(launched[1])) : load_a ? advance(write_a, 3'd1) : write_a;
 
   // Free the entry that the egress register took at the last ck_half edge
   // An entry already counted as drained is freed even if a lane reset stopped the move, so the
@@ -76,32 +114,26 @@ module okh_egress_fifo
     end
   end
 
+  // Count the launches of the last edge in its second slot
   always_ff @(posedge ck_root) begin
     if (reset) begin
-      occupied_q <= '0;
       read_q <= '0;
       write_q <= '0;
       count_q <= '0;
     end else begin
       if (pop) begin
-        read_q <= advance(read_q);
+        read_q <= advance(read_q, 3'd1);
       end
-      write_q <= load_b ? advance(write_b) : write_b;
-      count_q <= count_q + COUNT_BITS'(load_a) + COUNT_BITS'(load_b) - COUNT_BITS'(pop);
-      for (int index = 0; index < DEPTH; index++) begin
-        if (pop && POINTER_BITS'(index) == read_q) begin
-          occupied_q[index] <= 1'b0;
-        end
-        if ((load_a && POINTER_BITS'(index) == write_q) || (load_b && POINTER_BITS'(index) == write_b)) begin
-          occupied_q[index] <= 1'b1;
-        end
+      if (slot_second) begin
+        write_q <= advance(write_q, all_loads);
       end
+      count_q <= count_q + (slot_second ? COUNT_BITS'(all_loads) : '0) - COUNT_BITS'(pop);
     end
   end
 
   always_ff @(posedge ck_root) begin
     if (load_a) begin
-      entry_q[write_q] <= '{tag: bus_a.tag, write: bus_a.write, poison: bus_a.poison, data: bus_a.data};
+      entry_q[write_a] <= '{tag: bus_a.tag, write: bus_a.write, poison: bus_a.poison, data: bus_a.data};
     end
     if (load_b) begin
       entry_q[write_b] <= '{tag: bus_b.tag, write: bus_b.write, poison: bus_b.poison, data: bus_b.data};
@@ -110,60 +142,80 @@ module okh_egress_fifo
 
   // Check that no response lands on an entry still held
   always_ff @(posedge ck_root) begin
-    if (!reset) begin
-      assert (!(load_a && occupied_q[write_q] && !(pop && read_q == write_q)))
+    if (reset) begin
+      occupied_q <= '0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (pop && POINTER_BITS'(index) == read_q) begin
+          occupied_q[index] <= 1'b0;
+        end
+        if ((load_a && POINTER_BITS'(index) == write_a) || (load_b && POINTER_BITS'(index) == write_b)) begin
+          occupied_q[index] <= 1'b1;
+        end
+      end
+      assert (!(load_a && occupied_q[write_a] && !(pop && read_q == write_a)))
         else $error("egress FIFO %0d: entry overwritten", LANE);
       assert (!(load_b && occupied_q[write_b] && !(pop && read_q == write_b)))
         else $error("egress FIFO %0d: entry overwritten", LANE);
+      assert (!slot_second || (load_a == launched[1] && load_b == launched[3]))
+        else $error("egress FIFO %0d: second slot differs from the captured launches", LANE);
     end
   end
 
   assign head = entry_q[read_q];
-  assign head_valid = count_q != '0;
+
+  // The egress register samples the head only in the second slot, when the first slot's responses
+  // are in the entries but not yet counted.
+  assign head_valid = count_q != '0 || (slot_second && first_loads != 3'd0);
 
   // Count the head that an empty egress register takes at the next edge
   // That entry is freed at the end of the first slot after the edge, in time for the responses
   // launched at the edge.
-  assign drain_next = !out_valid && !room_reset && (count_q != '0 || load_a || load_b);
+  assign drain_next = !out_valid && !room_reset && (count_q != '0 || launching[0] || launching[2]);
 
-  // Room for the next ck_half edge, decided at the end of the first slot. By then every response
-  // launched at the last edge is known, so only the room given now can still arrive unseen.
+  // Room for the next ck_half edge, decided at the end of the first slot
+  // This is the one decision that takes the partitions' pins in the cycle after their edge. Room
+  // for the next edge must be in its register by the end of this slot, and a decision from the
+  // captured launches and rsp_want of the edge before returned about 620 to 770 lines per 1000
+  // ck_half cycles on the sustained read stream in place of 1000. The ranks below are counted in
+  // parallel, so the pins pass a population count and a compare rather than a chain of eight.
   always_comb begin
-    budget = DEPTH - int'(count_q) + int'(pop) + int'(drain_next);
-    for (int partition = 0; partition < 4; partition++) begin
-      budget = budget - int'(launched[partition]);
-    end
-    room_next = 4'd0;
+    arrivals = 3'(launching[0]) + 3'(launching[1]) + 3'(launching[2]) + 3'(launching[3]);
+    budget = DEPTH - int'(count_q) + int'(pop) + int'(drain_next) - int'(arrivals);
 
-    // Serve partitions holding a response for this lane first
-    // The partition index is kept in an unsigned two-bit variable. A size cast of an int sum
-    // stays signed, so synthesis read partitions 2 and 3 as negative indices and dropped them.
-    served_partition = LANE + turn_q;
+    // Rank the partitions from this lane's turn, those holding a response for it first
     for (int step = 0; step < 4; step++) begin
-      if (budget > 0 && wanted[served_partition]) begin
-        room_next[served_partition] = 1'b1;
-        budget = budget - 1;
-      end
-      served_partition = served_partition + 2'd1;
+      order[step] = LANE + turn_q + 2'(step);
+      order_wanted[step] = wanted[order[step]];
     end
+    wanted_total = 3'(order_wanted[0]) + 3'(order_wanted[1]) + 3'(order_wanted[2]) + 3'(order_wanted[3]);
+    wanted_before = 3'd0;
+    others_before = 3'd0;
+    room_next = 4'd0;
     for (int step = 0; step < 4; step++) begin
-      if (budget > 0 && !wanted[served_partition]) begin
-        room_next[served_partition] = 1'b1;
-        budget = budget - 1;
+      if (order_wanted[step]) begin
+        room_next[order[step]] = budget > int'(wanted_before);
+        wanted_before = wanted_before + 3'd1;
+      end else begin
+        room_next[order[step]] = budget > int'(wanted_total) + int'(others_before);
+        others_before = others_before + 3'd1;
       end
-      served_partition = served_partition + 2'd1;
     end
   end
 
+  // Move the start only after a partial grant, so that every partition comes first in turn
+  // The start moves in the cycle after the grant, from the room register, to keep the pins off it.
   always_ff @(posedge ck_root) begin
     if (room_reset) begin
       turn_q <= 2'd0;
       room_q <= 4'd0;
-    end else if (slot_first) begin
-      room_q <= room_next;
-
-      // Move the start only after a partial grant, so that every partition comes first in turn
-      if (room_next != 4'b1111) begin
+      granted_q <= 1'b0;
+    end else begin
+      granted_q <= slot_first;
+      if (slot_first) begin
+        room_q <= room_next;
+      end
+      if (granted_q && room_q != 4'b1111) begin
         turn_q <= turn_q + 2'd1;
       end
     end
