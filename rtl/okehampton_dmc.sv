@@ -187,6 +187,9 @@ module okehampton_dmc
   logic [3:0] spr_evt_valid;
   logic [2:0] spr_evt_op [4];
   logic [6:0] spr_evt_line [4];
+  logic [3:0] event_valid_q;
+  logic [2:0] event_op_q [4];
+  logic [6:0] event_line_q [4];
 
   logic write_valid;
   logic [11:2] write_address;
@@ -486,6 +489,17 @@ module okehampton_dmc
       credit_ctl_q[partition] <= req_credit_ctl[partition];
       launched_q[partition] <= partition_response[partition].valid && !partition_response[partition].ctl;
       launched_lane_q[partition] <= partition_response[partition].lane;
+    end
+  end
+
+  // Capture the sparing events beside the pins
+  // The controller sits in the west column, so it takes each event one cycle after the partition
+  // sends it. Events keep their order, and the controller waits on them, never on a cycle count.
+  always_ff @(posedge ck_root) begin
+    for (int partition = 0; partition < 4; partition++) begin
+      event_valid_q[partition] <= spr_evt_valid[partition];
+      event_op_q[partition] <= spr_evt_op[partition];
+      event_line_q[partition] <= spr_evt_line[partition];
     end
   end
 
@@ -976,9 +990,9 @@ module okehampton_dmc
     .spr_cmd_index(spr_cmd_index),
     .spr_cmd_data(spr_cmd_data),
     .spr_ready(spr_ready),
-    .spr_evt_valid(spr_evt_valid),
-    .spr_evt_op(spr_evt_op),
-    .spr_evt_line(spr_evt_line),
+    .spr_evt_valid(event_valid_q),
+    .spr_evt_op(event_op_q),
+    .spr_evt_line(event_line_q),
     .offer_valid(offer_valid),
     .offer_partition(offer_partition),
     .bus_partition(offer_bus_partition),

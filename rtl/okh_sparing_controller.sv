@@ -224,14 +224,18 @@ module okh_sparing_controller
   assign partition_mask = 4'b0001 << partition_q;
 
   // Command register holds until every addressed partition takes it
-  assign command_free = (command_valid_q & ~spr_ready) == 4'd0;
+  // The next command waits for the register to clear, one cycle after the take, because spr_ready
+  // comes from the far end of the strip and may only clear the valid bits on its way in.
+  assign command_free = command_valid_q == 4'd0;
 
   // Responses addressed to the controller
-  assign response_from_a = response_bus_a.valid && response_bus_a.ctl;
-  assign response_from_b = response_bus_b.valid && response_bus_b.ctl;
-  assign response_line = response_from_b ? response_bus_b.tag[5:0] : response_bus_a.tag[5:0];
-  assign response_poison = response_from_b ? response_bus_b.poison : response_bus_a.poison;
-  assign response_bits = response_from_b ? response_bus_b.data : response_bus_a.data;
+  // Only the active job's partition answers the controller, so its bus is selected by the registered
+  // partition and not by the valid bits, which leaves the buffer's data and address a plain bus.
+  assign response_from_a = response_bus_a.valid && response_bus_a.ctl && !bus_partition_q[1];
+  assign response_from_b = response_bus_b.valid && response_bus_b.ctl && bus_partition_q[1];
+  assign response_line = bus_partition_q[1] ? response_bus_b.tag[5:0] : response_bus_a.tag[5:0];
+  assign response_poison = bus_partition_q[1] ? response_bus_b.poison : response_bus_a.poison;
+  assign response_bits = bus_partition_q[1] ? response_bus_b.data : response_bus_a.data;
   assign response_data = (response_from_a && !response_bus_a.write) || (response_from_b && !response_bus_b.write);
   assign response_done = (response_from_a && response_bus_a.write) || (response_from_b && response_bus_b.write);
 
