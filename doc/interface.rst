@@ -906,7 +906,9 @@ both high, and the controller holds it until then. ``spr_ready`` is a register a
   ``REPAIR_WRITE``.
 
 Before ``REBUILD_DONE`` no request is queued, so once the clear is over the partition takes a table
-write in every cycle. Other commands are taken one per cycle.
+write in every cycle. Other commands are taken one per cycle. The top's sparing controller holds
+``spr_cmd_valid`` low for at least one cycle after each take, and acts on an event in the cycle after
+its pulse.
 
 Events are one-cycle pulses of ``spr_evt_valid``, at most one per cycle. When several are due they
 leave in the order ``COPY_LINE_DONE``, ``COPY_READ_ENTERED``, ``PPR_DONE``, ``DRAINED``, and none is

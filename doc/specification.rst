@@ -524,6 +524,36 @@ as unshared, about 550 ps on each side.
    * - Margin
      - 66.31
 
+On the top's side of the host ports, the partition outputs that the top's logic counts with are
+copied into registers beside the partition's pins at every ``ck_core`` edge. These are
+``req_credit_host``, ``req_credit_ctl`` and the valid, control and lane bits of the response. They
+change only at a ck_half edge and are used only at the next one, so the copy taken one ``ck_core``
+cycle after the edge holds the same value. The arbiter's credit counts and the egress FIFOs'
+pointers and counts work from the copies, so they stay exact and no latency is added.
+
+``req_ready`` comes from a ``ck_core`` register in the partition. The request FIFOs take it at the
+pins, because the partition samples their head with the value of the last cycle. The arbiter takes
+the copy, which can only lag conservatively. A rise seen one cycle late leaves a FIFO entry unused
+for one edge, and the pin falls only in a reset or at the start of a restart, when the arbiter
+grants nothing.
+
+The sparing events (``spr_evt_``) are copied the same way and reach the sparing controller one
+cycle later. ``spr_ready`` only clears the controller's command valid bits, and the next command
+follows one cycle after the take.
+
+Three paths still start at a partition pin and pass logic in the top before a register:
+
+* The response data, tag and valid bits load the egress FIFO entries and the copy buffer from the
+  response buses, through the bus slot multiplexer and the entry or buffer write enables. The copy
+  buffer takes the bus of the active job's partition, selected by a register. A capture register
+  for the 522 data bits would cost about 2,000 cells for each copy.
+* The room decision of each egress FIFO reads ``rsp_want`` and the response launches at the pins
+  in the first ``ck_core`` cycle after the edge, because the room for the next edge must be in its
+  register by the end of that cycle. A decision from the copies of the edge before returned 615 to
+  774 lines per 1,000 ``ck_half`` cycles on the sustained read stream instead of 1,000 (run record
+  Host-port capture).
+* ``req_ready`` selects the request FIFO's next head, as above.
+
 The DFI budget outside the block is 380 ps, counted from the mean clock arrival at the registers. A
 DFI output therefore has 952.38 - 28.57 - 380 = 543.81 ps inside the block. Because the budget is
 counted from the mean arrival, the clock derate cancels except on the register's offset.
