@@ -36,6 +36,8 @@ module okh_egress_fifo
   logic slot_second;
   logic load_a;
   logic load_b;
+  logic take_a;
+  logic take_b;
   logic pop;
   logic [1:0] first_loads_q;
   logic [2:0] first_loads;
@@ -95,6 +97,11 @@ module okh_egress_fifo
     end
   end
 
+  // Take the second slot's enables from the captured launches
+  // Those equal the bus bits in that slot, so the second slot's pins reach only the entries' data.
+  assign take_a = slot_second ? launched[1] : load_a;
+  assign take_b = slot_second ? launched[3] : load_b;
+
   assign first_loads = 3'(first_loads_q);
   assign all_loads = first_loads + 3'(launched[1]) + 3'(launched[3]);
   assign write_a = slot_second ? advance(write_q, first_loads) : write_q;
@@ -132,10 +139,10 @@ module okh_egress_fifo
   end
 
   always_ff @(posedge ck_root) begin
-    if (load_a) begin
+    if (take_a) begin
       entry_q[write_a] <= '{tag: bus_a.tag, write: bus_a.write, poison: bus_a.poison, data: bus_a.data};
     end
-    if (load_b) begin
+    if (take_b) begin
       entry_q[write_b] <= '{tag: bus_b.tag, write: bus_b.write, poison: bus_b.poison, data: bus_b.data};
     end
   end
@@ -149,13 +156,13 @@ module okh_egress_fifo
         if (pop && POINTER_BITS'(index) == read_q) begin
           occupied_q[index] <= 1'b0;
         end
-        if ((load_a && POINTER_BITS'(index) == write_a) || (load_b && POINTER_BITS'(index) == write_b)) begin
+        if ((take_a && POINTER_BITS'(index) == write_a) || (take_b && POINTER_BITS'(index) == write_b)) begin
           occupied_q[index] <= 1'b1;
         end
       end
-      assert (!(load_a && occupied_q[write_a] && !(pop && read_q == write_a)))
+      assert (!(take_a && occupied_q[write_a] && !(pop && read_q == write_a)))
         else $error("egress FIFO %0d: entry overwritten", LANE);
-      assert (!(load_b && occupied_q[write_b] && !(pop && read_q == write_b)))
+      assert (!(take_b && occupied_q[write_b] && !(pop && read_q == write_b)))
         else $error("egress FIFO %0d: entry overwritten", LANE);
       assert (!slot_second || (load_a == launched[1] && load_b == launched[3]))
         else $error("egress FIFO %0d: second slot differs from the captured launches", LANE);
