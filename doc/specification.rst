@@ -544,9 +544,10 @@ follows one cycle after the take.
 Three paths still start at a partition pin and pass logic in the top before a register:
 
 * The response data, tag and valid bits load the egress FIFO entries and the copy buffer from the
-  response buses, through the bus slot multiplexer and the entry or buffer write enables. The copy
-  buffer takes the bus of the active job's partition, selected by a register. A capture register
-  for the 522 data bits would cost about 2,000 cells for each copy.
+  response buses, through the bus slot multiplexer and the entry or buffer write enables. In the
+  second slot the entries' enables come from the captured launches, so only the data passes the
+  multiplexer. The copy buffer takes the bus of the active job's partition, selected by a
+  register. A capture register for the 522 data bits would cost about 2,000 cells for each copy.
 * The room decision of each egress FIFO reads ``rsp_want`` and the response launches at the pins
   in the first ``ck_core`` cycle after the edge, because the room for the next edge must be in its
   register by the end of that cycle. A decision from the copies of the edge before returned 615 to

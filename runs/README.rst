@@ -25,7 +25,7 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `partition-room`_         dmc_subchannel  final       69,636   +0.5      0.0       -8.2      57                   0          159.6 x 187.2
 `landing-check`_          dmc_subchannel  final       70,198   +3.0      0.0       -22.0     not read             0          159.7 x 187.3
 `landing-check`_          okehampton_dmc  placement   69,982   -543.6    -226,067  -4.7      not run              not run    730.7 x 307.3
-`host-port-capture`_      okehampton_dmc  placement   68,077   -497.7    -606,098  -3.0      not run              not run    731.1 x 307.5
+`host-port-capture`_      okehampton_dmc  placement   68,786   -582.8    -365.6    -4.6      not run              not run    731.1 x 307.5
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The

@@ -46,27 +46,32 @@ Result
 =================================  ==============  ==============
 Figure                             Before          After
 =================================  ==============  ==============
-Cells (synthesis)                  69,982          68,077
+Cells (synthesis)                  69,982          68,786
 Registers                          17,643          17,725
-Placed WNS (ps)                    -543.6          -497.7
-Placed TNS (ps)                    -226,067        -606,098
-``req_ready`` or credits, worst    -130.7          +31.4
-Sparing events, worst              -121.6          +305.2
-``spr_ready``, worst               -60.5           +119.4
-``rsp_want`` to room, worst        -66.0           -75.6
-Copy buffer data, worst            -194.0          -137.5
+Placed WNS (ps)                    -543.6          -582.8
+Placed TNS (ps)                    -226,067        -365,637
+Credits to the arbiter, worst      -130.7          +272.8
+``req_ready``, worst               -130.7          -15.7
+Sparing events, worst              -121.6          +318.3
+``spr_ready``, worst               -60.5           +105.8
+``rsp_want`` to room, worst        -66.0           -142.0
+Copy buffer data, worst            -194.0          -121.6
 Read rate (``test=workload``)      1,000           1,000
 Activate latency (cycles)          4               4
 Random rate (``test=random``)      292             292
 =================================  ==============  ==============
 
-The worst slack is on the scan ports in both runs, which carry nothing in the functional mode.
-The total is worse because 8,453 endpoints now fail, of which 7,692 are egress FIFO entries
-loaded from ``u_sub3`` over response bus B (6,280 of them in lanes 0 and 2), 800 to 890 ps after
-the pin. Those paths pass only the bus multiplexer and the entry write enable, so the rest is
-wire and the buffering of the enables. The run before the change was not broken down by
-endpoint, so how many of these failed then is not known. The room decision is the
-other path that still takes the pins, as the specification says (Top, host-port crossing).
+The worst slack is on the scan ports in both runs, which carry nothing in the functional mode, and
+it moves by tens of picoseconds from one placement to the next. ``req_ready`` now ends only at the
+request FIFOs' head registers, 759 ps after the pin.
+
+The total is worse because 10,751 endpoints fail, of which 8,601 are egress FIFO entries loaded
+from ``u_sub3`` over response bus B, about 800 ps after the pin. In the second slot, which
+``u_sub3`` uses, the entries' enables come from the captured launches, so those paths are the
+bus multiplexer and wire alone. An earlier build that kept the pins on the enables of both slots
+gave 68,077 cells and a total of -606,098 ps, with 7,692 such endpoints. The run before the change
+was not broken down by endpoint, so how many of these failed then is not known. The room decision
+is the other path that still takes the pins, as the specification says (Top, host-port crossing).
 
 The testbench passed all twelve runs at both levels on the changed RTL
 (``signoff run ... --only lock,design,bench``). The top's clock tree was not built, so the
