@@ -81,8 +81,8 @@ module okh_egress_fifo
   assign slot_second = half_edge_q;
 
   // Take this lane's responses off both buses
-  // The entry enables see the partitions' pins, and so does the room below. Pointers and count
-  // follow the captured launches, which are known from the second slot on.
+  // The first slot's entry enables see the partitions' pins, and so does the room below. Pointers
+  // and count follow the captured launches, which are known from the second slot on.
   assign load_a = bus_a.valid && !bus_a.ctl && bus_a.lane == LANE;
   assign load_b = bus_b.valid && !bus_b.ctl && bus_b.lane == LANE;
 
