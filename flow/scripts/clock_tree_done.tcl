@@ -2,9 +2,11 @@
 
 # Hang the SRAMs and enable registers on the tree beside their neighbours
 # An SRAM gets a leaf buffer of its own, fed from the net that feeds its neighbour's leaf buffer. Two SRAMs
-# on one register leaf loaded it to 69 fF, and its registers' clock slew reached 123 ps.
+# on one register leaf loaded it to 69 fF, and its registers' clock slew reached 123 ps. The leaf buffer is
+# as strong as the register leaves' largest, because a BUFx4f took 58 ps into the SRAM's 25 fF clock pin and
+# its wire, and clocked the SRAMs up to 17 ps after the latest register.
 set block [ord::get_db_block]
-set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 foreach entry $::leaf_neighbours {
     lassign $entry inst_name pin_name neighbour
