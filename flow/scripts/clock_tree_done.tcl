@@ -64,6 +64,11 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
+# Pad the input ports' hold-critical loads
+set ::port_hold_stage cts
+set ::port_hold_parasitics -placement
+source [file join [file dirname [info script]] port_hold_pads.tcl]
+
 # Record the stage
 set report [file join $::env(REPORTS_DIR) 4_cts_timing.rpt]
 report_wns -digits 1 > $report

@@ -1,5 +1,13 @@
 # Global route record
 
+# Pad the input ports' hold-critical loads again on the global routes
+global_route -start_incremental
+set ::port_hold_stage grt
+set ::port_hold_parasitics -global_routing
+source [file join [file dirname [info script]] port_hold_pads.tcl]
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Report timing on the global routes at both corners
 set report [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt]
 report_wns -digits 1 > $report
