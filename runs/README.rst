@@ -25,6 +25,7 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `partition-room`_         dmc_subchannel  final       69,636   +0.5      0.0       -8.2      57                   0          159.6 x 187.2
 `landing-check`_          dmc_subchannel  final       70,198   +3.0      0.0       -22.0     not read             0          159.7 x 187.3
 `landing-check`_          okehampton_dmc  placement   69,982   -543.6    -226,067  -4.7      not run              not run    730.7 x 307.3
+`partition-port-hold`_    dmc_subchannel  final       70,198   +3.0      0.0       -1.1      not read             0          159.7 x 187.3
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -38,13 +39,15 @@ picture is in this folder (``dmc_subchannel_place.png`` and
 ``okehampton_dmc_place.png``), and so is the routed partition (``dmc_subchannel_route.png``).
 The partition's routed rows differ in RTL. The second `partition-route`_ row misses by 180 ps
 on a path from ``rsp_room``, which `partition-room`_ removes; its slack is sign-off's, and it
-misses hold by 8.2 ps on input ports.
+misses hold by 8.2 ps on input ports. `partition-port-hold`_ pads the input ports' hold paths and
+strengthens the SRAMs' clock leaves, and its row is that record's run 2.
 
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
 .. _top-placement: top-placement.rst
 .. _partition-room: partition-room.rst
 .. _landing-check: landing-check.rst
+.. _partition-port-hold: partition-port-hold.rst
 .. _mutant-model: mutant-model.rst
 .. _top-regions: top-regions.rst
 .. _early-signoff: early-signoff.rst

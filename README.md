@@ -21,13 +21,13 @@ uncertainty, and hold is also checked at FF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition | 952.38 ps | routed: setup +3.0 ps; hold -22.0 ps at SS, -13.3 ps at FF on 4 input endpoints (open) | sign-off slack on the routed partition |
+| Clock, partition | 952.38 ps | routed (commit `5d89101`): setup +3.0 ps; hold met at SS, -1.1 ps at FF on 1 input endpoint (open) | sign-off slack, run 2 of `runs/partition-port-hold.rst` |
 | Clock, top | 952.38 ps | placed, before its clock tree: WNS -543.6 ps (open) | flow report at placement |
 | Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | testbench, `runs/read-rate.rst` |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | testbench |
 | Testbench | twelve runs pass | 12 of 12 at both levels | sign-off bench check |
-| Insertion delay, `ck_core` | 650 ps | partition tree 271 to 361 ps; top trunk trial 267.4 ps to `u_sub3`; top tree not built | flow reports, `runs/top-strip.rst` |
-| Skew within a partition | 60 ps | 90 ps, set by the SRAMs' clock pins (open) | flow report after the tree |
+| Insertion delay, `ck_core` | 650 ps | partition tree 271 to 343 ps (commit `5d89101`); top trunk trial 267.4 ps to `u_sub3`; top tree not built | flow reports, `runs/top-strip.rst` |
+| Skew within a partition | 60 ps | 71.7 ps after the tree, 70.5 ps routed (commit `5d89101`, open) | flow report at SS with derates, run 2 of `runs/partition-port-hold.rst` |
 | Skew across the boundary | 120 ps | not measured (the top has no clock tree) | |
 | Idle power | at most 15% of full load | not measured | |
 | SLVT share | at most 35% of cells | partition 8.4% routed, top 8.8% placed | `make check-slvt-LEVEL` |
@@ -49,14 +49,16 @@ timing views; the project's own checks; and CI.
 
 Open, each listed in `signoff/pending` or below:
 
-- The partition misses hold by up to 22.0 ps on four endpoints fed by the `spr_cmd_op` inputs,
-  which still need hold repair on input ports.
+- The partition misses hold by 1.1 ps at FF on one endpoint fed by `spr_cmd_op[1]`, whose
+  loads have no setup slack left for a pad, and fails sign-off's slew limit on one net that the
+  setup repair sized (346 ps against 320 ps at SS).
 - The top misses setup by about 0.54 ns at placement. Part of it is the partitions' clock latency
   against the top's ideal clock, which goes away with the top's clock tree, and part is long
   paths across the strip (`runs/top-strip.rst`).
 - The top has 69,982 cells against the locked ceiling of 68,000. The register stages that the
   strip's timing needs cost about 3,000 cells.
-- Partition skew is 90 ps against 60 ps, because the SRAMs' clock pins sit late on the tree.
+- Partition skew is 70.5 ps against 60 ps. The SRAMs now sit among the registers, and the spread
+  is set by a lockup latch early on the tree and the gearbox's registers late on it.
 - The testbench catches 60% of the mutants against 85%; the survivors need sharper tests.
 - The sparing controller has no guaranteed share of one lane-bus slot in 16 `ck_half` cycles under
   full load (`doc/design_review.rst`, I12).
