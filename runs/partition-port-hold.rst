@@ -17,10 +17,8 @@ The routed partition missed hold on four endpoints of the sparing command decode
 
 The path is short, one port buffer and one ``AND4x1`` to the register, and the capture register
 is clocked about 44 ps after the port's reference register at SS once the 5% derates are applied
-to both clock paths. The flow's repair saw the misses and gave up on them::
-
-    [INFO RSZ-9488] 8 endpoints that miss hold take setup slack, which setup repair has to win back.
-    [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+to both clock paths. The flow's repair saw the misses, padded them, found that the pads cost
+setup on eight endpoints and took them back (the excerpt is in the tools' log notes).
 
 Hold repair pads a net at its driver or at the register's D pin. Behind ``spr_cmd_op[0]`` the port
 buffer's net also feeds the ready logic that the setup repair had rebuilt, with 13 to 16 ps of setup
