@@ -4,7 +4,8 @@ Partition port hold and SRAM clock leaves
 These runs took the partition of commit ``c6f84f7`` again from its clock tree (runs 1 and 2) or
 its placement (run 3) to a routed database, and judged each with sign-off's slack and electrical
 checks. The flow of commit ``5d89101`` is that of run 2. The figures before the change are those
-of the routed partition of commit ``c6f84f7``, which match `landing-check`_.
+of the routed partition of commit ``c6f84f7``, which match `landing-check`_. A rebuild of the flow of
+commit ``fa7168f`` from its placement gave the same GDS as run 2 and the same sign-off figures.
 
 Hold on the sparing port
 ------------------------
