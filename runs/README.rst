@@ -24,8 +24,12 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `top-strip`_              okehampton_dmc  placement   68,900   -596.5    -374.8    -2.9      3,894                not run    730.7 x 307.3
 `partition-room`_         dmc_subchannel  final       69,636   +0.5      0.0       -8.2      57                   0          159.6 x 187.2
 `landing-check`_          dmc_subchannel  final       70,198   +3.0      0.0       -22.0     not read             0          159.7 x 187.3
-`landing-check`_          okehampton_dmc  placement   69,982   -543.6    -226,067  -4.7      not run              not run    730.7 x 307.3
+`landing-check`_          okehampton_dmc  placement   69,982   -543.6    -226.1    -4.7      not run              not run    730.7 x 307.3
 `host-port-capture`_      okehampton_dmc  placement   68,786   -582.8    -365.6    -4.6      not run              not run    731.1 x 307.5
+`partition-port-hold`_    dmc_subchannel  final       70,198   +3.0      0.0       -1.1      not read             0          159.7 x 187.3
+`top-clock-tree`_         okehampton_dmc  clock tree  69,982   -242.0    -6.0      +8.6      not run              not run    731.1 x 307.5
+`top-clock-tree`_         okehampton_dmc  global      69,982   -457.3    -43.0     +3.9      1,777                not run    731.1 x 307.5
+                                          route
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -39,16 +43,19 @@ picture is in this folder (``dmc_subchannel_place.png`` and
 ``okehampton_dmc_place.png``), and so is the routed partition (``dmc_subchannel_route.png``).
 The partition's routed rows differ in RTL. The second `partition-route`_ row misses by 180 ps
 on a path from ``rsp_room``, which `partition-room`_ removes; its slack is sign-off's, and it
-misses hold by 8.2 ps on input ports.
+misses hold by 8.2 ps on input ports. `partition-port-hold`_ pads the input ports' hold paths and
+strengthens the SRAMs' clock leaves, and its row is that record's run 2.
 
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
 .. _top-placement: top-placement.rst
 .. _partition-room: partition-room.rst
 .. _landing-check: landing-check.rst
+.. _partition-port-hold: partition-port-hold.rst
 .. _mutant-model: mutant-model.rst
 .. _top-regions: top-regions.rst
 .. _early-signoff: early-signoff.rst
 .. _partition-route: partition-route.rst
 .. _top-strip: top-strip.rst
 .. _host-port-capture: host-port-capture.rst
+.. _top-clock-tree: top-clock-tree.rst
