@@ -57,12 +57,14 @@ define global_route_table
 endef
 
 # $(call global_route_overflow,LOG): print the router's final congestion, and fail on a gcell edge short of tracks
-# The table counts edges over the capacity less the flow's 25% margin. GRT-9038 and, after each repair, GRT-9010 tell
-# whether such edges still have free tracks.
+# The table counts edges over the capacity less the flow's 25% margin. GRT-9038 after the first route and GRT-9010
+# after each repair tell whether such edges still have free tracks. The last of them describes the routes that
+# detailed routing starts from.
 define global_route_overflow
 	@grep -h -A12 "GRT-0096" $(1) | grep -E "^Total|^M[0-9]" || true
-	@grep -h "GRT-9038" $(1) | tail -1 | awk '{print "global route: " $$0; exit ($$(NF-4) != 0)}'
-	@grep -h "GRT-9010" $(1) | awk '{print "global route: " $$0} !/all have free tracks/ {short = 1} END {exit short}'
+	@grep -h -E "GRT-9038|GRT-9010" $(1) | awk '{print "global route: " $$0} END { \
+	  if (NR == 0) { print "global route: no overflow line"; exit 1 } \
+	  if ($$0 ~ /GRT-9038/) exit ($$(NF-4) != 0); exit ($$0 !~ /all have free tracks/) }'
 endef
 
 # $(call route_violations,LOG): print the detailed router's last violation count
