@@ -70,9 +70,11 @@ set_output_delay {*}$core -max 380.0 [get_ports ck_half_phase]
 set_output_delay {*}$core -min 0.0 [get_ports ck_half_phase]
 
 # Resets
-# Each reset pin feeds only the synchronizers' first stages, here and in the partitions, and gets half the period.
-set_input_delay {*}$core -max 476.190 $reset_inputs
-set_input_delay {*}$core -min 0.0 $reset_inputs
+# A reset is asserted without regard to any clock and feeds only the synchronizers' first stages, here and in
+# the four partitions, so it is timed as an asynchronous input. One ck_core period bounds its route across
+# the die, and it has no hold check, because its release is synchronized in each level before use.
+set_max_delay 952.381 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
 # Scan ports
 # The ports keep their hold checks here. Setup is timed in shift mode only, because with scan_en held at 0

@@ -17,11 +17,6 @@ modes = ["func"]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
-name = "rst_*"
-modes = ["func"]
-input_ns = [0.0, 0.4762]
-
-[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
