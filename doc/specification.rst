@@ -456,11 +456,16 @@ south. M8 and M9 carry power.
 Clock tree and timing budgets
 -----------------------------
 
-The top's clock root is in the west column. A trunk of hand-placed buffers on M6, with a
-double-width, double-spacing rule, runs to the four partition clock pins at the middle of each north
-edge, about 650 um to ``u_sub3``. The top's own clusters are balanced to the partitions' registers.
-The trunk's few buffers may be SLVT. A trial trunk at the floorplan stage must show 270 ps or less to
-``u_sub3``. The SRAM clock pins hang on the register tree.
+The top's clock root is in the west column. A trunk of hand-placed SLVT buffers runs from the clock
+mux along the strip's south rows, 3 um above the partitions, on M6 and M7. It splits at the middle of
+the row and again between each pair of partitions, and a buffer right above each partition's clock pin
+drives that pin, about 720 um from the mux to ``u_sub3``. Buffers stand at most 100 um apart. The
+trunk has no double-width, double-spacing rule, because with one the router found no straight run
+through the strip's south rows and the trunk took 793 ps at global route (run record Top clock tree
+and trunk). The top's own tree is delayed behind the mux until the mean clock arrival of its
+registers meets that of the partitions' registers, which sit 305.4 ps behind the partition pin. A
+trial trunk at the floorplan stage must show 270 ps or less to ``u_sub3``. The SRAM clock pins hang
+on the register tree.
 
 The trial trunk on the last placement of the top reaches ``u_sub3`` in 249.6 ps late and 214.8 ps
 early (run record Top placement). The routed partition's ``ck_core`` tree has an insertion delay of
