@@ -64,7 +64,13 @@ set_output_delay {*}$quarter -min 0.0 $status_outputs
 # Outputs leave within 420 ps of the register clock. Read data gets 400 ps from pin to register, because
 # the DFI's 380 ps and about 100 ps for the top's port buffer and south band fit in the rest of the period.
 set_input_delay {*}$core -max 523.810 $dfi_inputs
-set_input_delay {*}$core -min 0.0 $dfi_inputs
+
+# Let read data change 60 ps before the mean clock arrival
+# At the top, read data counts from the top's own registers, which lead this partition's registers by up to
+# about 100 ps once the trunk is routed and the unshared branches are derated. The partition pads these
+# paths itself, where the register at the pin has setup to spare, and keeps the top's south band free of
+# hold buffers, which crowded it past routing at the top's global route.
+set_input_delay {*}$core -min -60.0 $dfi_inputs
 set_output_delay {*}$core -max 503.810 $dfi_outputs
 set_output_delay {*}$core -min 0.0 $dfi_outputs
 
