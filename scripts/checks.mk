@@ -60,8 +60,9 @@ clock_libs_$(TOP) = $(CHECK_VIEWS)/$(PARTITION)_ss.lib
 
 define clock_table
 	@mkdir -p $(CLOCK_DIR)
-	@echo "clock_report: $(1) from $(CLOCK_STAGE)"
+	@echo "clock_report: $(1) from $(CLOCK_STAGE).def"
 	@CLOCK_LEVEL=$(1) CLOCK_TABLE=$(CLOCK_DIR)/$(1).tsv CLOCK_DEF=$(call check_results,$(1))/$(CLOCK_STAGE).def \
+	  CLOCK_SPEF=$(call check_results,$(1))/$(CLOCK_STAGE).spef \
 	  CLOCK_LEFS='$(CHECK_LEFS) $(clock_lefs_$(1))' \
 	  CLOCK_LIBS='$(call check_cell_libs,SS) $(CHECK_SRAM_LIBS) $(clock_libs_$(1))' \
 	  CLOCK_SDC=constraints/$(1).func.sdc CLOCK_PORTS='$(clock_ports_$(1))' CLOCK_PARTITION=$(PARTITION) \
@@ -80,28 +81,35 @@ check-clocks-$(TOP):
 	@python3 -B scripts/clock_report.py --partition $(CLOCK_DIR)/$(PARTITION).tsv --top $(CLOCK_DIR)/$(TOP).tsv \
 	  --crossings $(CLOCK_DIR)/crossings.txt
 
-# Flat timing of the top with every partition copy, both modes, slow and fast
-# Parasitics are read where the layout has written them.
+# Flat timing from the final netlists and parasitics, both modes, slow and fast
+# The partition alone is timed from its own netlist. The top takes every partition copy with the partition's parasitics.
 FLAT_DIR = $(CHECK_DIR)/flat
-FLAT_SPEF_STAGE ?= 6_final
+FLAT_STAGE ?= 6_final
+flat_netlists = $(call check_results,$(1))/$(FLAT_STAGE).v $(if $(filter $(TOP),$(1)),$(call check_results,$(PARTITION))/$(FLAT_STAGE).v)
 define flat_session
-	@mkdir -p $(FLAT_DIR)
-	@echo "flat_timing: $(1) $(2)"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
-	  FLAT_NETLISTS='$(call level_netlists,$(TOP))' FLAT_SDC=constraints/$(TOP).$(1).sdc \
-	  FLAT_LIBS='$(call check_cell_libs,$(3)) $(CHECK_SRAM_LIBS)' \
-	  FLAT_PARTITION_SPEF=$(call check_results,$(PARTITION))/$(FLAT_SPEF_STAGE).spef \
-	  FLAT_TOP_SPEF=$(call check_results,$(TOP))/$(FLAT_SPEF_STAGE).spef \
-	  $(TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || (tail -20 $(FLAT_DIR)/$(1)_$(2).log; false)
-	@grep "^flat_timing: RESULT\|^flat_timing: DONE" $(FLAT_DIR)/$(1)_$(2).log
+	@mkdir -p $(FLAT_DIR)/$(1)
+	@echo "flat_timing: $(1) $(2) $(3) from $(call flat_netlists,$(1)) with $(FLAT_STAGE).spef"
+	@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=$(1) FLAT_PARTITION=$(PARTITION) \
+	  FLAT_NETLISTS='$(call flat_netlists,$(1))' FLAT_SDC=constraints/$(1).$(2).sdc \
+	  FLAT_LIBS='$(call check_cell_libs,$(4)) $(CHECK_SRAM_LIBS)' \
+	  FLAT_PARTITION_SPEF=$(call check_results,$(PARTITION))/$(FLAT_STAGE).spef \
+	  FLAT_TOP_SPEF=$(call check_results,$(TOP))/$(FLAT_STAGE).spef \
+	  $(TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)/$(2)_$(3).log 2>&1 || (tail -20 $(FLAT_DIR)/$(1)/$(2)_$(3).log; false)
+	@grep "^flat_timing: RESULT\|^flat_timing: DONE\|^flat_timing: FAIL" $(FLAT_DIR)/$(1)/$(2)_$(3).log
 endef
 
-check-flat:
-	$(call flat_session,func,ss,SS)
-	$(call flat_session,func,ff,FF)
-	$(call flat_session,shift,ss,SS)
-	$(call flat_session,shift,ff,FF)
-	@python3 -B scripts/flat_timing.py $(foreach mode,func shift,$(foreach corner,ss ff,$(FLAT_DIR)/$(mode)_$(corner).log))
+define flat_rule
+.PHONY: check-flat-$(1)
+check-flat-$(1):
+	@$$(foreach netlist,$$(call flat_netlists,$(1)),test -f $$(netlist) || { echo "flat_timing: FAIL no netlist $$(netlist)"; exit 1; };)
+	$$(call flat_session,$(1),func,ss,SS)
+	$$(call flat_session,$(1),func,ff,FF)
+	$$(call flat_session,$(1),shift,ss,SS)
+	$$(call flat_session,$(1),shift,ff,FF)
+	@python3 -B scripts/flat_timing.py $$(foreach mode,func shift,$$(foreach corner,ss ff,$(FLAT_DIR)/$(1)/$$(mode)_$$(corner).log))
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call flat_rule,$(level))))
+check-flat: check-flat-$(TOP)
 
 # Scan shift through every chain, on the netlists written after stitching
 SCAN_DIR = $(CHECK_DIR)/scan
@@ -129,45 +137,58 @@ check-scan: check-scan-$(PARTITION) check-scan-$(TOP)
 # The check on a tiny netlist with one broken chain, which must fail
 $(eval $(call scan_rule,case,tests/cases/scan_tiny.json,tests/cases/scan_tiny.v,))
 
-# Idle ratio: the bench's idle and workload runs on the synthesized netlists, with the activity of each
-# run's own window, and standard-cell power of both levels at the placement
-IDLE_DIR = $(CHECK_DIR)/idle
+# Idle ratio: the bench's idle and workload runs on the final netlists, with the activity of each run's own
+# window, and standard-cell power from the final layouts and their parasitics
+# For the partition the top runs from its RTL around the partition's final netlist, and the four copies are summed.
+IDLE_STAGE ?= 6_final
 IDLE_CORNER ?= SS
 IDLE_SCOPE = idle_ratio/u_bench/dut
 BENCH_FILES = tb/dmc_tb_pkg.sv tb/axil_master.sv tb/ddr5_device.sv tb/host_lane.sv tb/okehampton_dmc_tb.sv
+idle_netlist = $(call check_results,$(1))/$(IDLE_STAGE).v
+idle_design_$(PARTITION) = $(filter-out rtl/$(PARTITION).sv,$(SHARED_RTL) $(PARTITION_RTL) $(TOP_RTL)) \
+  $(call idle_netlist,$(PARTITION))
+idle_design_$(TOP) = $(call idle_netlist,$(TOP)) $(call idle_netlist,$(PARTITION))
+idle_scopes_$(PARTITION) = $(foreach copy,0 1 2 3,$(IDLE_SCOPE)/u_sub$(copy))
+idle_scopes_$(TOP) = $(IDLE_SCOPE)
 
 # Run once for the window that the run prints, then again with the design's activity inside it dumped
 define idle_activity
-	@echo "idle_ratio: test=$(1) on the netlists"
-	@cd $(IDLE_DIR) && $(BENCH_NETLIST_SIM) +test=$(1) +period_ns=0.952381 > $(1).log 2>&1 || true
-	@grep "^FIGURE\|BENCH" $(IDLE_DIR)/$(1).log || true
-	@window="$$(python3 -B scripts/idle_ratio.py window $(IDLE_DIR)/$(1).log)" || { echo "$$window"; exit 1; }; \
-	  set -e; set -- $$window; echo "idle_ratio: test=$(1) activity from $$1 to $$2 ns"; \
-	  cd $(IDLE_DIR) && $(BENCH_NETLIST_SIM) +test=$(1) +period_ns=0.952381 +activity_file=$(1).vcd \
-	    +activity_from_ns=$$1 +activity_to_ns=$$2 > $(1)_activity.log 2>&1; \
-	  grep "^idle_ratio" $(1)_activity.log; test -s $(1).vcd
+	@echo "idle_ratio: test=$(2) on $(call idle_netlist,$(1))"
+	@cd $(IDLE_DIR) && $(BENCH_NETLIST_SIM) +test=$(2) +period_ns=0.952381 > $(2).log 2>&1 || true
+	@grep "^FIGURE\|BENCH\|refresh-free" $(IDLE_DIR)/$(2).log || true
+	@window="$$(python3 -B scripts/idle_ratio.py window $(IDLE_DIR)/$(2).log)" || { echo "$$window"; exit 1; }; \
+	  set -e; set -- $$window; echo "idle_ratio: test=$(2) activity from $$1 to $$2 ns"; \
+	  cd $(IDLE_DIR) && $(BENCH_NETLIST_SIM) +test=$(2) +period_ns=0.952381 +activity_file=$(2).vcd \
+	    +activity_from_ns=$$1 +activity_to_ns=$$2 > $(2)_activity.log 2>&1; \
+	  grep "^idle_ratio" $(2)_activity.log; test -s $(2).vcd
 endef
 
 define idle_power
-	@echo "idle_ratio: power of $(1) at $(IDLE_CORNER)"
-	@POWER_LEVEL=$(1) POWER_DEF=$(call check_results,$(1))/3_place.def POWER_SDC=constraints/$(1).func.sdc \
-	  POWER_LEFS='$(CHECK_LEFS) $(clock_lefs_$(1))' \
-	  POWER_LIBS='$(call check_cell_libs,$(IDLE_CORNER)) $(CHECK_SRAM_LIBS) $(clock_libs_$(1))' \
-	  POWER_RUNS='idle=$(IDLE_DIR)/idle.vcd workload=$(IDLE_DIR)/workload.vcd' POWER_SCOPES='$(2)' \
-	  openroad -no_init -exit scripts/idle_ratio.tcl > $(IDLE_DIR)/power_$(1).log 2>&1 \
-	  || (tail -20 $(IDLE_DIR)/power_$(1).log; false)
-	@grep "^idle_ratio" $(IDLE_DIR)/power_$(1).log
+	@echo "idle_ratio: power of $(2) at $(IDLE_CORNER) from $(IDLE_STAGE).def and $(IDLE_STAGE).spef"
+	@POWER_LEVEL=$(2) POWER_DEF=$(call check_results,$(2))/$(IDLE_STAGE).def POWER_SDC=constraints/$(2).func.sdc \
+	  POWER_SPEF=$(call check_results,$(2))/$(IDLE_STAGE).spef POWER_LEFS='$(CHECK_LEFS) $(clock_lefs_$(2))' \
+	  POWER_LIBS='$(call check_cell_libs,$(IDLE_CORNER)) $(CHECK_SRAM_LIBS) $(clock_libs_$(2))' \
+	  POWER_RUNS='idle=$(IDLE_DIR)/idle.vcd workload=$(IDLE_DIR)/workload.vcd' POWER_SCOPES='$(3)' \
+	  openroad -no_init -exit scripts/idle_ratio.tcl > $(IDLE_DIR)/power_$(2).log 2>&1 \
+	  || (tail -20 $(IDLE_DIR)/power_$(2).log; false)
+	@grep "^idle_ratio" $(IDLE_DIR)/power_$(2).log
 endef
 
-check-idle:
-	@mkdir -p $(IDLE_DIR)
-	@python3 -B scripts/idle_ratio.py models --out $(IDLE_DIR) --netlist $(call level_netlists,$(TOP)) \
-	  --bench $(BENCH_FILES)
-	$(call idle_activity,idle)
-	$(call idle_activity,workload)
-	$(call idle_power,$(TOP),$(IDLE_SCOPE))
-	$(call idle_power,$(PARTITION),$(foreach copy,0 1 2 3,$(IDLE_SCOPE)/u_sub$(copy)))
-	@python3 -B scripts/idle_ratio.py judge $(IDLE_DIR)/power_$(TOP).log $(IDLE_DIR)/power_$(PARTITION).log
+define idle_rule
+.PHONY: check-idle-$(1)
+check-idle-$(1): IDLE_DIR = $(CHECK_DIR)/idle/$(1)
+check-idle-$(1):
+	@mkdir -p $$(IDLE_DIR)
+	@python3 -B scripts/idle_ratio.py models --out $$(IDLE_DIR) --netlist $(idle_design_$(1)) --bench $(BENCH_FILES)
+	$$(call idle_activity,$(1),idle)
+	$$(call idle_activity,$(1),workload)
+	$$(if $$(filter $(TOP),$(1)),$$(call idle_power,$(1),$(TOP),$(IDLE_SCOPE)))
+	$$(call idle_power,$(1),$(PARTITION),$(idle_scopes_$(PARTITION)))
+	@python3 -B scripts/idle_ratio.py judge $$(if $$(filter $(TOP),$(1)),$$(IDLE_DIR)/power_$(TOP).log) \
+	  $$(IDLE_DIR)/power_$(PARTITION).log
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call idle_rule,$(level))))
+check-idle: check-idle-$(TOP)
 
 # The reset check on a tiny design whose output no reset reaches, which must fail
 .PHONY: check-reset-case
@@ -178,3 +199,18 @@ check-reset-case:
 	$(call four_state_sim,$(CHECK_DIR)/reset/case,reset_check_tb,$(NETLIST_SIM_OPTIONS),reset_check: )
 	@python3 -B scripts/reset_check.py judge $(CHECK_DIR)/reset/case/sim.log --errors $(CHECK_DIR)/reset/case/errors.txt \
 	  --label "reset_unknown case"
+
+# The clock report on an arrival table whose skew is 105 ps, which must fail
+.PHONY: check-clocks-case
+check-clocks-case:
+	@python3 -B scripts/clock_report.py --partition tests/cases/clock_skewed.tsv
+
+# The SLVT share of a netlist with half its cells SLVT, which must fail
+.PHONY: check-slvt-case
+check-slvt-case:
+	@python3 -B scripts/slvt_share.py tests/cases/slvt_heavy.v
+
+# The idle verdict on a power log whose idle run draws 40% of the workload's, which must fail
+.PHONY: check-idle-case
+check-idle-case:
+	@python3 -B scripts/idle_ratio.py judge tests/cases/idle_power_high.log

@@ -96,10 +96,15 @@ def summarize(title, by_clock, targets, misses):
         mean = sum(value for value, _ in arrivals) / len(arrivals)
         target = targets.get(clock)
         verdict = "" if target is None else ("ok" if high[0] <= target else "MISS")
+        if clock == "ck_core":
+            FIGURES.append(f"{title} ck_core insertion {high[0]:.1f} ps")
         print(f"clock_report: {title} {clock}: {len(arrivals)} sinks, insertion min {low[0]:.1f} mean {mean:.1f} "
               f"max {high[0]:.1f} ps (target {target if target is not None else '-'}) {verdict}")
         if verdict == "MISS":
             misses.append(f"{title} {clock} insertion {high[0]:.1f} ps at {high[1]} above {target} ps")
+
+
+FIGURES = []
 
 
 def spread(title, by_clock, limit, misses):
@@ -109,6 +114,7 @@ def spread(title, by_clock, limit, misses):
     verdict = "ok" if skew <= limit else "MISS"
     print(f"clock_report: {title} skew {skew:.1f} ps across {', '.join(sorted(by_clock))} "
           f"(limit {limit} ps), earliest {low[1]} {low[0]:.1f}, latest {high[1]} {high[0]:.1f} {verdict}")
+    FIGURES.append(f"{title} skew {skew:.1f} ps")
     if verdict == "MISS":
         misses.append(f"{title} skew {skew:.1f} ps above {limit} ps")
 
@@ -201,6 +207,7 @@ def main():
         verdict = "ok" if worst_skew <= args.boundary else "MISS"
         print(f"clock_report: boundary skew {worst_skew:.1f} ps (limit {args.boundary} ps), launch {worst_row[3]}, "
               f"capture {worst_row[5]} {verdict}")
+        FIGURES.append(f"boundary skew {worst_skew:.1f} ps")
         if verdict == "MISS":
             misses.append(f"boundary skew {worst_skew:.1f} ps above {args.boundary} ps")
         if args.crossings:
@@ -213,7 +220,7 @@ def main():
     # Judge
     for miss in misses:
         print(f"clock_report: miss: {miss}")
-    print(f"clock_report: {'PASS' if not misses else 'FAIL'}")
+    print(f"clock_report: {'PASS' if not misses else 'FAIL'} {', '.join(FIGURES)}")
     return 0 if not misses else 1
 
 

@@ -33,9 +33,15 @@ if {[info exists ::env(CLOCK_PROPAGATE)] && $::env(CLOCK_PROPAGATE) ne ""} {
 }
 puts "clock_report: $level, [llength [all_registers -clock_pins]] register clock pins, $tree_buffers clock buffers"
 if {$propagate} {
-    estimate_parasitics -placement
+    if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
+        read_spef $::env(CLOCK_SPEF)
+        puts "clock_report: parasitics from $::env(CLOCK_SPEF)"
+    } else {
+        estimate_parasitics -placement
+        puts "clock_report: no parasitics file, so they are estimated from the placement"
+    }
     set_propagated_clock [all_clocks]
-    puts "clock_report: clocks propagated with placement parasitics"
+    puts "clock_report: clocks propagated"
 } else {
     puts "clock_report: no clock tree, so the clocks stay ideal and every arrival is the clock's edge"
 }

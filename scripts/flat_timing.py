@@ -34,21 +34,31 @@ def main():
         if not found:
             raise CheckError(f"no results in {path}")
         rows.extend(found)
-        notes.update(re.findall(r"^flat_timing: (no SPEF read.*|\d+ SPEF files read.*)$", text, re.M))
+        notes.update(re.findall(r"^flat_timing: (parasitics from .*)$", text, re.M))
 
     # Judge every group
     for note in sorted(notes):
         print(f"flat_timing: {note}")
     print(f"flat_timing: {'mode':5} {'corner':6} {'group':10} {'setup ps':>9} {'hold ps':>9}")
+    if not notes:
+        raise CheckError("no session read parasitics")
     misses = []
+    worst = {"setup": None, "hold": None}
     for mode, corner, group, setup, hold in rows:
         print(f"flat_timing: {mode:5} {corner:6} {group:10} {setup:>9} {hold:>9}")
         for kind, value in (("setup", setup), ("hold", hold)):
-            if value != "-" and float(value) < 0:
+            if value == "-":
+                if group == "all":
+                    misses.append(f"{mode} {corner} has no {kind} path")
+                continue
+            if worst[kind] is None or float(value) < worst[kind][0]:
+                worst[kind] = (float(value), f"{mode} {corner} {group}")
+            if float(value) < 0:
                 misses.append(f"{mode} {corner} {group} {kind} slack {value} ps")
     for miss in misses:
         print(f"flat_timing: miss: {miss}")
-    print(f"flat_timing: {'PASS' if not misses else 'FAIL'}")
+    figures = ", ".join(f"worst {kind} {value[0]:.1f} ps ({value[1]})" for kind, value in worst.items() if value)
+    print(f"flat_timing: {'PASS' if not misses else 'FAIL'} {figures or 'no slack read'}, {len(args.logs)} sessions")
     return 0 if not misses else 1
 
 

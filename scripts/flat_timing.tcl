@@ -15,37 +15,72 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $top
 set copies {}
-foreach cell [get_cells * -filter "ref_name == $partition"] {
-    lappend copies [get_full_name $cell]
+if {$top ne $partition} {
+    foreach cell [get_cells * -filter "ref_name == $partition"] {
+        lappend copies [get_full_name $cell]
+    }
+    set copies [lsort $copies]
+    if {[llength $copies] == 0} {
+        puts "flat_timing: FAIL no copy of $partition in $top"
+        exit 1
+    }
+    puts "flat_timing: linked, partition copies: $copies"
 }
-set copies [lsort $copies]
-puts "flat_timing: linked, partition copies: $copies"
 
-# Read the top's constraints with its search for root gates kept to the top's own cells
-# The search takes every ICG of the design, and in a hierarchical netlist that includes the copies'
-# gates, so ck_half and ck_quarter would land on a partition.
-rename get_cells flat_get_cells
-proc get_cells {args} {
-    set cells [flat_get_cells {*}$args]
-    if {[lsearch -exact $args -hierarchical] < 0} {
-        return $cells
-    }
-    set own {}
-    foreach cell $cells {
-        if {[string first / [get_full_name $cell]] < 0} {
-            lappend own $cell
-        }
-    }
-    return $own
+# Read the parasitics of each copy and of the top
+# Without them wires carry no delay and the clocks stay ideal, so a missing file fails the check.
+set spef_files [list $::env(FLAT_PARTITION_SPEF)]
+if {$top ne $partition} {
+    lappend spef_files $::env(FLAT_TOP_SPEF)
 }
-read_sdc $::env(FLAT_SDC)
-rename get_cells ""
-rename flat_get_cells get_cells
+foreach spef $spef_files {
+    if {![file exists $spef]} {
+        puts "flat_timing: FAIL no parasitics in $spef"
+        exit 1
+    }
+}
+if {$top eq $partition} {
+    read_spef $::env(FLAT_PARTITION_SPEF)
+} else {
+    foreach copy $copies {
+        read_spef -path $copy $::env(FLAT_PARTITION_SPEF)
+    }
+    read_spef $::env(FLAT_TOP_SPEF)
+}
+puts "flat_timing: parasitics from [join $spef_files {, }]"
+
+# Read the constraints with the tree built, so that port delays count from the mean clock arrival
+# A partition that stands alone takes its own constraints.
+set ::clock_tree_built 1
+if {$top eq $partition} {
+    read_sdc $::env(FLAT_SDC)
+} else {
+    # Read the top's constraints with its search for root gates kept to the top's own cells
+    # The search takes every ICG of the design, and in a hierarchical netlist that includes the copies'
+    # gates, so ck_half and ck_quarter would land on a partition.
+    rename get_cells flat_get_cells
+    proc get_cells {args} {
+        set cells [flat_get_cells {*}$args]
+        if {[lsearch -exact $args -hierarchical] < 0} {
+            return $cells
+        }
+        set own {}
+        foreach cell $cells {
+            if {[string first / [get_full_name $cell]] < 0} {
+                lappend own $cell
+            }
+        }
+        return $own
+    }
+    read_sdc $::env(FLAT_SDC)
+    rename get_cells ""
+    rename flat_get_cells get_cells
+}
 
 # Give each copy its own divided clocks, as the partition's constraints do
 # The top's constraints define only the top's own, and without these the copies' ck_half registers
 # would be timed at the ck_core period.
-if {$mode eq "func"} {
+if {$mode eq "func" && $top ne $partition} {
     foreach copy $copies {
         foreach {gate clock edges setup} {u_half_gate ck_half {1 2 5} 57.143 u_quarter_gate ck_quarter {1 2 9} 114.286} {
             set cells [get_cells -quiet $copy/*${gate}*]
@@ -69,24 +104,8 @@ if {$mode eq "func"} {
     }
 }
 
-# Read the parasitics of each copy and of the top, where they exist
-set spef_count 0
-foreach copy $copies {
-    if {[info exists ::env(FLAT_PARTITION_SPEF)] && [file exists $::env(FLAT_PARTITION_SPEF)]} {
-        read_spef -path $copy $::env(FLAT_PARTITION_SPEF)
-        incr spef_count
-    }
-}
-if {[info exists ::env(FLAT_TOP_SPEF)] && [file exists $::env(FLAT_TOP_SPEF)]} {
-    read_spef $::env(FLAT_TOP_SPEF)
-    incr spef_count
-}
-if {$spef_count == 0} {
-    puts "flat_timing: no SPEF read, so wires carry no delay and clocks stay ideal"
-} else {
-    set_propagated_clock [all_clocks]
-    puts "flat_timing: $spef_count SPEF files read, clocks propagated"
-}
+set_propagated_clock [all_clocks]
+puts "flat_timing: clocks propagated"
 
 # Summarize the whole design
 proc worst {arguments} {
@@ -110,18 +129,21 @@ proc result {group arguments} {
 
 result all {}
 
-# The last partition's host ports and DFI, the farthest from the west column
-set last [lindex $copies end]
-foreach group {req rsp} {
-    result ${last}_$group [list -through [get_pins $last/${group}_*]]
+# The partition's host ports and DFI, at a top those of the last copy, the farthest from the west column
+if {$top eq $partition} {
+    foreach group {req rsp dfi} {
+        result $group [list -through [get_ports ${group}_*]]
+    }
+} else {
+    set last [lindex $copies end]
+    foreach group {req rsp dfi} {
+        result ${last}_$group [list -through [get_pins $last/${group}_*]]
+    }
+    set number [string index $last end]
+    result dfi$number [list -through [get_ports dfi${number}_*]]
 }
-result ${last}_dfi [list -through [get_pins $last/dfi_*]]
-set number [string index $last end]
-result dfi$number [list -through [get_ports dfi${number}_*]]
 
 # Show the worst paths in full
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay max -through [get_pins $last/req_*] -digits 1
-report_checks -path_delay max -through [get_pins $last/rsp_*] -digits 1
 puts "flat_timing: DONE $mode $corner"

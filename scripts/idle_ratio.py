@@ -37,8 +37,14 @@ def window(args):
         raise CheckError(str(error))
     start = re.findall(r"^FIGURE idle_start_ns (\d+)$", text, re.M)
     end = re.findall(r"^FIGURE idle_end_ns (\d+)$", text, re.M)
+
+    # Take the workload's refresh-free window, which it gives in ck_core cycles
+    stream = re.findall(r"refresh-free window from cycle (\d+) to (\d+)$", text, re.M)
+    if not start and stream:
+        start = [str(int(int(stream[-1][0]) * args.period_ns))]
+        end = [str(int(int(stream[-1][1]) * args.period_ns))]
     if not start or not end:
-        raise CheckError(f"{args.log} prints no idle_start_ns and idle_end_ns")
+        raise CheckError(f"{args.log} prints neither idle_start_ns and idle_end_ns nor a refresh-free window")
     if int(end[-1]) <= int(start[-1]):
         raise CheckError(f"{args.log} gives an empty window {start[-1]} to {end[-1]} ns")
     print(f"{start[-1]} {end[-1]}")
@@ -93,6 +99,7 @@ def main():
     step.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     step = commands.add_parser("window")
     step.add_argument("log")
+    step.add_argument("--period-ns", type=float, default=0.952381)
     step = commands.add_parser("judge")
     step.add_argument("reports", nargs="+")
     step.add_argument("--limit", type=float, default=15.0)

@@ -14,14 +14,13 @@ read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Use placement parasitics until the layout has a SPEF
-if {[info exists ::env(POWER_SPEF)] && [file exists $::env(POWER_SPEF)]} {
-    read_spef $::env(POWER_SPEF)
-    puts "idle_ratio: parasitics from $::env(POWER_SPEF)"
-} else {
-    estimate_parasitics -placement
-    puts "idle_ratio: no SPEF, parasitics estimated from the placement"
+# Read the parasitics of the final layout
+if {![file exists $::env(POWER_SPEF)]} {
+    puts "idle_ratio: FAIL no parasitics in $::env(POWER_SPEF)"
+    exit 1
 }
+read_spef $::env(POWER_SPEF)
+puts "idle_ratio: layout $::env(POWER_DEF), parasitics $::env(POWER_SPEF)"
 
 # Sum the standard cells' rows of the power report
 proc cell_power {} {

@@ -237,8 +237,8 @@ def judge(args):
     for miss in misses:
         print(f"reset_check: {miss}")
     unknown = sum(1 for result in results if int(result[2]))
-    print(f"reset_check: {len(results) - unknown} of {len(results)} control outputs known throughout")
-    print(f"reset_check: {'PASS' if not misses else 'FAIL'} {args.label}")
+    print(f"reset_check: {'PASS' if not misses else 'FAIL'} {args.label}, {len(results) - unknown} of {len(results)} "
+          f"control outputs known throughout, {len(misses)} misses")
     return 0 if not misses else 1
 
 

@@ -201,8 +201,9 @@ def judge(args):
         broken += not intact
         detail = "intact" if intact else f"BROKEN, {mismatches} wrong and {unknowns} unknown bits, first at bit {first}"
         print(f"scan_shift: chain {name}: {length} flops, {bits} bits, {detail}")
-    print(f"scan_shift: {len(rows) - broken} of {len(rows)} chains intact")
-    print(f"scan_shift: {'PASS' if not broken else 'FAIL'} {args.label}")
+    flops = sum(int(row[1]) for row in rows)
+    print(f"scan_shift: {'PASS' if not broken else 'FAIL'} {args.label}, {len(rows) - broken} of {len(rows)} chains "
+          f"intact, {flops} flops shifted")
     return 0 if not broken else 1
 
 
