@@ -255,8 +255,9 @@ congestion-$(TOP): $(CONGESTION_DIR)/summary.txt
 	@cat $<
 pictures: $(FLOW_DIR)/$(PARTITION)/place.png $(FLOW_DIR)/$(TOP)/place.png $(FLOW_DIR)/$(PARTITION)/route.png
 
-# Own checks
+# Own checks and equivalence
 include scripts/checks.mk
+include tools/equivalence.mk
 
 # Checks of every landing
 .PHONY: ci model model-variants

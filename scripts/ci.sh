@@ -46,6 +46,7 @@ signoff run signoff/dmc_subchannel.toml --early build/flow/dmc_subchannel/result
   -j 2 --out "$out/dmc_subchannel.early" > "$out/early-dmc_subchannel.run.log" 2>&1 &
 partition_early=$!
 step floorplan-dmc_subchannel make check-floorplan-dmc_subchannel
+step equivalence-dmc_subchannel make check-equivalence-dmc_subchannel
 step layout-dmc_subchannel signoff run signoff/dmc_subchannel.toml --only placement,macros,grid,routing,slack \
   -j 4 --out "$out/dmc_subchannel.layout"
 
@@ -55,6 +56,7 @@ signoff run signoff/okehampton_dmc.toml --early build/flow/okehampton_dmc/result
   -j 4 --out "$out/okehampton_dmc.early" > "$out/early-okehampton_dmc.run.log" 2>&1 &
 top_early=$!
 step floorplan-okehampton_dmc make check-floorplan-okehampton_dmc
+step equivalence-okehampton_dmc make check-equivalence-okehampton_dmc
 step placement-okehampton_dmc signoff run signoff/okehampton_dmc.toml -D stage=3_place --only placement,macros,grid \
   -j 4 --out "$out/okehampton_dmc.placement"
 
