@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+open=0
 out=build/ci
 mkdir -p "$out"
 
@@ -29,6 +30,31 @@ function_checks() {
   signoff run "signoff/$level.toml" --only "$FUNCTION_CHECKS" -j 4 --out "$out/$level.function"
 }
 
+# Record a project check's verdict, where a miss listed under its key in signoff/pending stays open
+# A listed key whose check passes fails, because its row must then be removed.
+own_step() {
+  local name=$1 key=$2
+  shift 2
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    if grep -q "^$key " signoff/pending; then
+      echo "FAIL $name passes, so its row $key in signoff/pending must go"
+      failed=$((failed + 1))
+    else
+      echo "PASS $name"
+      passed=$((passed + 1))
+    fi
+  elif grep -q "^$key " signoff/pending; then
+    echo "OPEN $name (listed as $key in signoff/pending)"
+    tail -n 3 "$out/$name.log"
+    open=$((open + 1))
+  else
+    echo "FAIL $name (log: $out/$name.log)"
+    tail -n 30 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
 
 # Run both levels' bench checks beside the partition's flow
@@ -47,6 +73,7 @@ signoff run signoff/dmc_subchannel.toml --early build/flow/dmc_subchannel/result
 partition_early=$!
 step floorplan-dmc_subchannel make check-floorplan-dmc_subchannel
 step router-dmc_subchannel make check-route-dmc_subchannel
+own_step equivalence-dmc_subchannel equivalence_dmc_subchannel make check-equivalence-dmc_subchannel
 step layout-dmc_subchannel signoff run signoff/dmc_subchannel.toml --only placement,macros,grid,routing,slack \
   -j 4 --out "$out/dmc_subchannel.layout"
 
@@ -62,6 +89,7 @@ step route-okehampton_dmc make gds-okehampton_dmc
 step router-okehampton_dmc make check-route-okehampton_dmc
 step layout-okehampton_dmc signoff run signoff/okehampton_dmc.toml --only placement,macros,grid,routing,slack \
   -j 4 --out "$out/okehampton_dmc.layout"
+own_step equivalence-okehampton_dmc equivalence_okehampton_dmc make check-equivalence-okehampton_dmc
 
 # Collect the runs left in the background
 for job in function-dmc_subchannel:$partition_function function-okehampton_dmc:$top_function \
@@ -70,5 +98,5 @@ for job in function-dmc_subchannel:$partition_function function-okehampton_dmc:$
   tail -n 12 "$out/${job%%:*}.run.log"
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open and listed, $failed failed"
 [ "$failed" -eq 0 ]
