@@ -110,3 +110,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins two scan flops of different clock nets on one chain, so that the next flop takes the data half a period later whatever the skew between the branches"
+
+# Inputs that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["dfi_rddata[39]", "dfi_rddata[79]", "dfi_rddata[119]", "dfi_rddata[159]", "dfi_rddata[199]", "dfi_rddata[239]", "dfi_rddata[279]", "dfi_rddata[319]"]
+reason = "bit 39 of each 40-bit read beat is spare: a beat carries 32 data bits and 7 check bits"
+
+[[allow]]
+what = "unread_input"
+names = ["dfi_rddata_valid[1]", "dfi_rddata_valid[2]", "dfi_rddata_valid[3]"]
+reason = "the four valid bits are equal in every cycle, so the partition takes phase 0's; an assertion in the read data path checks that they are equal"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates pass the clock through scan_en, and the clock mux that test_mode selects stands at the top; the pin keeps the partition's port list the same as the top's mode pins"
