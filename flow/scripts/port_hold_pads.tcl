@@ -67,8 +67,10 @@ for {set round 0} {$round < 4} {incr round} {
                 estimate_parasitics {*}$::port_hold_parasitics
                 lassign [pin_slacks [list $chosen]] hold setup
             }
+            # A load with no setup check has infinite slack before and after
+            set cost [expr {$setup == inf ? 0.0 : $last_setup - $setup}]
             puts [format "port_hold_pads: %s %s costs %.1f ps of setup" $name \
-                [get_property $buffer ref_name] [expr {$last_setup - $setup}]]
+                [get_property $buffer ref_name] $cost]
             incr pad_count
             incr length
         }
