@@ -692,3 +692,12 @@ through all 40 chains, a short four-state simulation in which no control output 
 reset, flat timing across the hierarchy, insertion delay and skew (the crossing-skew report), the
 idle ratio from the ``test=idle`` and ``test=workload`` runs, the SLVT share, and utilization at the
 start of placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d908dd9``, the last change to ``rtl/``, which takes the partitions'
+credit, response and sparing event outputs into registers beside their pins at the top. From that
+commit on, an RTL change needs a reason from a sign-off report, the design review or a failing test,
+and is made as an ECO on the frozen design. Coverage of the RTL's lines and branches by the
+testbench runs in CI from the freeze on.

@@ -55,7 +55,7 @@ own_step() {
   fi
 }
 
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 # Run both levels' bench checks beside the partition's flow
 function_checks dmc_subchannel > "$out/function-dmc_subchannel.run.log" 2>&1 &
