@@ -298,6 +298,22 @@ pictures: $(FLOW_DIR)/$(PARTITION)/place.png $(FLOW_DIR)/$(TOP)/place.png $(FLOW
 include scripts/checks.mk
 include tools/equivalence.mk
 
+# Sign-off of every level from the RTL: both layouts to the GDS, the sign-off command at each level and the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+OWN_CHECKS = $(foreach level,$(PARTITION) $(TOP),check-floorplan-$(level) check-route-$(level) check-scan-$(level) \
+  check-clocks-$(level) check-slvt-$(level) check-equivalence-$(level)) check-flat check-idle
+.PHONY: signoff
+signoff: all
+	@status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-reset-$(PARTITION) check-reset-$(TOP) CHECK_SOURCE=netlist || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CLOCK_STAGE=6_final || status=1; \
+	done; \
+	exit $$status
+
 # Checks of every landing
 .PHONY: ci model model-variants
 ci:
