@@ -287,12 +287,18 @@ $(FLOW_DIR)/$(PARTITION)/route.png: $(call final_gds,$(PARTITION)) flow/scripts/
 	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(KIT_LEFS)' PICTURE_DEF=$(call final_def,$(PARTITION)) \
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 openroad -no_init -exit flow/scripts/picture.tcl | grep "^picture"
 
+# Picture of the routed top, with the partitions as their abstracts
+$(FLOW_DIR)/$(TOP)/route.png: $(call final_gds,$(TOP)) flow/scripts/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(KIT_LEFS) $(PARTITION_VIEWS)/$(PARTITION).lef' PICTURE_DEF=$(call final_def,$(TOP)) \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 openroad -no_init -exit flow/scripts/picture.tcl | grep "^picture"
+
 .PHONY: trunk-$(TOP) congestion-$(TOP) pictures
 trunk-$(TOP): $(TRUNK_DIR)/trunk.rpt
 	@cat $<
 congestion-$(TOP): $(CONGESTION_DIR)/summary.txt
 	@cat $<
-pictures: $(FLOW_DIR)/$(PARTITION)/place.png $(FLOW_DIR)/$(TOP)/place.png $(FLOW_DIR)/$(PARTITION)/route.png
+pictures: $(FLOW_DIR)/$(PARTITION)/place.png $(FLOW_DIR)/$(TOP)/place.png $(FLOW_DIR)/$(PARTITION)/route.png \
+  $(FLOW_DIR)/$(TOP)/route.png
 
 # Own checks and equivalence
 include scripts/checks.mk

@@ -72,3 +72,35 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch joins two scan flops of different clock nets on one chain, so that the next flop takes the data half a period later whatever the skew between the branches"
+
+# AXI4-Lite ports that carry no information
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "the register slave answers every access with OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the registers are 32-bit words, so the two byte address bits select nothing"
+
+# Crossings
+# The reset pins are asynchronous inputs at the top, and the top's own scan inputs are free in functional mode.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
+to = ["u_clocking.*"]
+reason = "each reset pin has a two-stage synchronizer in the top's clocking unit, and the registers take the reset from its last stage"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
+to = ["u_sub*.rst_*"]
+reason = "each partition synchronizes its reset pins in two stages of its own, inside the block, where the partition's sign-off checks them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_sub*.scan_in"]
+modes = ["func"]
+reason = "a scan input reaches only a partition's first scan flop, which takes it only while scan_en is 1 in shift mode; scan_en is 0 in functional mode"
