@@ -286,8 +286,8 @@ module ddr5_device #(
         expected = "nothing";
       end
     endcase
-    // A refresh may come before the ACT or before the exit
-    if (kind == CMD_REF && (ppr_step == 5 || ppr_step == 7)) begin
+    // A refresh may come only before the exit once the entry MRW is out
+    if (kind == CMD_REF && ppr_step == 7) begin
       pass_check();
       return;
     end
@@ -351,6 +351,11 @@ module ddr5_device #(
     end
 
     // Quiet times
+    if ((kind == CMD_RD || kind == CMD_WR) && clock / 4 >= restart_sampled + RESTART_QUIET_FIRST
+        && clock / 4 <= restart_sampled + RESTART_QUIET_LAST) begin
+      error($sformatf("%s %0d cycles after div_sync, during the restart", command_name(kind),
+                      clock / 4 - restart_sampled));
+    end
     if (clock < last_ref + T_RFC) begin
       error($sformatf("%s %0d clocks after REFab (tRFC)", command_name(kind), clock - last_ref));
     end

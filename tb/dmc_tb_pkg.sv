@@ -34,9 +34,10 @@ package dmc_tb_pkg;
   localparam longint REFRESH_SLACK_CYCLES = 32;
 
   // Repair sequence
+  // Every MRW is followed by 16 ck_core cycles without a command, which covers tMRW and tMRD
   localparam int MR_PPR = 23;
   localparam int MR_GUARD = 24;
-  localparam int T_MRW = 32;
+  localparam int T_MRW = 64;
 
   // No DRAM command for this many ck_core cycles after a ck_core reset
   localparam int RESET_QUIET_CYCLES = 310;
@@ -299,6 +300,11 @@ package dmc_tb_pkg;
       end
     end
   endfunction
+
+  // No RD or WR from shortly after the restart begins until it ends
+  localparam int RESTART_QUIET_FIRST = 5;
+  localparam int RESTART_QUIET_LAST = 100;
+  longint restart_sampled = -1000000;
 
   bit first_command_after_reset [4] = '{default: 0};
   bit repair_mode [4] = '{default: 0};

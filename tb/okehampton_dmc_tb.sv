@@ -321,6 +321,7 @@ module okehampton_dmc_tb;
     div_sync = 1;
     wait_cycles(1);
     div_sync_cycle = now_cycle;
+    restart_sampled = now_cycle;
     restart_pending = 1;
     div_sync = 0;
   endtask
