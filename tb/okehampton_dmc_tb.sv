@@ -615,6 +615,10 @@ module okehampton_dmc_tb;
       if (entry == expected) begin
         found = 1;
       end
+      else if (entry[31] && entry[29:9] == {bank[4:0], row}) begin
+        fail($sformatf("remap log way %0d keeps a second entry %h for partition %0d bank %0d row %h", way, entry,
+                       sub, bank, row));
+      end
     end
     if (found) begin
       pass_check();
@@ -622,7 +626,99 @@ module okehampton_dmc_tb;
     else begin
       fail($sformatf("no moved remap log entry for partition %0d bank %0d row %h", sub, bank, row));
     end
+
+    // Check that no log read so far has found an error, since none was placed in the log
+    expect_reg(REG_LOG_STATUS, 0, '1, "LOG_STATUS after reading the log");
   endtask
+
+  // First batch of a copy that no host request touched: the reads of lines 0 to 31, then the writes
+  function automatic void check_copy_batch(int sub, int bank, logic [15:0] row, logic [15:0] spare_row);
+    longint first_write;
+    bit read_before [64];
+    int count;
+    first_write = -1;
+    foreach (dram_log[sub][i]) begin
+      if (first_write < 0 && row_is(dram_log[sub][i], CMD_WR, bank, spare_row)) begin
+        first_write = dram_log[sub][i].clock;
+      end
+    end
+    if (first_write < 0) begin
+      fail($sformatf("copy of partition %0d bank %0d row %h wrote nothing to its spare row", sub, bank, row));
+      return;
+    end
+    read_before = '{default: 0};
+    foreach (dram_log[sub][i]) begin
+      if (dram_log[sub][i].clock < first_write && row_is(dram_log[sub][i], CMD_RD, bank, row)) begin
+        read_before[dram_log[sub][i].line] = 1;
+      end
+    end
+    count = 0;
+    for (int line = 0; line < 64; line++) begin
+      if (read_before[line] != (line < 32)) begin
+        count++;
+      end
+    end
+    if (count == 0) begin
+      pass_check();
+    end
+    else begin
+      fail($sformatf("copy of bank %0d row %h: %0d lines break the first batch of 32 reads before the first write",
+                     bank, row, count));
+    end
+  endfunction
+
+  // A refresh due between the repair entry and exit is served before the exit
+  // A due time is known only to within DUE_EARLY cycles before its grid point, and a REFab that
+  // served it before the entry also lies inside that span, so it counts too.
+  function automatic void check_refresh_in_repair(int sub, longint anchor, longint interval);
+    localparam longint DUE_EARLY = 32;
+    localparam longint MARGIN = 16;
+    longint entry;
+    longint leave;
+    int dues;
+    bit served;
+    entry = -1;
+    leave = -1;
+    foreach (dram_log[sub][i]) begin
+      if (dram_log[sub][i].kind == CMD_MRW && dram_log[sub][i].row == MR_PPR && dram_log[sub][i].clock / 4 > anchor) begin
+        if (dram_log[sub][i].line == 1 && entry < 0) begin
+          entry = dram_log[sub][i].clock / 4;
+        end
+        if (dram_log[sub][i].line == 0 && entry >= 0 && leave < 0) begin
+          leave = dram_log[sub][i].clock / 4;
+        end
+      end
+    end
+    if (entry < 0 || leave < 0) begin
+      fail($sformatf("partition %0d: no repair entry and exit found", sub));
+      return;
+    end
+    dues = 0;
+    for (longint due = anchor; due < leave; due += interval) begin
+      if (due > entry && due - DUE_EARLY < leave - MARGIN) begin
+        dues++;
+        served = 0;
+        foreach (dram_log[sub][i]) begin
+          if (dram_log[sub][i].kind == CMD_REF && dram_log[sub][i].clock / 4 > due - DUE_EARLY
+              && dram_log[sub][i].clock / 4 < leave) begin
+            served = 1;
+          end
+        end
+        if (served) begin
+          pass_check();
+        end
+        else begin
+          fail($sformatf("partition %0d: refresh due near cycle %0d in the repair sequence (%0d to %0d) not served before the exit",
+                         sub, due, entry, leave));
+        end
+      end
+    end
+    $display("[%0d] partition %0d: repair entry at %0d, exit at %0d, %0d refreshes due in between", now_cycle, sub,
+             entry, leave, dues);
+    if (dues == 0) begin
+      fail($sformatf("partition %0d: no refresh fell due inside the repair sequence", sub));
+    end
+  endfunction
 
   // Warm and domain resets
   task automatic core_reset(int length);
@@ -798,6 +894,9 @@ module okehampton_dmc_tb;
       end
     end
     $display("FIGURE read_lines_per_kcycle %0d", slowest);
+    if (slowest < 1000) begin
+      fail($sformatf("slowest partition returned %0d read lines per 1000 ck_half cycles, less than 1000", slowest));
+    end
   endtask
 
   // Uncontended reads in both bus slots
@@ -967,6 +1066,7 @@ module okehampton_dmc_tb;
     start_up();
     write_row(0, 9, 16'h0200);
     write_row(2, 17, 16'h0201);
+    write_row(0, 11, 16'h0202);
     wait_idle(5000, "row fill");
     write_notes.delete();
 
@@ -980,6 +1080,9 @@ module okehampton_dmc_tb;
     wait_cycles(200);
     start_job(0, 0, 9, 16'h0200, 8'h01);
     start_job(0, 2, 17, 16'h0201, 8'h02);
+
+    // Spare a second row of the first job's remap set, which takes the other way
+    start_job(0, 0, 11, 16'h0202, 8'h03);
     wait_jobs(40000, status);
     done_cycle = now_cycle;
     wait_cycles(300);
@@ -1067,14 +1170,17 @@ module okehampton_dmc_tb;
     end
     check_log_entry(0, 9, 16'h0200, 8'h01);
     check_log_entry(2, 17, 16'h0201, 8'h02);
+    check_log_entry(0, 11, 16'h0202, 8'h03);
     read_row(0, 9, 16'h0200);
     read_row(2, 17, 16'h0201);
+    read_row(0, 11, 16'h0202);
     wait_idle(10000, "copy read-back");
   endtask
 
   // Repair with traffic, reads queued before the block
   task automatic test_repair();
     logic [31:0] status;
+    longint anchor;
     start_up();
     write_row(1, 12, 16'h0210);
     wait_idle(5000, "row fill");
@@ -1103,6 +1209,30 @@ module okehampton_dmc_tb;
     end
     read_row(1, 12, 16'h0210);
     wait_idle(10000, "repair read-back");
+
+    // Quiet repair with a refresh falling due during the sequence
+    // A tREFI of 96 ck_quarter cycles is shorter than steps 2 to 5 with the longest tPGM, so a
+    // refresh falls due inside them and must be served before step 6. The refresh grid is left
+    // unchecked from here, because the partitions take up the new interval at no known phase. The
+    // due times are taken from a REFab of the idle partition instead, which follows its due time
+    // within a few cycles.
+    $display("[%0d] repair with tPGM of 256 cycles and tREFI of 96 ck_quarter cycles", now_cycle);
+    refresh_grid_on = 0;
+    reg_write(REG_PPR, 32'd256);
+    ppr_pgm_cycles = 256;
+    reg_write(REG_REFRESH, {4'd0, 12'd96, 4'd0, 12'd1239});
+    wait_cycles(1200);
+    anchor = last_ref_clock[2] / 4;
+    start_job(1, 2, 5, 16'h0212, 8'h00);
+    wait_phase(5, 0, 20000);
+    reg_write(REG_REFRESH, RESET_REFRESH);
+    wait_jobs(20000, status);
+    if (repairs_done[2] != 1) begin
+      fail($sformatf("partition 2 ran %0d repair sequences, expected 1", repairs_done[2]));
+    end
+    check_refresh_in_repair(2, anchor, 4 * 96);
+    read_row(2, 5, 16'h0212);
+    wait_idle(10000, "second repair read-back");
   endtask
 
   // Injected errors, poison through copy, repair and a warm reset
@@ -1136,6 +1266,25 @@ module okehampton_dmc_tb;
     wait_cycles(100);
     check_error_counts();
 
+    // Single errors at every bit position in each of the eight beats of a cycle
+    // Beat b goes through the decoder of DFI beat b % 8, so 20 lines with one flipped bit in each
+    // beat cover the 39 positions of all eight decoders in every partition.
+    $display("[%0d] single errors at every position of every beat lane", now_cycle);
+    for (int sub = 0; sub < 4; sub++) begin
+      for (int line = 0; line < 20; line++) begin
+        address = address_of(sub[1:0], 5'(20 + line % 8), 16'h0330 + 16'(line / 8), 6'(line));
+        for (int beat = 0; beat < 16; beat++) begin
+          if (2 * line + beat / 8 < 39) begin
+            inject_error(place_of(address), beat, 40'd1 << (2 * line + beat / 8));
+          end
+        end
+        queue_request(line % 4, 0, address, '0);
+      end
+    end
+    wait_idle(5000, "error sweep reads");
+    wait_cycles(100);
+    check_error_counts();
+
     // Double error in a row under copy
     address = address_of(2'd1, 5'd3, 16'h0220, 6'd5);
     inject_error(place_of(address), 4, 40'h0000_0300_00);
@@ -1147,6 +1296,7 @@ module okehampton_dmc_tb;
     if (!status[18]) begin
       fail("JOB_STATUS[18] clear after copying an uncorrectable line");
     end
+    check_copy_batch(1, 3, 16'h0220, 16'hFF03);
     read_row(1, 3, 16'h0220);
     wait_idle(5000, "copy read-back");
 
@@ -1328,8 +1478,9 @@ module okehampton_dmc_tb;
     expect_reg(REG_JOB_STATUS, 0, '1, "JOB_STATUS");
     reg_write(REG_LOG_INDEX, 32'h7FF);
     expect_reg(REG_LOG_DATA, 0, '1, "LOG_DATA after cold start");
+    // Take requests and an empty queue, with nothing else running; a due refresh may hold traffic
     for (int sub = 0; sub < 4; sub++) begin
-      expect_reg(REG_PSTATUS0 + 12'(4 * sub), 32'h1, 32'h1, $sformatf("PSTATUS%0d ready", sub));
+      expect_reg(REG_PSTATUS0 + 12'(4 * sub), 32'h81, 32'hFFFF_FFFB, $sformatf("PSTATUS%0d after cold start", sub));
     end
     expect_reg(12'h00C, 0, '1, "unmapped 0x00C");
     expect_reg(12'h028, 0, '1, "unmapped 0x028");
@@ -1543,8 +1694,8 @@ module okehampton_dmc_tb;
       "workload": max_cycles = 16000;
       "latency": max_cycles = 10000;
       "errors": max_cycles = 30000;
-      "copy": max_cycles = 25000;
-      "repair": max_cycles = 20000;
+      "copy": max_cycles = 35000;
+      "repair": max_cycles = 30000;
       "reset_core": max_cycles = 40000;
       "div_sync": max_cycles = 20000;
       default: max_cycles = 15000;
