@@ -34,7 +34,8 @@ package dmc_tb_pkg;
   localparam longint REFRESH_SLACK_CYCLES = 32;
 
   // Repair sequence
-  // Every MRW is followed by 16 ck_core cycles without a command, which covers tMRW and tMRD
+  // Every MRW is followed by 16 ck_core cycles without a command, which covers tMRW and tMRD of the
+  // JEDEC DDR5 SDRAM standard (timing parameter tables)
   localparam int MR_PPR = 23;
   localparam int MR_GUARD = 24;
   localparam int T_MRW = 64;
