@@ -37,7 +37,7 @@ uncertainty, and hold is also checked at FF.
 | Partition size | about 72,000 cells | 70,198 at `QUEUE_DEPTH` 48 | synthesis |
 | Top size | 34,000 planned, locked ceiling 68,000 | 69,982 (open) | synthesis |
 | RTL coverage | 90% of lines and branches | 98.4% and 94.1% (commit `2d5f26b`) | `signoff run --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 60% and 60%, partition 60% and 55% (open) | sign-off mutant check |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 73% and 65%, partition 73% and 65% (commit `e820442`, open) | sign-off mutant check, `runs/mutant-sharpening.rst` |
 
 ## What is closed and what is open
 
@@ -59,7 +59,8 @@ Open, each listed in `signoff/pending` or below:
   strip's timing needs cost about 3,000 cells.
 - Partition skew is 70.5 ps against 60 ps. The SRAMs now sit among the registers, and the spread
   is set by a lockup latch early on the tree and the gearbox's registers late on it.
-- The testbench catches 60% of the mutants against 85%; the survivors need sharper tests.
+- The testbench catches 73% of the mutants against 85%, and 65% in control logic against 70%,
+  at both levels. The survivors that can break an outcome still need tests.
 - The sparing controller has no guaranteed share of one lane-bus slot in 16 `ck_half` cycles under
   full load (`doc/design_review.rst`, I12).
 - Not yet run: the top's clock tree and routing, a whole sign-off run of either level, equivalence,
