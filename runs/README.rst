@@ -30,6 +30,10 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `top-clock-tree`_         okehampton_dmc  clock tree  69,982   -242.0    -6.0      +8.6      not run              not run    731.1 x 307.5
 `top-clock-tree`_         okehampton_dmc  global      69,982   -457.3    -43.0     +3.9      1,777                not run    731.1 x 307.5
                                           route
+`top-route`_              okehampton_dmc  final       70,514   -462.4    -1,449    -28.6     12,256 over margin,  0          731.1 x 307.5
+                                                                                             none short
+`signoff-runs`_           dmc_subchannel  final       70,190   +1.1      0.0       +1.9      53 over margin,      0          159.7 x 187.3
+                                                                                             none short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -44,7 +48,9 @@ picture is in this folder (``dmc_subchannel_place.png`` and
 ``okehampton_dmc_place.png``), and so is the routed partition (``dmc_subchannel_route.png``).
 The partition's routed rows differ in RTL. The second `partition-route`_ row misses by 180 ps
 on a path from ``rsp_room``, which `partition-room`_ removes; its slack is sign-off's, and it
-misses hold by 8.2 ps on input ports. `partition-port-hold`_ pads the input ports' hold paths and
+misses hold by 8.2 ps on input ports. The last two rows are sign-off's figures on the routed
+layouts of both levels, and `crossing-skew`_ holds the top's crossing-skew report.
+`partition-port-hold`_ pads the input ports' hold paths and
 strengthens the SRAMs' clock leaves, and its row is that record's run 2.
 
 .. _first-synthesis: first-synthesis.rst
@@ -61,3 +67,6 @@ strengthens the SRAMs' clock leaves, and its row is that record's run 2.
 .. _top-strip: top-strip.rst
 .. _host-port-capture: host-port-capture.rst
 .. _top-clock-tree: top-clock-tree.rst
+.. _top-route: top-route.rst
+.. _signoff-runs: signoff-runs.rst
+.. _crossing-skew: crossing-skew.rst

@@ -36,6 +36,11 @@ trunk to ``u_sub3`` (ps)               about 352       457.1
 router violations                                                      0
 =====================================  ==============  ==============  ==============
 
+At placement, before the tree, the top's WNS is -216.7 ps, on the sparing controller's copy
+progress (``u_sparing.partition_q[0]`` to ``u_sparing.copied_q[6]``), whose update selects the active
+job's partition among the four event buses and adds one in the same cycle. It stays open with the
+timing below.
+
 The stage took 3.4 minutes of detailed routing on 8 threads. The final design holds 173,245
 standard cells (70,514 from synthesis), and the GDS with the partitions merged is 424 MB.
 
