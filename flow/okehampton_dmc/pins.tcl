@@ -9,9 +9,24 @@ set column_right [expr {[ord::dbu_to_microns [$core xMin]] + 55.0}]
 set_io_pin_constraint -region left:* -pin_names {axil_* ck_core ck_scan rst_core_n rst_half_n rst_quarter_n div_sync test_mode scan_en scan_in* scan_out* ck_half_phase}
 
 # Put each lane above its partition and each DFI below it
+# The span is the placed partition's, which the macro placement moves onto the routing tracks.
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $partition} {
+        lappend partitions [list [$inst getName] $inst]
+    }
+}
+set partitions [lsort -dictionary -index 0 $partitions]
 for {set lane 0} {$lane < 4} {incr lane} {
-    set left [expr {$column_right + $lane * ($partition_width + 10.0)}]
-    set right [expr {$left + $partition_width}]
+    set inst [lindex $partitions $lane 1]
+    if {$inst ne "" && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        set left [ord::dbu_to_microns [$box xMin]]
+        set right [ord::dbu_to_microns [$box xMax]]
+    } else {
+        set left [expr {$column_right + $lane * ($partition_width + 10.0)}]
+        set right [expr {$left + $partition_width}]
+    }
     set_io_pin_constraint -region top:$left-$right -pin_names "host_req${lane}_* host_rsp${lane}_*"
     set_io_pin_constraint -region bottom:$left-$right -pin_names "dfi${lane}_*"
 }
