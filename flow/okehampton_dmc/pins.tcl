@@ -9,7 +9,9 @@ set column_right [expr {[ord::dbu_to_microns [$core xMin]] + 55.0}]
 set_io_pin_constraint -region left:* -pin_names {axil_* ck_core ck_scan rst_core_n rst_half_n rst_quarter_n div_sync test_mode scan_en scan_in* scan_out* ck_half_phase}
 
 # Put each lane above its partition and each DFI below it
-# The span is the placed partition's, which the macro placement moves onto the routing tracks.
+# The span is the placed partition's, which the macro placement moves onto the routing tracks. It is
+# narrowed by 0.2 um at each end, because the pin placer rounds to its own track and put the first pin of
+# lanes 2 and 3 36 nm west of the partition.
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getMaster] eq $partition} {
@@ -21,8 +23,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set inst [lindex $partitions $lane 1]
     if {$inst ne "" && [$inst isPlaced]} {
         set box [$inst getBBox]
-        set left [ord::dbu_to_microns [$box xMin]]
-        set right [ord::dbu_to_microns [$box xMax]]
+        set left [expr {[ord::dbu_to_microns [$box xMin]] + 0.2}]
+        set right [expr {[ord::dbu_to_microns [$box xMax]] - 0.2}]
     } else {
         set left [expr {$column_right + $lane * ($partition_width + 10.0)}]
         set right [expr {$left + $partition_width}]

@@ -8,63 +8,76 @@ interleave, the sparing controller with its master remap log, and the registers.
 activates a read's row as soon as the read arrives, while its remap and post-package-repair
 tables are read, and it can copy a row into a spare row while traffic to that row goes on.
 
-![The top level's floorplan after placement: the west column with the top's SRAMs, the four partitions along the south edge and the strip above them (run top-strip)](runs/okehampton_dmc_small.png)
+![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (run top-route)](runs/okehampton_dmc_route.png)
 
 The design is **not signed off**. The tables below say what is met, what is open and which run
 gave each figure.
 
 ## Targets and results
 
-All figures come from commit `48af53b`, from the run of `make ci` on that commit, unless a row
-says otherwise. Timing is at SS (0.63 V, 100 C) with the 5% derates and the specification's
-uncertainty, and hold is also checked at FF.
+The RTL is frozen at commit `d908dd9`. The layouts of both levels and their sign-off runs come from
+the sources of commit `@COMMIT@`, built by `make` and run by `signoff run` as `runs/signoff-runs.rst`
+records. Timing is sign-off's, on the routed layouts with extracted parasitics at SS (0.63 V, 100 C),
+TT and FF, with the 5% derates and the specification's uncertainty, in the functional and shift modes.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock, partition | 952.38 ps | routed (commit `5d89101`): setup +3.0 ps; hold met at SS, -1.1 ps at FF on 1 input endpoint (open) | sign-off slack, run 2 of `runs/partition-port-hold.rst` |
-| Clock, top | 952.38 ps | placed, before its clock tree: WNS -543.6 ps (open) | flow report at placement |
-| Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | testbench, `runs/read-rate.rst` |
-| Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | testbench |
-| Testbench | twelve runs pass | 12 of 12 at both levels | sign-off bench check |
-| Insertion delay, `ck_core` | 650 ps | partition tree 271 to 343 ps (commit `5d89101`); top trunk trial 267.4 ps to `u_sub3`; top tree not built | flow reports, `runs/top-strip.rst` |
-| Skew within a partition | 60 ps | 71.7 ps after the tree, 70.5 ps routed (commit `5d89101`, open) | flow report at SS with derates, run 2 of `runs/partition-port-hold.rst` |
-| Skew across the boundary | 120 ps | not measured (the top has no clock tree) | |
-| Idle power | at most 15% of full load | not measured | |
-| SLVT share | at most 35% of cells | partition 8.4% routed, top 8.8% placed | `make check-slvt-LEVEL` |
-| Utilization at start | 62% | partition 62.1%, top 62.0% (strip 112.8 um) | floorplan check |
-| Top channels | at most 12 um | 10 um | floorplan |
-| Static IR drop | 3% per rail (1.5% a level) | not run | |
-| Partition size | about 72,000 cells | 70,198 at `QUEUE_DEPTH` 48 | synthesis |
-| Top size | 34,000 planned, locked ceiling 68,000 | 69,982 (open) | synthesis |
-| RTL coverage | 90% of lines and branches | 98.4% and 94.1% (commit `2d5f26b`) | `signoff run --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 73% and 65%, partition 73% and 65% (commit `e820442`, open) | sign-off mutant check, `runs/mutant-sharpening.rst` |
+| Target | Limit | Partition | Top | Source |
+|---|---|---|---|---|
+| Clock | 952.38 ps | setup +1.1 ps, hold +1.9 ps | setup -462.4 ps at SS, hold -28.6 ps at FF; shift-mode hold -160.7 ps (open) | sign-off slack |
+| Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | 1,000 | testbench |
+| Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
+| Testbench | twelve runs pass | 12 of 12 | 12 of 12 | sign-off bench check |
+| Insertion delay, `ck_core` | 650 ps | 291.8 ps mean inside the partition | top registers 480 to 694 ps, partitions' registers 794 to 828 ps, trunk 480 to 500 ps (open) | sign-off clocks, `runs/top-route.rst` |
+| Skew within a partition | 60 ps | 22.9 ps | | sign-off clocks |
+| Skew across the boundary | 120 ps | | 249.8 ps (open) | crossing-skew report |
+| Idle power | at most 15% of full load | 24.4% (partition cells only, open) | not measured | `runs/own-checks.rst` |
+| SLVT share | at most 35% of cells | 8.4% routed | 24.5% routed | `make check-slvt-LEVEL` |
+| Utilization at start | 62% | 62.1% | 61.9% (strip 112 um) | floorplan check |
+| Top channels | at most 12 um | | 10 um | floorplan check |
+| Static IR drop | 1.5% a level | 1.62% (open) | 3.81% (open) | sign-off ir |
+| Size | partition about 72,000 cells, top 34,000 planned and 68,000 locked | 70,190 at `QUEUE_DEPTH` 48 | 70,514 synthesized (sign-off size check passes) | synthesis, sign-off size |
+| RTL coverage | 90% of lines and branches | 98.4% and 94.2% | @TOP_COVERAGE@ | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 73% and 65% (open) | 73% and 65% (open) | sign-off mutants, `runs/mutant-sharpening.rst` |
+| Router violations | none | 0 | 0 | detailed router |
 
 ## What is closed and what is open
 
 Closed in this state: the specification, interface and review table; the reference model and
-both Murphi models; the RTL of both levels at full size; the self-checking testbench, whose twelve
-runs all pass on the RTL; the constraints of both levels and modes; synthesis; the floorplan, power
-grid, pins and placement of both levels; the partition's scan chains, clock tree, routing, GDS and
-timing views; the project's own checks; and CI.
+both Murphi models; the RTL of both levels at full size, frozen; the self-checking testbench, whose
+twelve runs pass on the RTL at both levels; the constraints of both levels and modes; synthesis;
+the floorplan, power grid, pins, scan chains, clock trees and routing of both levels to their GDS;
+the partition's timing views; a whole sign-off run of each level; and CI through detailed routing
+at both levels.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending` with its figure:
 
-- The partition misses hold by 1.1 ps at FF on one endpoint fed by `spr_cmd_op[1]`, whose
-  loads have no setup slack left for a pad, and fails sign-off's slew limit on one net that the
-  setup repair sized (346 ps against 320 ps at SS).
-- The top misses setup by about 0.54 ns at placement. Part of it is the partitions' clock latency
-  against the top's ideal clock, which goes away with the top's clock tree, and part is long
-  paths across the strip (`runs/top-strip.rst`).
-- The top has 69,982 cells against the locked ceiling of 68,000. The register stages that the
-  strip's timing needs cost about 3,000 cells.
-- Partition skew is 70.5 ps against 60 ps. The SRAMs now sit among the registers, and the spread
-  is set by a lockup latch early on the tree and the gearbox's registers late on it.
-- The testbench catches 73% of the mutants against 85%, and 65% in control logic against 70%,
-  at both levels. The survivors that can break an outcome still need tests.
+- Top timing (`okehampton_dmc:slack`). Setup misses by 462 ps at SS, worst on the copy buffer's
+  write data, which crosses 700 um from `u_sub3` to the west column in one `ck_core` cycle and needs
+  a register stage that the frozen RTL lacks. Hold misses by 28.6 ps at FF into the partitions,
+  and by 161 ps in shift mode on the reset inputs (`runs/top-route.rst`).
+- Clock balance at the top (`clocks_okehampton_dmc`). The trunk reaches the partition pins in 480
+  to 500 ps once routed, against about 352 ps where the top's tree was balanced to it, so the
+  partitions' registers sit at 794 to 828 ps (650 ps allowed) and the boundary skew is 249.8 ps
+  (120 ps allowed) (`runs/crossing-skew.rst`). About 34,000 hold buffers stand in the strip.
+- Flat timing across the hierarchy (`flat_okehampton_dmc`) misses setup by 593 ps and hold by
+  490 ps at SS in functional mode, on `u_sub3`'s DFI group, which sign-off's views do not show.
+- Electrical limits: slew on ten pins of one net in the partition and on 79 load buffer inputs at
+  the top, and six top ports without a buffer.
+- Static IR drop: 1.62% in the partition, beside the repair table's SRAM, and 3.81% at the top over
+  `u_sub3`, against 1.5% a level.
+- Gate-level simulation stops in its first cycle at both levels on RTL assertions whose history
+  registers start from a random state before any reset, so the netlists are not yet judged there.
+- Equivalence of the final netlists with the RTL gets no answer within 1,500 s at either level. The
+  synthesized partition is proved equal to its RTL, and sign-off's own equivalence proves each
+  final netlist equal to its synthesized one.
+- Idle power: 24.4% of full load on the partition's cells (15% allowed), cause not yet found; not
+  run on the routed top.
+- The testbench catches 22 of 30 mutants (73%) at each level against 85%, and 13 of 20 (65%) in
+  control logic against 70% (`runs/mutant-sharpening.rst`).
 - The sparing controller has no guaranteed share of one lane-bus slot in 16 `ck_half` cycles under
   full load (`doc/design_review.rst`, I12).
-- Not yet run: the top's clock tree and routing, a whole sign-off run of either level, equivalence,
-  flat timing with parasitics, the idle ratio, the crossing-skew report, IR drop, DRC and LVS.
+- The scan shift simulation has not flushed the top's 40 chains: its chain file describes only the
+  top's own eight. The partition's eight chains pass it.
+- Not run: the four-state reset check on the top's netlist, and the idle ratio on the routed top.
 
 The design is not signed off. `signoff/pending` lists each open sign-off item with its cause.
 
@@ -73,7 +86,9 @@ The design is not signed off. `signoff/pending` lists each open sign-off item wi
 | Command | What it does |
 |---|---|
 | `make ci` | the checks run on every landing (the test command of this repository) |
-| `make` | both levels from the RTL through the layout stages that are set up |
+| `make` | both levels from the RTL to their GDS, with the partition's LEF and Liberty views |
+| `make signoff` | `make`, then the sign-off command at each level and every project check (`scripts/checks.mk`); fails if any of them fails |
+| `make pictures` | the layout pictures of both levels |
 | `make model` | the two Murphi models of the sparing protocol and the partition pipeline (needs the `rumur` package) |
 | `make model-variants` | the weaker rule variants, each of which must fail |
 | `signoff run signoff/NAME.toml` | the sign-off of one level (`dmc_subchannel` first, then `okehampton_dmc`) |
