@@ -9,9 +9,9 @@ set column_right [expr {[ord::dbu_to_microns [$core xMin]] + 55.0}]
 set_io_pin_constraint -region left:* -pin_names {axil_* ck_core ck_scan rst_core_n rst_half_n rst_quarter_n div_sync test_mode scan_en scan_in* scan_out* ck_half_phase}
 
 # Put each lane above its partition and each DFI below it
-# The span is the placed partition's, which the macro placement moves onto the routing tracks. It is
-# narrowed by 0.2 um at each end, because the pin placer rounds to its own track and put the first pin of
-# lanes 2 and 3 36 nm west of the partition.
+# The span is the placed partition's where it stands already. It is narrowed by 0.2 um at each end,
+# because the macro placement moves the partitions onto the routing tracks by up to a pitch, and the
+# first pin of lanes 2 and 3 landed 36 nm west of its partition.
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getMaster] eq $partition} {
@@ -23,12 +23,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set inst [lindex $partitions $lane 1]
     if {$inst ne "" && [$inst isPlaced]} {
         set box [$inst getBBox]
-        set left [expr {[ord::dbu_to_microns [$box xMin]] + 0.2}]
-        set right [expr {[ord::dbu_to_microns [$box xMax]] - 0.2}]
+        set left [ord::dbu_to_microns [$box xMin]]
+        set right [ord::dbu_to_microns [$box xMax]]
     } else {
         set left [expr {$column_right + $lane * ($partition_width + 10.0)}]
         set right [expr {$left + $partition_width}]
     }
+    set left [expr {$left + 0.2}]
+    set right [expr {$right - 0.2}]
     set_io_pin_constraint -region top:$left-$right -pin_names "host_req${lane}_* host_rsp${lane}_*"
     set_io_pin_constraint -region bottom:$left-$right -pin_names "dfi${lane}_*"
 }
