@@ -46,7 +46,27 @@ The top's structure check failed on the constant AXI4-Lite responses and the unr
 bits, and its crossings check on the reset and scan inputs, which are asynchronous at the top.
 Both pass with the entries now in ``signoff/okehampton_dmc.toml`` (``--only structure,crossings``).
 
-@TOP_TABLE@
+==============  ======  ==================================================================
+Check           Result  Figure or line
+==============  ======  ==================================================================
+slack           fail    setup -462.4 ps (SS), hold -28.6 ps (FF), shift hold -160.7 ps
+electrical      fail    slew 400 ps on 79 pins; six ports without a buffer
+ir              fail    3.81% on VDD, 26.6 mV over ``u_sub3``
+gatesim         fail    0 of 24: assertions fire in the first cycle from random states
+structure       pass    after the entries above (``--only structure,crossings``)
+crossings       pass    after the entries above
+coverage        pass    twelve bench runs pass too
+equiv, rtl      pass    final netlist against synthesis and against the RTL
+lvs             pass
+routing         pass
+placement       pass
+grid            pass
+macros          pass
+power           pass
+==============  ======  ==================================================================
+
+When this state was recorded, the top's run had not yet finished its DRC, mutant, clock, SDC and
+record checks. The mutant figures of the current testbench are in `mutant-sharpening`_.
 
 Lines from the report::
 

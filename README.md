@@ -15,10 +15,14 @@ gave each figure.
 
 ## Targets and results
 
-The RTL is frozen at commit `d908dd9`. The layouts of both levels and their sign-off runs come from
-the sources of commit `@COMMIT@`, built by `make` and run by `signoff run` as `runs/signoff-runs.rst`
-records. Timing is sign-off's, on the routed layouts with extracted parasitics at SS (0.63 V, 100 C),
-TT and FF, with the 5% derates and the specification's uncertainty, in the functional and shift modes.
+The RTL is frozen at commit `d908dd9`. Both layouts and their whole sign-off runs were built from
+the sources of commit `772b7f0` and are recorded in `runs/signoff-runs.rst`. The commits after it keep
+the lane pins 0.2 um inside their partitions (the pins move by less than a pitch), sharpen the
+testbench and update the documents. A run of `make ci` on a fresh clone of `772b7f0` passed every
+step but the top's floorplan check, which those pin spans mend. Timing is sign-off's, on the routed
+layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the
+specification's uncertainty, in the functional and shift modes. Mutant figures are from commit
+`e820442`.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
@@ -35,7 +39,7 @@ TT and FF, with the 5% derates and the specification's uncertainty, in the funct
 | Top channels | at most 12 um | | 10 um | floorplan check |
 | Static IR drop | 1.5% a level | 1.62% (open) | 3.81% (open) | sign-off ir |
 | Size | partition about 72,000 cells, top 34,000 planned and 68,000 locked | 70,190 at `QUEUE_DEPTH` 48 | 70,514 synthesized (sign-off size check passes) | synthesis, sign-off size |
-| RTL coverage | 90% of lines and branches | 98.4% and 94.2% | @TOP_COVERAGE@ | sign-off coverage |
+| RTL coverage | 90% of lines and branches | 98.4% and 94.2% | passes (whole run) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 73% and 65% (open) | 73% and 65% (open) | sign-off mutants, `runs/mutant-sharpening.rst` |
 | Router violations | none | 0 | 0 | detailed router |
 
@@ -78,6 +82,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The scan shift simulation has not flushed the top's 40 chains: its chain file describes only the
   top's own eight. The partition's eight chains pass it.
 - Not run: the four-state reset check on the top's netlist, and the idle ratio on the routed top.
+  The top's whole sign-off run had not finished its DRC, mutant, clock and SDC checks when this
+  state was recorded.
 
 The design is not signed off. `signoff/pending` lists each open sign-off item with its cause.
 
