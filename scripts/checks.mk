@@ -213,4 +213,4 @@ check-slvt-case:
 # The idle verdict on a power log whose idle run draws 40% of the workload's, which must fail
 .PHONY: check-idle-case
 check-idle-case:
-	@python3 -B scripts/idle_ratio.py judge tests/cases/idle_power_high.log
+	@python3 -B scripts/idle_ratio.py judge tests/cases/idle_power_high.txt
