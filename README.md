@@ -49,8 +49,9 @@ Closed in this state: the specification, interface and review table; the referen
 both Murphi models; the RTL of both levels at full size, frozen; the self-checking testbench, whose
 twelve runs pass on the RTL at both levels; the constraints of both levels and modes; synthesis;
 the floorplan, power grid, pins, scan chains, clock trees and routing of both levels to their GDS;
-the partition's timing views; a whole sign-off run of each level; and CI through detailed routing
-at both levels.
+the partition's timing views; a whole sign-off run of the partition, and of the top up to its DRC,
+mutant, clock and SDC checks, which had not finished; and CI through detailed routing at both
+levels.
 
 Open, each listed in `signoff/pending` with its figure:
 
