@@ -60,7 +60,8 @@ define stamp
 endef
 
 # Inputs of every stage of a level, and the hook scripts that a stage's settings name
-level_files = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1).*.sdc) tools/flow.mk
+level_files = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1).*.sdc) tools/flow.mk \
+  $(if $(filter $(TOP),$(1)),tools/layer_parasitics.tcl)
 hook_scripts = $(shell awk -v names='$(2)' 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1 } \
   $$1 == "export" && ($$2 in wanted) { for (i = 4; i <= NF; i++) if (match($$i, /flow\/scripts\/[a-z_]+\.tcl/)) \
   print substr($$i, RSTART, RLENGTH) }' flow/$(1)/config.mk)

@@ -83,6 +83,10 @@ export HOLD_SLACK_MARGIN = 4
 export MIN_CLK_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
+# The top's tree is balanced to the partitions again on a first global route, where the trunk is timed on
+# its routed wires.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_clock_balance.tcl
+
 # Stage records
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan_done.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placement_done.tcl
