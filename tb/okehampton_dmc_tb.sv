@@ -232,6 +232,12 @@ module okehampton_dmc_tb;
   string test_name;
   longint max_cycles;
 
+  // Hold the design's assertions off until start_up has held the resets through the restart.
+  // Gate-level runs start every register from a random state, and nothing is judged before reset has acted.
+  initial begin
+    $assertoff(0, dut);
+  end
+
   initial begin
     ck_core = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -423,6 +429,7 @@ module okehampton_dmc_tb;
     pulse_div_sync();
     wait_restart(200);
     wait_cycles(40);
+    $asserton(0, dut);
     rst_core_n = 1;
     rst_half_n = 1;
     rst_quarter_n = 1;
