@@ -54,11 +54,13 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 
 # Scan chains
-# The top's own eight chains take scan ports 32 to 39, after the partitions' 32.
+# The top's own eight chains take scan ports 32 to 39, after the partitions' 32. The partitions' chains are
+# traced from their pins to the top's ports and added to the description, from the partition's own.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 32
 export SCAN_CHAINS_JSON = $(WORK_HOME)/scan_chains.json
+export PARTITION_SCAN_CHAINS_JSON = $(dir $(PARTITION_VIEWS))scan_chains.json
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

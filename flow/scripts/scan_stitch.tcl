@@ -150,13 +150,14 @@ foreach chain $chains offset [lsearch -all $chains *] {
 puts "scan_stitch: $total flops in $chain_count chains, $latch_count lockup latches"
 
 # Write the chain description
-proc json_list {items} {
-    set quoted {}
-    foreach item $items {
-        lappend quoted "\"[string map {\\ \\\\ \" \\\"} $item]\""
-    }
-    return "\[[join $quoted {, }]\]"
+proc json_string {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
+
+proc json_list {items} {
+    return "\[[join [lmap item $items {json_string $item}] {, }]\]"
+}
+
 set channel [open $::env(SCAN_CHAINS_JSON) w]
 puts $channel "{\"level\": \"[$block getName]\", \"chains\": \["
 set entries {}
@@ -170,6 +171,162 @@ puts $channel [join $entries ",\n"]
 puts $channel "\]}"
 close $channel
 puts "scan_stitch: wrote $::env(SCAN_CHAINS_JSON)"
+
+# Add the partitions' chains, each traced from the top's ports to a partition's pins
+# The partition's description is read by its line format, because the layout shell may lack a JSON package.
+proc scan_source {iterm} {
+    set inverting 0
+    set flops {}
+    set lockups {}
+    set net [$iterm getNet]
+    while {1} {
+        if {$net eq "NULL"} {
+            error "scan_stitch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no source"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inverting $flops $lockups]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            error "scan_stitch: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            BUF* - HB* {
+                set next A
+            }
+            INV* {
+                set next A
+                set inverting [expr {!$inverting}]
+            }
+            SDFH* {
+                set next SI
+                set inverting [expr {!$inverting}]
+                set flops [linsert $flops 0 [$inst getName]]
+            }
+            DLL* {
+                set next D
+                set lockups [linsert $lockups 0 [$inst getName]]
+            }
+            default {
+                error "scan_stitch: net [$net getName] is driven by [$inst getName] ($master)"
+            }
+        }
+        set iterm [$inst findITerm $next]
+        set net [$iterm getNet]
+    }
+}
+
+proc scan_sink {iterm} {
+    set inverting 0
+    set flops {}
+    set lockups {}
+    set net [$iterm getNet]
+    while {1} {
+        if {$net eq "NULL"} {
+            error "scan_stitch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no load"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return [list [$bterm getName] $inverting $flops $lockups]
+            }
+        }
+        set loads {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isInputSignal]} {
+                lappend loads $candidate
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "scan_stitch: net [$net getName] has [llength $loads] loads and no port"
+        }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master/[[$load getMTerm] getName] {
+            BUF*/A - HB*/A {
+                set next Y
+            }
+            INV*/A {
+                set next Y
+                set inverting [expr {!$inverting}]
+            }
+            SDFH*/SI {
+                set next QN
+                set inverting [expr {!$inverting}]
+                lappend flops [$inst getName]
+            }
+            DLL*/D {
+                set next Q
+                lappend lockups [$inst getName]
+            }
+            default {
+                error "scan_stitch: net [$net getName] enters [$inst getName] ($master)"
+            }
+        }
+        set iterm [$inst findITerm $next]
+        set net [$iterm getNet]
+    }
+}
+
+if {[info exists ::env(PARTITION_SCAN_CHAINS_JSON)]} {
+    set channel [open $::env(PARTITION_SCAN_CHAINS_JSON)]
+    set partition_text [read $channel]
+    close $channel
+    if {![regexp {"level": "([^"]+)"} $partition_text -> partition_master]} {
+        error "scan_stitch: $::env(PARTITION_SCAN_CHAINS_JSON) names no level"
+    }
+    set partition_chains [regexp -all -inline -line {^\s*\{"name": "([^"]+)", "scan_in": "([^"]+)", "scan_out": "([^"]+)", "length": (\d+), "inverting": (true|false)} $partition_text]
+    set partition_insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} {
+            lappend partition_insts [$inst getName]
+        }
+    }
+    if {$partition_chains eq {} || $partition_insts eq {}} {
+        error "scan_stitch: no chains of $partition_master, or no copy of it, to add"
+    }
+    puts "scan_stitch: [llength $partition_insts] copies of $partition_master with [expr {[llength $partition_chains] / 6}] chains each"
+
+    # Trace each partition chain to its ports
+    set partition_entries {}
+    foreach inst_name [lsort -dictionary $partition_insts] {
+        set inst [$block findInst $inst_name]
+        foreach {match name pin_in pin_out inner_length inner_inverting} $partition_chains {
+            lassign [scan_source [$inst findITerm $pin_in]] port_in inverting_in flops_in lockups_in
+            lassign [scan_sink [$inst findITerm $pin_out]] port_out inverting_out flops_out lockups_out
+            regexp {\[(\d+)\]} $port_in -> index
+            set length [expr {[llength $flops_in] + $inner_length + [llength $flops_out]}]
+            set inverting [expr {$inverting_in ^ ($inner_inverting eq "true") ^ $inverting_out}]
+            set flops [concat [lmap flop $flops_in {json_string $flop}] \
+                [list "{\"instance\": [json_string $inst_name], \"chain\": [json_string $name]}"] \
+                [lmap flop $flops_out {json_string $flop}]]
+            lappend partition_entries [list $index [format {  {"name": "chain_%d", "scan_in": "%s", "scan_out": "%s", "length": %d, "inverting": %s, "flops": [%s], "lockups": %s}} \
+                $index $port_in $port_out $length [expr {$inverting ? "true" : "false"}] [join $flops {, }] \
+                [json_list [concat $lockups_in $lockups_out]]]]
+            puts "scan_stitch: chain $index runs from $port_in through $inst_name $name to $port_out, $length flops,\
+                [expr {$inverting ? "inverting" : "true"}]"
+        }
+    }
+
+    # Put them ahead of the top's own chains
+    set channel [open $::env(SCAN_CHAINS_JSON)]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    set added [join [lmap entry [lsort -integer -index 0 $partition_entries] {lindex $entry 1}] ",\n"]
+    set channel [open $::env(SCAN_CHAINS_JSON) w]
+    puts $channel [join [linsert $lines 1 "$added,"] "\n"]
+    close $channel
+    puts "scan_stitch: added [llength $partition_entries] partition chains to $::env(SCAN_CHAINS_JSON)"
+}
 
 # Buffer scan_en as a tree of square tiles
 # Placement then sees the enable as a tree from the start. Repair later resizes and rebuffers it.
