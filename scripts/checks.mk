@@ -124,7 +124,7 @@ define scan_rule
 .PHONY: check-scan-$(1)
 check-scan-$(1):
 	@mkdir -p $(SCAN_DIR)/$(1)
-	@python3 -B scripts/scan_shift.py prepare --level $(if $(filter case,$(1)),scan_tiny,$(1)) --chains $(2) --netlist $(3) --out $(SCAN_DIR)/$(1) $(4)
+	@python3 -B scripts/scan_shift.py prepare --level $(or $(5),$(1)) --chains $(2) --netlist $(3) --out $(SCAN_DIR)/$(1) $(4)
 	$$(call four_state_sim,$(SCAN_DIR)/$(1),scan_shift_tb,$(NETLIST_SIM_OPTIONS),scan_shift: )
 	@python3 -B scripts/scan_shift.py judge $(SCAN_DIR)/$(1)/sim.log --label $(1)
 endef
@@ -135,7 +135,12 @@ $(eval $(call scan_rule,$(TOP),$(call scan_chains,$(TOP)),$(call scan_netlist,$(
 check-scan: check-scan-$(PARTITION) check-scan-$(TOP)
 
 # The check on a tiny netlist with one broken chain, which must fail
-$(eval $(call scan_rule,case,tests/cases/scan_tiny.json,tests/cases/scan_tiny.v,))
+$(eval $(call scan_rule,case,tests/cases/scan_tiny.json,tests/cases/scan_tiny.v,,scan_tiny))
+
+# The check on a tiny top whose description swaps its partition's two chains, which must fail
+# Both chains keep their lengths and polarities, so only the partition pins that the check watches can tell.
+$(eval $(call scan_rule,case-nested,tests/cases/scan_nested.json,tests/cases/scan_nested.v,\
+  --partition-chains tests/cases/scan_nested_part.json,scan_nested))
 
 # Idle ratio: the bench's idle and workload runs on the final netlists, with the activity of each run's own
 # window, and standard-cell power from the final layouts and their parasitics

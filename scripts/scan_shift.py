@@ -33,6 +33,8 @@ def chain_length(chain, partitions):
     length = 0
     for flop in chain["flops"]:
         if isinstance(flop, dict):
+            if "chain" not in flop:
+                raise CheckError(f"chain {chain['name']} has a partition entry that names no chain")
             inner = partitions.get(flop["chain"])
             if inner is None:
                 raise CheckError(f"chain {chain['name']} names partition chain {flop['chain']}, "
@@ -43,6 +45,27 @@ def chain_length(chain, partitions):
     if "length" in chain and int(chain["length"]) != length:
         raise CheckError(f"chain {chain['name']} gives length {chain['length']} but lists {length} flops")
     return length
+
+
+def partition_pins(chain, partitions):
+    """Pins of the partition copies that a chain passes, each with the number of flops ahead of it."""
+    pins = []
+    ahead = 0
+    for flop in chain.get("flops", []):
+        if not isinstance(flop, dict):
+            ahead += 1
+            continue
+        inner = partitions[flop["chain"]]
+        inner_length = chain_length(inner, {})
+        if "instance" in flop:
+            pins.append((flop["instance"], inner["scan_in"], ahead))
+            pins.append((flop["instance"], inner["scan_out"], ahead + inner_length))
+        ahead += inner_length
+    return pins
+
+
+def hierarchical_name(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
 def port_bit(name):
@@ -71,6 +94,12 @@ def testbench(level, ports, chains, patterns):
         lines.append(f"  integer mismatches_{index};")
         lines.append(f"  integer unknowns_{index};")
         lines.append(f"  integer first_bad_{index};")
+    pins = [(index, instance, pin, ahead) for index, chain in enumerate(chains)
+            for instance, pin, ahead in chain.get("pins", [])]
+    for number in range(len(pins)):
+        lines.append(f"  integer pin_differ_{number};")
+        lines.append(f"  integer pin_same_{number};")
+        lines.append(f"  integer pin_unknowns_{number};")
     lines.append("")
     connections = ",\n".join(f"    .{name}({name})" for _, name, _ in ports)
     lines.append(f"  {level} dut (\n{connections}\n  );")
@@ -87,6 +116,10 @@ def testbench(level, ports, chains, patterns):
         lines.append(f"    mismatches_{index} = 0;")
         lines.append(f"    unknowns_{index} = 0;")
         lines.append(f"    first_bad_{index} = -1;")
+    for number in range(len(pins)):
+        lines.append(f"    pin_differ_{number} = 0;")
+        lines.append(f"    pin_same_{number} = 0;")
+        lines.append(f"    pin_unknowns_{number} = 0;")
     lines.append(f'    $display("scan_shift: {level}, {len(chains)} chains, longest {longest}, {cycles} shift cycles on {shift_clock}");')
     lines.append("    #1000;")
 
@@ -112,6 +145,22 @@ def testbench(level, ports, chains, patterns):
         lines.append(f"          if (first_bad_{index} < 0) first_bad_{index} = cycle - {length - 1};")
         lines.append("        end")
         lines.append("      end")
+
+    # Compare the partition pins in either polarity
+    # A pin behind the top's scan_in port carries the bit of the current cycle, and one behind a flop the bit
+    # that flop took at the last edge.
+    for number, (index, instance, pin, ahead) in enumerate(pins):
+        port, bit = port_bit(pin)
+        signal = f"dut.{hierarchical_name(instance)}.{port}[{bit}]"
+        lag = max(ahead - 1, 0)
+        pattern = patterns[index]
+        bits = "".join(str(value) for value in reversed(pattern))
+        lines.append(f"      if (cycle >= {lag} && cycle - {lag} < {len(pattern)}) begin")
+        lines.append(f"        if ($isunknown({signal})) pin_unknowns_{number} = pin_unknowns_{number} + 1;")
+        lines.append(f"        else if ({signal} !== ((({len(pattern)}'b{bits} >> (cycle - {lag})) & 1'b1)))")
+        lines.append(f"          pin_differ_{number} = pin_differ_{number} + 1;")
+        lines.append(f"        else pin_same_{number} = pin_same_{number} + 1;")
+        lines.append("      end")
     lines.append("      if (cycle % 1000 == 999) begin")
     lines.append('        $display("scan_shift: %0d shift cycles", cycle + 1);')
     lines.append("      end")
@@ -121,7 +170,11 @@ def testbench(level, ports, chains, patterns):
     for index, (chain, pattern) in enumerate(zip(chains, patterns)):
         lines.append(f'    $display("scan_shift: CHAIN {chain["name"]} {chain["length"]} {len(pattern)} %0d %0d %0d", '
                      f"mismatches_{index}, unknowns_{index}, first_bad_{index});")
-    lines.append(f'    $display("scan_shift: DONE {len(chains)} chains");')
+    for number, (index, instance, pin, ahead) in enumerate(pins):
+        lines.append(f'    $display("scan_shift: PIN {chains[index]["name"]} {instance}.{pin} {len(patterns[index])} %0d %0d %0d", '
+                     f"pin_differ_{number}, pin_same_{number}, pin_unknowns_{number});")
+    done = f"DONE {len(chains)} chains" + (f", {len(pins)} pins" if pins else "")
+    lines.append(f'    $display("scan_shift: {done}");')
     lines.append("    $finish;")
     lines.append("  end")
     lines.append("")
@@ -146,6 +199,7 @@ def prepare(args):
             if key not in chain:
                 raise CheckError(f"a chain in {args.chains} has no {key}")
         chain["length"] = chain_length(chain, partitions)
+        chain["pins"] = partition_pins(chain, partitions)
         if chain["length"] < 1:
             raise CheckError(f"chain {chain['name']} has no flops")
         if "inverting" not in chain:
@@ -156,6 +210,9 @@ def prepare(args):
         raise CheckError(f"{len(chains)} chains described, {args.expect} expected")
     print(f"scan_shift: {args.level}: {len(chains)} chains, lengths {min(c['length'] for c in chains)} "
           f"to {max(c['length'] for c in chains)}, {sum(c['length'] for c in chains)} flops", flush=True)
+    pin_count = sum(len(chain["pins"]) for chain in chains)
+    if pin_count:
+        print(f"scan_shift: {pin_count} partition pins watched", flush=True)
 
     # Draw a pattern for each chain
     generator = random.Random(args.seed)
@@ -186,20 +243,33 @@ def judge(args):
             text = log.read()
     except OSError as error:
         raise CheckError(str(error))
-    done = re.search(r"^scan_shift: DONE (\d+) chains$", text, re.M)
+    done = re.search(r"^scan_shift: DONE (\d+) chains(?:, (\d+) pins)?$", text, re.M)
     if not done:
         tail = "\n".join(text.strip().splitlines()[-10:])
         raise CheckError(f"the simulation did not finish; last lines of {args.log}:\n{tail}")
     rows = re.findall(r"^scan_shift: CHAIN (\S+) (\d+) (\d+) (\d+) (\d+) (-?\d+)$", text, re.M)
     if len(rows) != int(done.group(1)):
         raise CheckError(f"{done.group(1)} chains shifted but {len(rows)} results read")
+    pin_rows = re.findall(r"^scan_shift: PIN (\S+) (\S+) (\d+) (\d+) (\d+) (\d+)$", text, re.M)
+    if len(pin_rows) != int(done.group(2) or 0):
+        raise CheckError(f"{done.group(2) or 0} partition pins watched but {len(pin_rows)} results read")
+
+    # Judge each partition pin, which must carry the chain's pattern or its complement
+    pin_faults = {}
+    for chain, pin, bits, differ, same, unknowns in pin_rows:
+        if int(unknowns) or (int(differ) and int(same)):
+            pin_faults.setdefault(chain, []).append(
+                f"{pin} carries neither the pattern nor its complement "
+                f"({differ} of {bits} bits differ from it, {unknowns} unknown)")
 
     # Judge each chain
     broken = 0
     for name, length, bits, mismatches, unknowns, first in rows:
-        intact = int(mismatches) == 0 and int(unknowns) == 0
-        broken += not intact
-        detail = "intact" if intact else f"BROKEN, {mismatches} wrong and {unknowns} unknown bits, first at bit {first}"
+        faults = pin_faults.get(name, [])
+        if int(mismatches) or int(unknowns):
+            faults.insert(0, f"{mismatches} wrong and {unknowns} unknown bits, first at bit {first}")
+        broken += bool(faults)
+        detail = "BROKEN, " + "; ".join(faults) if faults else "intact"
         print(f"scan_shift: chain {name}: {length} flops, {bits} bits, {detail}")
     flops = sum(int(row[1]) for row in rows)
     print(f"scan_shift: {'PASS' if not broken else 'FAIL'} {args.label}, {len(rows) - broken} of {len(rows)} chains "
