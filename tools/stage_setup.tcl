@@ -1,4 +1,4 @@
-# Wire parasitics for estimates
+# Settings of every layout stage
 
 # Load the platform's layer values, then have estimates follow the extraction rules
 # The platform's values price the clock trunk's M6 and M7 wires at about half their extracted delay.
