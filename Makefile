@@ -61,7 +61,7 @@ endef
 
 # Inputs of every stage of a level, and the hook scripts that a stage's settings name
 level_files = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1).*.sdc) tools/flow.mk \
-  $(if $(filter $(TOP),$(1)),tools/layer_parasitics.tcl)
+  $(if $(filter $(TOP),$(1)),tools/stage_setup.tcl tools/routed_repair.tcl)
 hook_scripts = $(shell awk -v names='$(2)' 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1 } \
   $$1 == "export" && ($$2 in wanted) { for (i = 4; i <= NF; i++) if (match($$i, /flow\/scripts\/[a-z_]+\.tcl/)) \
   print substr($$i, RSTART, RLENGTH) }' flow/$(1)/config.mk)
@@ -73,7 +73,7 @@ cts_files = $(call level_files,$(1)) $(wildcard flow/scripts/*clock_tree*.tcl) f
   tools/clock_tree_repair.tcl
 grt_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL) \
   flow/scripts/port_hold_pads.tcl
-route_files = $(call level_files,$(1)) $(call hook_scripts,$(1),POST_FILLCELL_TCL)
+route_files = $(call level_files,$(1)) $(call hook_scripts,$(1),POST_DETAIL_ROUTE_TCL POST_FILLCELL_TCL)
 final_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FINAL_REPORT_TCL)
 
 # Synthesis

@@ -30,9 +30,15 @@ set_output_delay {*}$scan -min 0.0 $scan_outputs
 
 # Functional ports
 # Shift moves no functional data, and every other port gets the same quarter of the period so that no end is left open.
-set functional_inputs [concat $host_inputs $axil_inputs $dfi_inputs $reset_inputs [get_ports div_sync]]
+set functional_inputs [concat $host_inputs $axil_inputs $dfi_inputs [get_ports div_sync]]
 set functional_outputs [concat $host_outputs $axil_outputs $dfi_outputs [get_ports ck_half_phase]]
 set_input_delay {*}$scan -max 2500.0 $functional_inputs
 set_input_delay {*}$scan -min 0.0 $functional_inputs
 set_output_delay {*}$scan -max 2500.0 $functional_outputs
 set_output_delay {*}$scan -min 0.0 $functional_outputs
+
+# Resets
+# As in functional mode, a reset is asserted without regard to any clock and feeds only the synchronizers'
+# first stages, so it has a bound on its route and no hold check. Its release is synchronized before use.
+set_max_delay 952.381 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -87,7 +87,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 
 # The top's tree is balanced to the partitions again on a first global route, where the trunk is timed on
 # its routed wires.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_clock_balance.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_global_route_prepare.tcl
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/detail_route_done.tcl
 
 # Stage records
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan_done.tcl

@@ -75,6 +75,24 @@ proc add_clock_buffer {master name x y input_net} {
     return $output_net
 }
 
+# Buffer each clock port ahead of the mux
+# The mux is logic, and every port needs a cell between it and the logic it reaches.
+foreach port_name {ck_core ck_scan} {
+    set port_net [[$block findBTerm $port_name] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set buffered_net [add_clock_buffer $trunk_master port_buffer_$port_name $root_x $root_y $port_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    puts "top_clock_tree_done: $port_name buffered ahead of [llength $loads] mux pins"
+}
+
 # Find the partitions' clock pins
 set pin_x {}
 foreach name $::trunk_partitions {

@@ -1,4 +1,4 @@
-# Top clock balance at global route
+# Top global route preparation
 
 # Route once before the flow does, so that the trunk is timed on the wires the router gives it
 # The placement estimate times the trunk's M6 and M7 segments at about 280 ps, and they route in about 370,
@@ -67,7 +67,7 @@ for {set round 0} {$round < 4} {incr round} {
     set added 0
     foreach name $partitions pin $partition_pins {
         set arrival [arrival_ps $pin]
-        puts [format "top_clock_balance: %s clock pin %.1f ps, latest %.1f ps" $name $arrival $latest]
+        puts [format "top_global_route_prepare: %s clock pin %.1f ps, latest %.1f ps" $name $arrival $latest]
         if {$latest - $arrival < 10.0} {
             continue
         }
@@ -105,7 +105,7 @@ foreach iterm [$root_net getITerms] {
 for {set round 0} {$round < 12} {incr round} {
     set target_ps [expr {[mean_ps $partition_pins] + $inside_ps}]
     set top_ps [mean_ps $top_pins]
-    puts [format "top_clock_balance: partitions' registers %.1f ps, top's registers %.1f ps" $target_ps $top_ps]
+    puts [format "top_global_route_prepare: partitions' registers %.1f ps, top's registers %.1f ps" $target_ps $top_ps]
     if {$target_ps - $top_ps < 10.0} {
         break
     }

@@ -11,12 +11,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # east to west and can't meet, so sparse M7 straps carry the via stacks between them.
 # V6 and V8 cuts are spread with -cut_pitch, because the default arrays break the kit's via spacing there.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+
+# Centre the M8 straps on the core's height, so that one runs along each edge
+# With a fixed offset the last strap fell off the core's north edge, and the west column's top SRAM
+# was fed over 22 um of M7 strap (25 mV of drop).
+set core [[ord::get_db_block] getCoreArea]
+set core_height [expr {([$core yMax] - [$core yMin]) / double([ord::microns_to_dbu 1.0])}]
+set mesh_room [expr {$core_height - 1.6}]
+set mesh_offset [format %.3f [expr {($mesh_room - 21.6 * floor($mesh_room / 21.6)) / 2.0}]]
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $mesh_offset
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
