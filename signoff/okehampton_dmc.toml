@@ -1,6 +1,9 @@
 include = "signoff/okehampton_dmc.limits.toml"
 design = "design.json"
 
+# The timing audit of the top runs about an hour a mode on one thread, past three times the standard time-out
+patience = 6
+
 # The layout stage that a run reads; CI reads an earlier one with -D stage=NAME
 [vars]
 stage = "6_final"
