@@ -256,7 +256,18 @@ proc scan_driver {net} {
 set chained [dict create]
 set ports {}
 set broken {}
+set passed 0
 foreach chain $chains {
+    # Check a partition's chain only for its instance, since the partition stitched it
+    set first [lindex [dict get $chain flops] 0]
+    if {[llength $first] == 4 && [lindex $first 0] eq "instance"} {
+        set inst [$block findInst [dict get $first instance]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            lappend broken "[dict get $chain name] names [dict get $first instance], which is no partition"
+        }
+        incr passed
+        continue
+    }
     lappend ports [dict get $chain scan_in]
     set previous ""
     foreach name [dict get $chain flops] {
@@ -293,7 +304,8 @@ foreach inst [$block getInsts] {
         lappend unchained [$inst getName]
     }
 }
-check scan_chains [expr {[lsort $ports] eq [lsort $wanted_ports]}] "[llength $chains] chains on [lindex $ports 0] to [lindex $ports end]"
+check scan_chains [expr {[lsort $ports] eq [lsort $wanted_ports]}] \
+    "[llength $ports] chains on [lindex $ports 0] to [lindex $ports end], $passed partition chains passed through"
 check scan_links [expr {[llength $broken] == 0}] "[llength $broken] broken links [lrange $broken 0 4]"
 check scan_flops [expr {[llength $unchained] == 0 && [dict size $chained] > 0}] \
     "[dict size $chained] flops chained, [llength $unchained] scan flops left out [lrange $unchained 0 4]"
