@@ -118,9 +118,10 @@ Scan
 The block has 40 scan chains, brought out as ``scan_in[39:0]`` and ``scan_out[39:0]``. Bits
 ``[8n+7:8n]`` belong to partition ``n`` and bits ``[39:32]`` to the top. In shift mode a clock mux at
 the top's root passes ``ck_scan`` in place of ``ck_core`` to both levels, and each clock gate is
-open. The synchronizers' first stages are not scanned. Each partition's eight chains hold 1,774 or
-1,775 flops each. They are stitched in placement order, so the order changes with every build. The
-top's own chain lengths are not yet available.
+open. The synchronizers' first stages are not scanned. Each partition's eight chains hold 1,808
+flops, and the top's own eight hold 2,215 or 2,216. They are stitched in placement order, so the
+order changes with every build. Each build describes its chains, the partitions' included, in
+``build/flow/LEVEL/scan_chains.json``.
 
 Power
 -----
@@ -130,17 +131,16 @@ and M9 carry power only, and the block's signals stay on M7 and below. The stati
 block is held to 1.5% per rail at the top and 1.5% in each partition, 3% in all, so your share starts
 at the mesh.
 
-For IR analysis the block's SRAMs draw 81 mW. Standard-cell power and the idle ratio are not yet
-available.
+For IR analysis the block's SRAMs draw 81 mW. In the testbench's workload the whole block draws
+103.2 mW, each partition 70.4 mW of it, by sign-off's power check at its default corner.
 
 Not yet available
 -----------------
 
-The partition has been routed, but the top has not, so the following are not yet available:
+Both levels are routed, and their sign-off runs are recorded in ``runs/``. The following are not
+yet available:
 
-- the hand-off views of the block
-- the top's measured timing and clock tree, and the crossing-skew report
-- standard-cell power, the idle ratio and the static IR drop
-- scan chain lengths and the scan shift simulation
-- sign-off results of either level
-- the Murphi model results
+- timing closure of the top: setup still misses on the paths that cross the die in one
+  ``ck_core`` cycle, and every register sits about 790 to 840 ps behind the clock pin
+- the idle ratio of the whole block (the partition's cells alone read 24.4%)
+- an IR drop within the 1.5% share at either level

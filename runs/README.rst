@@ -34,6 +34,10 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
                                                                                              none short
 `signoff-runs`_           dmc_subchannel  final       70,190   +1.1      0.0       +1.9      53 over margin,      0          159.7 x 187.3
                                                                                              none short
+`signoff-runs`_           okehampton_dmc  final       70,506   -316.6    -430.6    -17.3     9,740 over margin,   0          731.1 x 307.5
+                                                                                             none short
+`top-clock-balance`_      okehampton_dmc  final       70,506   -106.0    -117.7    -5.8      5,986 over margin,   0          731.1 x 307.5
+                                                                                             none short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -48,10 +52,11 @@ picture is in this folder (``dmc_subchannel_place.png`` and
 ``okehampton_dmc_place.png``), and so is the routed partition (``dmc_subchannel_route.png``).
 The partition's routed rows differ in RTL. The second `partition-route`_ row misses by 180 ps
 on a path from ``rsp_room``, which `partition-room`_ removes; its slack is sign-off's, and it
-misses hold by 8.2 ps on input ports. The last two rows are sign-off's figures on the routed
-layouts of both levels, and `crossing-skew`_ holds the top's crossing-skew report.
-`partition-port-hold`_ pads the input ports' hold paths and
-strengthens the SRAMs' clock leaves, and its row is that record's run 2.
+misses hold by 8.2 ps on input ports. `partition-port-hold`_ pads the input ports' hold paths and
+strengthens the SRAMs' clock leaves, and its row is that record's run 2. The last three rows are
+sign-off's figures on the routed layouts: the partition, and the top before and after
+`top-clock-balance`_, whose record holds the other runs of that change. `crossing-skew`_ holds the
+top's crossing-skew report, before and after the balance.
 
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
@@ -70,3 +75,4 @@ strengthens the SRAMs' clock leaves, and its row is that record's run 2.
 .. _top-route: top-route.rst
 .. _signoff-runs: signoff-runs.rst
 .. _crossing-skew: crossing-skew.rst
+.. _top-clock-balance: top-clock-balance.rst

@@ -101,4 +101,88 @@ top's tree was balanced to it. The partition alone meets its 60 ps (26.1 ps) and
 is 249.8 ps against 120 ps. The next step is to balance the top's tree to the routed trunk, or to
 make the trunk faster, before the skew targets can be met.
 
+After the balance
+-----------------
+
+The same report on the top of `top-clock-balance`_ (run 10), whose tree is balanced on a first global
+route, again from ``make check-clocks-okehampton_dmc CLOCK_STAGE=6_final`` on the extracted
+layouts at SS::
+
+    dmc_subchannel alone ck_core: 13165 sinks, insertion min 302.1 mean 314.9 max 328.3 ps (target 650.0) ok
+    dmc_subchannel alone ck_half: 1092 sinks, insertion min 305.1 mean 312.8 max 318.5 ps (target 765.0) ok
+    dmc_subchannel alone ck_quarter: 221 sinks, insertion min 306.9 mean 310.9 max 313.4 ps (target 765.0) ok
+    dmc_subchannel within skew 26.1 ps across ck_core, ck_half, ck_quarter (limit 60.0 ps), earliest scan_lockup_5_0/CLK 302.1, latest u_gearbox.upper_data_q[217]$_DFFE_PP_/CLK 328.3 ok
+    okehampton_dmc own ck_core: 12381 sinks, insertion min 475.7 mean 810.1 max 839.5 ps (target 650.0) MISS
+    okehampton_dmc own ck_half: 4495 sinks, insertion min 796.1 mean 810.7 max 843.4 ps (target 765.0) MISS
+    okehampton_dmc own ck_quarter: 859 sinks, insertion min 813.5 mean 820.8 max 843.4 ps (target 765.0) MISS
+    u_sub0 clock pin arrival 482.9 ps
+    u_sub0 ck_core: 13165 sinks, insertion min 785.0 mean 797.8 max 811.2 ps (target 650.0) MISS
+    u_sub0 ck_half: 1092 sinks, insertion min 788.0 mean 795.7 max 801.4 ps (target 765.0) MISS
+    u_sub0 ck_quarter: 221 sinks, insertion min 789.8 mean 793.7 max 796.3 ps (target 765.0) MISS
+    u_sub1 clock pin arrival 498.1 ps
+    u_sub1 ck_core: 13165 sinks, insertion min 800.3 mean 813.1 max 826.4 ps (target 650.0) MISS
+    u_sub1 ck_half: 1092 sinks, insertion min 803.3 mean 810.9 max 816.7 ps (target 765.0) MISS
+    u_sub1 ck_quarter: 221 sinks, insertion min 805.0 mean 809.0 max 811.5 ps (target 765.0) MISS
+    u_sub2 clock pin arrival 483.6 ps
+    u_sub2 ck_core: 13165 sinks, insertion min 785.8 mean 798.6 max 811.9 ps (target 650.0) MISS
+    u_sub2 ck_half: 1092 sinks, insertion min 788.8 mean 796.4 max 802.2 ps (target 765.0) MISS
+    u_sub2 ck_quarter: 221 sinks, insertion min 790.5 mean 794.5 max 797.0 ps (target 765.0) MISS
+    u_sub3 clock pin arrival 475.7 ps
+    u_sub3 ck_core: 13165 sinks, insertion min 777.9 mean 790.6 max 804.0 ps (target 650.0) MISS
+    u_sub3 ck_half: 1092 sinks, insertion min 780.9 mean 788.5 max 794.3 ps (target 765.0) MISS
+    u_sub3 ck_quarter: 221 sinks, insertion min 782.6 mean 786.6 max 789.1 ps (target 765.0) MISS
+    35830 crossings between top and partition registers
+    boundary skew 110.9 ps (limit 120.0 ps), launch u_sub1/u_return.rsp_q[11]$_DFFE_PP_/CLK, capture u_egress3.entry_q[1][385]$_DFFE_PP_/CLK ok
+    FAIL dmc_subchannel alone ck_core insertion 328.3 ps, dmc_subchannel within skew 26.1 ps, okehampton_dmc own ck_core insertion 839.5 ps, u_sub0 ck_core insertion 811.2 ps, u_sub1 ck_core insertion 826.4 ps, u_sub2 ck_core insertion 811.9 ps, u_sub3 ck_core insertion 804.0 ps, boundary skew 110.9 ps
+
+Worst crossing of each port group::
+
+    partition side group   launch ps capture ps    skew  port
+    u_sub0   in   cfg         815.9      746.7    69.2  cfg_valid
+    u_sub0   in   div         803.9      748.6    55.3  div_sync
+    u_sub0   in   req         823.5      745.7    77.8  req_poison
+    u_sub0   in   rsp         814.0      746.4    67.6  rsp_room[3]
+    u_sub0   in   spr         803.7      747.8    55.9  spr_cmd_data[9]
+    u_sub0   in   sts         817.6      749.3    68.3  sts_sel[2]
+    u_sub0   out  req         793.6      696.5    97.1  req_ready
+    u_sub0   out  rsp         795.4      697.3    98.1  rsp_data[395]
+    u_sub0   out  spr         793.6      698.3    95.3  spr_ready
+    u_sub0   out  sts         796.3      706.1    90.2  sts_data[23]
+    u_sub1   in   cfg         833.9      761.9    72.0  cfg_valid
+    u_sub1   in   div         803.9      763.8    40.1  div_sync
+    u_sub1   in   req         823.3      760.9    62.4  req_row[0]
+    u_sub1   in   rsp         814.7      761.6    53.1  rsp_room[3]
+    u_sub1   in   spr         803.7      763.0    40.7  spr_cmd_data[9]
+    u_sub1   in   sts         839.8      764.5    75.3  sts_sel[2]
+    u_sub1   out  req         808.8      701.1   107.7  req_ready
+    u_sub1   out  rsp         807.3      696.4   110.9  rsp_ctl
+    u_sub1   out  spr         808.8      698.2   110.6  spr_ready
+    u_sub1   out  sts         811.1      706.0   105.1  sts_data[27]
+    u_sub2   in   cfg         843.1      747.4    95.7  cfg_valid
+    u_sub2   in   div         803.9      749.3    54.6  div_sync
+    u_sub2   in   req         817.2      746.8    70.4  req_row[6]
+    u_sub2   in   rsp         814.7      747.1    67.6  rsp_room[3]
+    u_sub2   in   spr         803.7      748.5    55.2  spr_cmd_data[9]
+    u_sub2   in   sts         826.2      750.0    76.2  sts_sel[2]
+    u_sub2   out  req         794.3      693.8   100.5  req_ready
+    u_sub2   out  rsp         795.5      697.2    98.3  rsp_data[452]
+    u_sub2   out  spr         794.3      698.2    96.1  spr_ready
+    u_sub2   out  sts         797.0      716.9    80.1  sts_data[22]
+    u_sub3   in   cfg         829.2      739.5    89.7  cfg_valid
+    u_sub3   in   div         803.9      741.4    62.5  div_sync
+    u_sub3   in   req         817.4      738.9    78.5  req_row[6]
+    u_sub3   in   rsp         813.4      739.1    74.3  rsp_room[1]
+    u_sub3   in   spr         803.7      740.6    63.1  spr_cmd_data[9]
+    u_sub3   in   sts         826.3      742.1    84.2  sts_sel[2]
+    u_sub3   out  req         786.4      692.6    93.8  req_ready
+    u_sub3   out  rsp         788.4      697.1    91.3  rsp_data[25]
+    u_sub3   out  spr         786.4      698.3    88.1  spr_ready
+    u_sub3   out  sts         789.1      716.5    72.6  sts_data[21]
+
+The boundary skew is now 110.9 ps, within the 120 ps, and the partitions' registers and the top's
+own sit within about 60 ps of each other. Every register is still 130 to 190 ps later than the
+specification's insertion delay allows, because the balance lets the top's tree wait for a trunk of
+476 to 498 ps.
+
 .. _top-route: top-route.rst
+.. _top-clock-balance: top-clock-balance.rst

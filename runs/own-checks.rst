@@ -21,7 +21,7 @@ check-clocks (``6_final``)   ck_core insertion 344.0 ps, skew 38.0 ps    PASS   
 check-flat (``6_final``)     setup +3.6 ps, hold -22.7 ps at SS          FAIL      the partition itself; without parasitics
                              (-14.9 ps at FF)                                      (``FLAT_STAGE=3_place``) it fails too
 check-idle                   24.4% (30.389 mW idle, 124.730 mW load)     FAIL      ``check-idle-case``: 40.0%
-check-slvt (``6_final.def``) 8.4% (7,147 of 84,665 cells)                PASS      ``check-slvt-case``: 50.0%
+check-slvt (``6_final``)     8.4% (7,147 of 84,665 cells)                PASS      ``check-slvt-case``: 50.0%
 ===========================  ==========================================  ========  =================================================
 
 Equivalence
@@ -69,7 +69,37 @@ Idle power is 7.6 mW a copy against 31.2 mW under load, so the ratio misses the 
 The cause is not yet known. The run took 55 minutes, most of it reading the two activity files
 (3.6 and 5.6 GB) once a copy.
 
+On the balanced top
+-------------------
+
+The top's own checks were run again on the top of `top-clock-balance`_ (run 10, sources of commit
+``cdb9954``) with the partition above. The scan check reads the chain description that now lists
+the partitions' 32 chains beside the top's eight, and it watches each partition copy's scan pins,
+so that an entry naming the wrong partition chain fails.
+
+================================  ================================================  ========  ==============================================
+Check                             Figure on the top                                 Verdict   Bad input that made it fail
+================================  ================================================  ========  ==============================================
+check-scan (``3_place.v``)        40 of 40 chains intact, 75,578 flops              PASS      a copy of the description whose chain 5 names
+                                                                                              chain 6 of ``u_sub0``: 39 of 40 intact;
+                                                                                              ``check-scan-case-nested``: 0 of 2
+check-clocks (``6_final``)        boundary skew 110.9 ps; registers 776 to 843 ps   FAIL      ``check-clocks-case``, as before
+check-flat (``6_final``)          setup -242.6 ps at SS (func); hold +21.5 ps at    FAIL      as before
+                                  SS and +4.2 ps at FF (func), -36.4 ps at FF
+                                  (shift)
+check-slvt (``6_final.v``)        18.2% (25,675 of 141,273 cells)                   PASS      ``check-slvt-case``, as before
+check-reset (netlist)             29 of 29 control outputs known, from the          PASS      ``check-reset-case``, as before
+                                  synthesized netlists of both levels
+check-floorplan                   8 own chains and 32 partition chains passed       PASS      a description naming ``u_sub7``: scan_links
+                                  through                                                     fails
+================================  ================================================  ========  ==============================================
+
+Flat timing read setup -593 ps and hold -490 ps at SS before the balance.
+
 Not run
 -------
 
-The top's equivalence, scan, reset, clock, flat and idle checks wait for the top's layout.
+The idle ratio was not run on the routed top, and the four-state reset check not on its routed
+netlist. The top's equivalence check runs in CI.
+
+.. _top-clock-balance: top-clock-balance.rst

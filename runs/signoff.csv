@@ -7,8 +7,30 @@ dmc_subchannel,bench_read_lines_per_kcycle,1000
 dmc_subchannel,cell_area_um2,12257.6
 dmc_subchannel,core_area_um2,29133
 dmc_subchannel,die_area_um2,29916.3
+dmc_subchannel,excepted_endpoints,0
+dmc_subchannel,exceptions,4
 dmc_subchannel,hold_slack_ns,0.001881
 dmc_subchannel,period_ns,0.952381
+dmc_subchannel,power_mw,70.406
 dmc_subchannel,setup_slack_ns,0.001096
 dmc_subchannel,synth_cells,70190
+dmc_subchannel,timed_endpoints,61868
 dmc_subchannel,wire_length_um,703655
+okehampton_dmc,bench_act_latency_cycles,4
+okehampton_dmc,bench_idle_end_ns,14962
+okehampton_dmc,bench_idle_start_ns,2105
+okehampton_dmc,bench_random_lines_per_kcycle,292
+okehampton_dmc,bench_read_lines_per_kcycle,1000
+okehampton_dmc,cell_area_um2,17705.3
+okehampton_dmc,core_area_um2,222385
+okehampton_dmc,die_area_um2,224771
+okehampton_dmc,excepted_endpoints,140
+okehampton_dmc,exceptions,12
+okehampton_dmc,hold_slack_ns,-0.005762
+okehampton_dmc,max_delays_ns,0.952381
+okehampton_dmc,period_ns,0.952381
+okehampton_dmc,power_mw,103.197
+okehampton_dmc,setup_slack_ns,-0.105969
+okehampton_dmc,synth_cells,70506
+okehampton_dmc,timed_endpoints,87408
+okehampton_dmc,wire_length_um,2.83411e+06
