@@ -16,7 +16,10 @@ gave each figure.
 ## Targets and results
 
 The RTL is frozen at commit `d908dd9`. The partition's layout was built from the sources of commit
-`772b7f0` and is unchanged since. The top's layout was built from the sources of commit `cdb9954`
+`772b7f0`. Since then its placement hook (`flow/scripts/scan_stitch.tcl`) has gained the step that
+describes the partitions' chains at the top, which the partition level skips, so `make` will place
+the partition again; that rebuild was not run, and the partition's figures are those of the layout
+of `772b7f0`. The top's layout was built from the sources of commit `cdb9954`
 (`runs/top-clock-balance.rst`, run 10); later commits change only checks and documents. Timing is
 sign-off's, on the routed layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with
 the 5% derates and the specification's uncertainty, in the functional and shift modes. The top's
