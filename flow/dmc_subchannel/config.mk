@@ -60,6 +60,12 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/clock_tree_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 4
 
+# Seeds
+# Placement and routing repeat exactly at a fixed thread count (eight, set in the tools' make include), so the
+# two seeds are stated here rather than left to the defaults.
+export GLOBAL_PLACEMENT_ARGS = -random_seed 1
+export OR_SEED = 1
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

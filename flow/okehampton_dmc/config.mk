@@ -65,6 +65,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# Seeds
+# Placement and routing repeat exactly at a fixed thread count (eight, set in the tools' make include), so the
+# two seeds are stated here rather than left to the defaults.
+export GLOBAL_PLACEMENT_ARGS = -random_seed 1
+export OR_SEED = 1
+
 # Routing layers
 # Signals stop at M7, which alone crosses the partitions; M8 and M9 carry the supply mesh.
 export MIN_ROUTING_LAYER = M2
