@@ -634,6 +634,30 @@ with the activity of the ``test=workload`` run. Idle standard-cell power (refres
 below 15% of full load. The root gates, a clock tree with few buffers before them and a small share of
 SLVT cells serve that. SLVT is used only where timing needs it, at most 35% of cells.
 
+Grid over the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes each SRAM's power as its Liberty power at the workload's activity plus the figure in
+the table above, so a ``fakeram7_64x28`` draws about 4 mW (5.7 mA at 0.7 V) and a ``fakeram7_256x32``
+about 5 mW. A ``fakeram7_64x28`` has eight VDD pins and eight VSS pins on M4, 14.5 um long and
+0.768 um apart. The core's M5 straps, at a 5.4 um pitch, cross it only three times, which gives 24
+V4 cuts for the whole current and M5 straps of 0.12 um (3.9 ohm per um) that carry 1.9 mA each.
+That path alone took 11.3 mV in the partition, more than the level's 10.5 mV.
+
+The table SRAMs of the partition and the top's log SRAM therefore get M5 straps of their own at a
+1.08 um pitch, joined to their M4 pins and to the M6 straps above them. Thirteen straps cross a
+``fakeram7_64x28``, which gives 104 cuts (0.11 ohm, under 1 mV) and straps that each carry under
+0.5 mA for at most half an M6 pitch. At the top the current must also rise from M6 to the mesh, and
+the M7 straps at a 21.6 um pitch are too sparse for one SRAM at the north edge of the west column.
+The copy progress SRAM therefore has its own stack (M6 straps at 1.08 um, M7 at 2.4 um and M8 at
+3.2 um over it, joined to the M9 straps that cross it).
+
+The M8 straps run east to west in pairs (VSS, then VDD, 4.8 um together). Their pitch is fitted to
+the core's height, so that a pair lies along each edge: with N = ceil((H - 4.8) / 21.6) + 1 pairs
+over a core of height H, the pitch is (H - 4.8) / (N - 1), about 21.45 um on the top. With the
+fixed 21.6 um pitch the last VDD strap fell 20 um short of the north edge, and the rows there were
+fed over M7 alone.
+
 Verification
 ------------
 

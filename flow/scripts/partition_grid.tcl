@@ -17,6 +17,14 @@ add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
-# Join the SRAMs' M4 pins to the M5 straps above them
-define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {2.0 2.0 2.0 2.0}
+# Join the line buffers' M4 pins to the M5 straps above them
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+
+# Cross the table SRAMs with M5 straps at 1.08 um, joined to the M6 straps over them
+# A repair table SRAM draws up to 5.7 mA at sign-off's workload power, and through the three M5 straps of the
+# 5.4 um pitch it dropped 11.3 mV. The narrow halo keeps the rails beside it on the core's straps.
+define_pdn_grid -name table_sram_grid -voltage_domains CORE -macro -cells {fakeram7_64x28 fakeram7_256x32} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid table_sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid table_sram_grid -layers {M4 M5}
+add_pdn_connect -grid table_sram_grid -layers {M5 M6}

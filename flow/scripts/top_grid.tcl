@@ -12,19 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # V6 and V8 cuts are spread with -cut_pitch, because the default arrays break the kit's via spacing there.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 
-# Centre the M8 straps on the core's height, so that one runs along each edge
-# With a fixed offset the last strap fell off the core's north edge, and the west column's top SRAM
-# was fed over 22 um of M7 strap (25 mV of drop).
+# Fit the M8 pairs to the core's height, so that both nets have a strap along each edge
+# A pair (VSS, VDD) is 4.8 um wide. With a fixed 21.6 um pitch the north edge had only a VSS strap, and the
+# west column's top SRAM was fed over 20 um of M7 (27 mV of drop).
 set core [[ord::get_db_block] getCoreArea]
 set core_height [expr {([$core yMax] - [$core yMin]) / double([ord::microns_to_dbu 1.0])}]
-set mesh_room [expr {$core_height - 1.6}]
-set mesh_offset [format %.3f [expr {($mesh_room - 21.6 * floor($mesh_room / 21.6)) / 2.0}]]
+set mesh_pairs [expr {int(ceil(($core_height - 4.8) / 21.6)) + 1}]
+set mesh_pitch [expr {floor(($core_height - 4.8) / ($mesh_pairs - 1) * 1000.0) / 1000.0}]
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $mesh_offset
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 0
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
@@ -33,9 +33,28 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the SRAMs' M4 pins to the M5 straps across them
-define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {2.0 2.0 2.0 2.0}
+# Join the line buffers' M4 pins to the M5 straps across them
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+
+# Cross the log SRAM with M5 straps at 1.08 um
+define_pdn_grid -name log_sram_grid -voltage_domains CORE -macro -cells {fakeram7_2048x39} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid log_sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid log_sram_grid -layers {M4 M5}
+add_pdn_connect -grid log_sram_grid -layers {M5 M6}
+
+# Give the progress SRAM a stack of its own from its M4 pins up to the M9 straps
+# Its 5.7 mA otherwise reached the M8 mesh over one M7 strap and 10 um of it.
+define_pdn_grid -name progress_sram_grid -voltage_domains CORE -macro -cells {fakeram7_64x28} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid progress_sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid progress_sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.2
+add_pdn_stripe -grid progress_sram_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 2.4 -offset 0.3
+add_pdn_stripe -grid progress_sram_grid -layer M8 -width 1.0 -spacing 0.6 -pitch 3.2 -offset 0.2
+add_pdn_connect -grid progress_sram_grid -layers {M4 M5}
+add_pdn_connect -grid progress_sram_grid -layers {M5 M6}
+add_pdn_connect -grid progress_sram_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid progress_sram_grid -layers {M7 M8}
+add_pdn_connect -grid progress_sram_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join each partition's M6 straps to the M7 straps that cross it
 define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells {dmc_subchannel} -halo {0.5 0.5 0.5 0.5}
