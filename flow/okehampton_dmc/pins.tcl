@@ -5,8 +5,15 @@ set partition [[ord::get_db] findMaster dmc_subchannel]
 set partition_width [ord::dbu_to_microns [$partition getWidth]]
 set column_right [expr {[ord::dbu_to_microns [$core xMin]] + 55.0}]
 
-# Put the control and test pins and AXI4-Lite on the west edge
-set_io_pin_constraint -region left:* -pin_names {axil_* ck_core ck_scan rst_core_n rst_half_n rst_quarter_n div_sync test_mode scan_en scan_in* scan_out* ck_half_phase}
+# Place the clock pins on the west edge, level with the band under the partitions
+# The trunk to the partitions' clock pins runs along that band.
+set die [[ord::get_db_block] getDieArea]
+set clock_y [expr {[ord::dbu_to_microns [$core yMin]] + $::env(TOP_SOUTH_BAND) / 2.0}]
+place_pin -pin_name ck_core -layer M4 -location [list [ord::dbu_to_microns [$die xMin]] $clock_y] -force_to_die_boundary
+place_pin -pin_name ck_scan -layer M4 -location [list [ord::dbu_to_microns [$die xMin]] [expr {$clock_y + 0.864}]] -force_to_die_boundary
+
+# Put the other control and test pins and AXI4-Lite on the west edge
+set_io_pin_constraint -region left:* -pin_names {axil_* rst_core_n rst_half_n rst_quarter_n div_sync test_mode scan_en scan_in* scan_out* ck_half_phase}
 
 # Put each lane above its partition and each DFI below it
 # The span is the placed partition's where it stands already. It is narrowed by 0.2 um at each end,

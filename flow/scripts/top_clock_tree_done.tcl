@@ -112,10 +112,16 @@ proc run_trunk {master name net from_x to_x y} {
     return $net
 }
 
-# Run the trunk along the strip's south rows, 3 um above the partitions
-# It starts at the mux, runs to the middle of the row and splits there into two branches, each of which
-# splits again between the pins of two partitions.
-set trunk_y [expr {$pin_y + [ord::microns_to_dbu 3.0]}]
+# Run the trunk 3 um outside the partitions' clock pins
+# With the pins on the partitions' south edges that is the middle of the band under them, where no signal
+# wiring runs east to west. The trunk starts at the mux, runs to the middle of the row and splits there into
+# two branches, each of which splits again between the pins of two partitions.
+set partition_box [[$block findInst [lindex $::trunk_partitions 0]] getBBox]
+if {$pin_y < ([$partition_box yMin] + [$partition_box yMax]) / 2} {
+    set trunk_y [expr {$pin_y - [ord::microns_to_dbu 3.0]}]
+} else {
+    set trunk_y [expr {$pin_y + [ord::microns_to_dbu 3.0]}]
+}
 set center_x [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}]
 set left_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
 set right_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
@@ -134,10 +140,21 @@ foreach name $::trunk_partitions x $pin_x branch [list $left_net $left_net $righ
 set trunk_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] trunk_*]]
 puts "top_clock_tree_done: trunk of $trunk_count buffers to [join $::trunk_partitions {, }]"
 
-# Leave the trunk at the default width and spacing
-# With double width and spacing on M6 the router found no straight run in the strip's south rows, and the
-# segments came out 1.5 to 2.1 times their length at global route (trunk 250 ps placed, 800 ps routed).
-# The clock layer range keeps the trunk on M6 and M7.
+# Give the trunk wide wires on M6 and M7
+# 0.16 um is the first wide width that the layers' width table allows, and wires from 0.033 um up need
+# 0.072 um spacing. It has a fifth of the default width's resistance for about 1.4 times its capacitance,
+# which the 100 um steps above turn into about 15 ps less a step. The band carries no other wiring along
+# the trunk, so the wide wires can run straight; in the strip's south rows they had found no straight run.
+# The short nets from the pin buffers to the partitions' pins keep the default rule.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+set trunk_nets 0
+foreach inst [$block getInsts] {
+    if {[string match trunk_* [$inst getName]] && ![string match trunk_pin_* [$inst getName]]} {
+        assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+        incr trunk_nets
+    }
+}
+puts "top_clock_tree_done: $trunk_nets trunk nets on wide wires"
 detailed_placement
 
 # Return the mean late arrival over a set of clock pins
