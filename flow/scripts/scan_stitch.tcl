@@ -329,16 +329,28 @@ if {[info exists ::env(PARTITION_SCAN_CHAINS_JSON)]} {
 }
 
 # Buffer scan_en as a tree of square tiles
-# Placement then sees the enable as a tree from the start. Repair later resizes and rebuffers it.
-proc buffer_tiles {sinks tile master prefix} {
+# Placement then sees the enable as a tree from the start. The flow holds scan_en constant, so no later repair
+# sees its slew, and each buffer must meet the slew limit as built: a tile with more loads than a buffer
+# drives is split into strips along x.
+proc buffer_tiles {sinks tile master prefix {most 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set size [ord::microns_to_dbu $tile]
-    set groups [dict create]
+    set tiles [dict create]
     foreach sink $sinks {
         lassign [$sink getAvgXY] found x y
         set key [expr {($x - [$core xMin]) / $size}],[expr {($y - [$core yMin]) / $size}]
-        dict lappend groups $key $sink
+        dict lappend tiles $key [list $x $sink]
+    }
+    set groups [dict create]
+    dict for {key members} $tiles {
+        set members [lsort -integer -index 0 $members]
+        set parts [expr {$most > 0 ? int(ceil([llength $members] / double($most))) : 1}]
+        set share [expr {int(ceil([llength $members] / double($parts)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set chunk [lrange $members [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+            dict set groups $key.$part [lmap member $chunk {lindex $member 1}]
+        }
     }
     set inputs {}
     set number 0
@@ -371,9 +383,11 @@ set sinks {}
 foreach iterm [$enable_net getITerms] {
     lappend sinks $iterm
 }
-set level_inputs [buffer_tiles $sinks 14.0 BUFx4f_ASAP7_75t_R scan_en_leaf]
+# Drive at most 24 enable pins from each leaf
+# 24 pins and their tile's wire load a BUFx4f with about 35 fF, well inside the slew limit at SS.
+set level_inputs [buffer_tiles $sinks 14.0 BUFx4f_ASAP7_75t_R scan_en_leaf 24]
 puts "scan_stitch: scan_en has [llength $sinks] pins under [llength $level_inputs] leaf buffers"
-set level_inputs [buffer_tiles $level_inputs 56.0 BUFx8_ASAP7_75t_R scan_en_branch]
+set level_inputs [buffer_tiles $level_inputs 56.0 BUFx8_ASAP7_75t_R scan_en_branch 24]
 set level_inputs [buffer_tiles $level_inputs 200.0 BUFx12f_ASAP7_75t_R scan_en_root]
 foreach input $level_inputs {
     $input connect $enable_net
