@@ -27,11 +27,11 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*
 LAYOUT_CTS_ARGS = -max_skew 40 -max_sink_slew 70 -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Stage settings and the routed repair, at the top only
+# Stage settings and the routed repair, at both levels
 # The top's clock balance at global route needs estimates that follow the extraction rules. The partition's
-# layout was signed off without these settings and keeps them until it is laid out again.
-layout_top_settings = $(if $(filter $(TOP),$(1)),LAYER_PARASITICS_FILE=$(CURDIR)/tools/stage_setup.tcl \
-  ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl)
+# estimates passed hold at its sparing port by 4 ps where sign-off, on the extracted wires, found -16 ps.
+layout_stage_settings = LAYER_PARASITICS_FILE=$(CURDIR)/tools/stage_setup.tcl \
+  ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
 
 # $(call layout_stages,LEVEL,TARGETS)
 define layout_stages
@@ -39,7 +39,7 @@ define layout_stages
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/$(1) \
 	  PROJECT_ROOT=$(CURDIR) PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
 	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
-	  CLOCK_TREE_REPAIR_TCL=$(CURDIR)/tools/clock_tree_repair.tcl $(call layout_top_settings,$(1)) \
+	  CLOCK_TREE_REPAIR_TCL=$(CURDIR)/tools/clock_tree_repair.tcl $(layout_stage_settings) \
 	  $(2) > $(CURDIR)/$(FLOW_DIR)/$(1)/$(lastword $(2)).log 2>&1 \
 	  || (tail -30 $(CURDIR)/$(FLOW_DIR)/$(1)/$(lastword $(2)).log; false)
 endef
