@@ -78,4 +78,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan_done.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placement_done.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/detail_route_done.tcl
 export POST_FILLCELL_TCL = $(PROJECT_ROOT)/flow/scripts/route_done.tcl
