@@ -5,6 +5,7 @@ Each row is a fault found in the plan or the design, with the case that shows it
 severity, the fix taken into the design and the run or check that covers it. Rows R1 to R18 came from
 the review of the plan, and rows S1 to S6 from a second reading of the fixed plan. Rows I1 to I12 were
 found while the RTL, the models and the testbench were built, and each changes a rule of the plan.
+Row I13 came from the sign-off of the routed top.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -273,7 +274,24 @@ No requirement was eased by any fix.
      - test=repair
    * - I12
      - The arbiter gives the sparing controller only the bus A slots that lanes 0 and 1 leave
-       free, with no share of one slot in 16 ``ck_half`` cycles.
+       free. Its refusal count forced a slot only after 15 refusals, so with the cycle in which a
+       granted slot is on the bus the controller got one slot in 17 ``ck_half`` cycles, not 16.
      - medium
-     - Open. Sustained traffic on lanes 0 and 1 can hold a job back.
-     - not covered
+     - After 14 refusals in a row the arbiter withholds lane 0, and one host grant of the
+       controller's partition if the lanes would fill it, so the controller takes slot 0. A
+       request is granted by the 15th edge at which its partition has room and a reserved credit,
+       and a spare job ends within 3,600 ``ck_half`` cycles under full load on lanes 0 and 1.
+     - test=copy (full-load job), arbiter assertion on the wait
+   * - I13
+     - The routed top missed setup by 106.0 ps at SS on 3,134 endpoints. Its worst paths crossed
+       450 to 707 um of the die in one ``ck_core`` cycle: ``u_sub3``'s response data into the copy
+       buffer, the sparing commands to ``u_sub3``, the responses of ``u_sub3`` and ``u_sub0`` into
+       the egress FIFOs of far lanes, and the controller's partition select out to the event
+       capture registers and back.
+     - high
+     - A register stage on each response bus, a response register in the sparing controller in
+       front of the copy buffer, a command stage beside each partition, and event capture gated by
+       the active partition beside the pins. The egress room counts the responses in a stage as
+       taken. Responses of partitions 0 and 2 reach the host one ``ck_half`` cycle later.
+     - all twelve runs (test=workload, test=random, test=copy), reference model of the egress
+       room, top synthesis. Timing of a new layout not yet run.

@@ -403,9 +403,11 @@ or in the line it has just placed in one. The partition fills its output entries
 line or write completion, whether or not the lane has room. It offers the older entry, unless that
 entry's lane had no room at the previous edge while the other entry's lane had.
 
-Each lane's egress FIFO holds three responses. At the end of the first ``ck_core`` cycle after an
-edge it counts its free entries, less the responses launched to it at that edge, plus the entry its
-egress register will take at the next edge. It gives one entry each first to the partitions whose
+Each lane's egress FIFO holds three responses. A response reaches it through the register stage
+of its response bus, one ``ck_core`` cycle after its bus slot. At the end of the first ``ck_core``
+cycle after an edge the FIFO counts its free entries, less the responses that the stages hold for it
+in that cycle and those launched to it at that edge, plus the entry its egress register will take at
+the next edge. It gives one entry each first to the partitions whose
 ``rsp_want`` bit for the lane was set at the edge, and then to the others. Within each group the
 order starts at a partition that moves on by one after every grant that leaves some partition
 without room. The room given never exceeds the free entries, so no response is dropped or
@@ -798,6 +800,11 @@ A request accepted at ``host_reqN`` at ck_half edge ``c0`` is first valid at the
 pins at ``ck_core`` edge ``c0 + 2`` for lanes 0 and 2 (bus slot 0) and ``c0 + 3`` for lanes 1 and 3
 (bus slot 1), when no other request contends for the lane bus or the request FIFO.
 
+A response that a partition launches at ck_half edge ``e`` is valid at ``host_rspN`` from ck_half
+edge ``e + 4`` at the earliest, whichever partition sends it. It reaches the lane's egress FIFO at
+``e + 2`` from partitions 0 and 2 and at ``e + 3`` from partitions 1 and 3, and the lane's egress
+register takes the FIFO's head at the next ck_half edge.
+
 A read that finds its partition idle, its bank precharged and the bank's timers expired, with early
 activate enabled, no refresh due and no restart, has its ACT on the DFI at most 6 ``ck_core`` cycles
 after the first edge at which it is valid at the ``req_`` pins. The ACT is counted at the cycle in
@@ -861,8 +868,13 @@ of a lane. A read returns the data of the last write that takes effect before it
        other response, so the other lanes can wait too. No response is dropped.
    * - Sparing controller against the lanes
      - The controller takes a bus A slot that lanes 0 and 1 leave free, against a reserved
-       credit. It has no fixed share of the slots, so traffic on lanes 0 and 1 that is granted
-       at every ck_half edge holds a job back until a slot is left free.
+       credit. After it has been refused at 14 ck_half edges in a row, lane 0 gets no grant at the
+       next edge and the controller takes its slot, as long as its partition has a request FIFO
+       entry and a reserved credit free. A request of lane 0 can wait one edge more for this, and
+       so can a request of another lane to that partition when it has a single free entry. The
+       controller gets at least one slot in every 16 ``ck_half`` cycles. A 64-line spare job
+       under full load on lanes 0 and 1 ends within 3,600 ``ck_half`` cycles of its ``JOB``
+       write when no host traffic goes to its partition.
    * - div_sync restart against bursts in flight
      - Bursts in flight complete. No RD or WR is issued and no ``ck_half`` port transfers during the
        restart. Accepted requests complete after it.
@@ -906,9 +918,11 @@ both high, and the controller holds it until then. ``spr_ready`` is a register a
   ``REPAIR_WRITE``.
 
 Before ``REBUILD_DONE`` no request is queued, so once the clear is over the partition takes a table
-write in every cycle. Other commands are taken one per cycle. The top's sparing controller holds
-``spr_cmd_valid`` low for at least one cycle after each take, and acts on an event in the cycle after
-its pulse.
+write in every cycle. Other commands are taken one per cycle. At the top, ``spr_cmd_`` is driven
+from a register stage beside each partition, which reports each take to the sparing controller one
+cycle later. The controller sends its next command, to any partition, only after every take has been
+reported, so ``spr_cmd_valid`` stays low for at least three cycles after each take. The controller
+acts on an event in the cycle after its pulse.
 
 Events are one-cycle pulses of ``spr_evt_valid``, at most one per cycle. When several are due they
 leave in the order ``COPY_LINE_DONE``, ``COPY_READ_ENTERED``, ``PPR_DONE``, ``DRAINED``, and none is

@@ -251,19 +251,139 @@ partition returns credits on ``req_credit_host`` and ``req_credit_ctl`` as entri
 request therefore does not wait at the ``req_`` pins, and copy requests cannot queue behind blocked host
 requests.
 
-Responses return the same way, partitions 0 and 1 on response bus A and 2 and 3 on B, into an egress
-FIFO of three entries for each lane. Each partition tells the top, on ``rsp_want``, which lanes it
-holds a response for, and each lane gives its free entries first to those partitions. A partition
-therefore returns any ready line, not only the oldest, and one response per ``ck_half`` cycle when
-the lanes keep up. The request FIFOs hold two entries. At these depths the ``test=workload`` run
-returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition and ``test=random`` about
-300, which row misses limit (run record Sustained read rate). Two egress entries give only 687 on
-the workload.
+Responses return the same way, partitions 0 and 1 on response bus A and 2 and 3 on B. Each response
+bus ends in a register stage on ``ck_core`` that takes the bus in every cycle, and the egress FIFOs
+and the sparing controller load from the two stages, not from the buses. A response therefore
+reaches its egress FIFO one ``ck_core`` cycle after its slot. Each lane has an egress FIFO of three
+entries, which loads a response from either stage in any cycle. Each partition tells the top, on
+``rsp_want``, which lanes it holds a response for, and each lane gives its free entries first to
+those partitions. A partition therefore returns any ready line, not only the oldest, and one response
+per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries. At these depths the
+``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition and
+``test=random`` about 300, which row misses limit (run record Sustained read rate). Two egress
+entries give only 687 on the workload.
+
+A lane decides the room for the next ck_half edge at the end of the first ``ck_core`` cycle after an
+edge, from its own count, the pop of that cycle, the responses that the partitions launched to it at
+the edge, the responses that a stage holds for it in that cycle, and the entry that its egress
+register will take at the next edge. Because a stage holds a response for one cycle more, the
+responses in it are counted as taken, and the room never exceeds the entries that are free when
+the responses land.
 
 The sparing controller is a fifth requester and a fifth response destination. It sits in the west
-column and uses request bus A. It takes a slot of that bus that lanes 0 and 1 leave free, against
-the partition's reserved credits. It has no fixed share of one slot in every 16 ``ck_half`` cycles,
-so sustained traffic on lanes 0 and 1 can hold a job back.
+column and uses request bus A, against the partition's reserved credits. It takes a slot of that bus
+that lanes 0 and 1 leave free, and the arbiter guarantees it a share of the slots. The arbiter counts
+the ck_half edges at which the controller presents a request and gets no grant. At the edge after 14
+such refusals it grants no request of lane 0, and leaves one grant of the controller's partition
+unused if the lanes would take them all, so the controller takes slot 0. A controller request is
+therefore granted at the latest at the 15th edge at which it is presented with a free request FIFO
+entry and a reserved credit at its partition. The controller presents its next request one
+``ck_half`` cycle after a grant, because its offer steps only when the slot has been on the bus, so it
+gets at least one slot in every 16 ``ck_half`` cycles however busy lanes 0 and 1 are. Lane 0 loses at
+most one grant in 16 ``ck_half`` cycles. Another lane loses one only when it asks for the
+controller's partition at an edge where that partition has a single free request FIFO entry.
+
+Register stages across the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions stand in a row along the south edge, and the west column is 600 to 700 um from
+``u_sub3``. The placed top of commit ``cdb9954`` had paths of 450 to 707 um in one ``ck_core``
+cycle, and sign-off missed setup by 106.0 ps at SS on 3,134 endpoints (design review I13). The
+paths and the stages that break them are listed below, with each path's longest placed length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Path
+     - Length
+     - Stage
+   * - ``u_subN/rsp_data`` and ``rsp_valid`` to the copy buffer, to ``poison_q`` and to the
+       controller's response counters
+     - 707 um
+     - The response bus stages, then a response register in the controller in front of the copy
+       buffer. The controller selects the bus of the active job's partition before that register.
+   * - ``response_b_second_q`` and ``state_q`` to the copy buffer
+     - 510 um
+     - The same response register, so the buffer's write data and enables come from the west column
+   * - ``partition_q`` to ``copied_q``, ``progress_dirty_q``, ``write_busy_q`` and ``ppr_done_q``
+     - 569 um
+     - Each event capture register beside a partition takes an event only while its partition
+       holds the active job, from a registered copy of that select. The controller combines the
+       four captures, so its partition select no longer reaches out to them.
+   * - ``command_*_q`` to ``u_sub3/spr_cmd_*``
+     - 541 um
+     - A command stage beside each partition, driven only to that partition
+   * - ``u_subN/rsp_lane`` and ``rsp_valid`` to the egress FIFO entries of far lanes
+     - 480 um
+     - The response bus stages. The entries' write enables and pointers come from the stage bits.
+
+Each leg is then register to register with no more than a multiplexer or an enable between, and
+the legs that start at a partition pin end at a stage in the strip. The stages cost these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Stage
+     - Registers
+     - Reset
+   * - Response bus stages, two of 526 bits
+     - 1,052
+     - valid bit, by ``rst_core``
+   * - Controller response register (valid, write, poison, line and 512 data bits)
+     - 521
+     - valid bit, by ``rst_core``
+   * - Command stages, four of 67 bits, with a taken flag each
+     - 272
+     - valid and taken, by ``rst_core``
+   * - Event selects beside the partitions
+     - 4
+     - by ``rst_core``
+
+The stages take their inputs in every cycle and have no load enable, so each bit costs about one
+cell. Only the command stage's valid bit and the controller's pending flags follow a handshake.
+
+A command stage copies the controller's command register in every cycle and sets its valid bit on a
+one-cycle send pulse. The partition takes the command from the stage, and the stage reports the take
+to the controller one cycle later. The controller keeps a pending flag per partition and sends its
+next command only once every flag is clear, so the command register does not change while a stage
+holds a command. A command therefore reaches the partition one cycle later than before, and the
+controller can send one command every four cycles instead of every two. A warm rebuild sends one
+command per valid log entry, so it takes two more cycles for each of them.
+
+The stages change these latencies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Latency
+     - ``ck_core`` cycles
+     - ``ck_half`` cycles
+   * - Response of partitions 0 and 2, launch to ``host_rspN_valid``
+     - 2 to 4
+     - 1 to 2
+   * - Response of partitions 1 and 3, launch to ``host_rspN_valid``
+     - 4, unchanged
+     - 2, unchanged
+   * - Controller response, launch to the copy buffer write
+     - 1 to 3, from slot 0 or 1
+     - 
+   * - Sparing command, send to the partition's take
+     - 1 to 2, at the least
+     - 
+   * - Sparing command, send to the next send
+     - 2 to 4, at the least
+     - 
+   * - Sparing event, pulse to the controller
+     - 1, unchanged
+     - 
+
+The request direction, the host credits, the activate latency and the read rate are unchanged. The
+stages make no transfer of their own during a ``div_sync`` restart. A response stage holds only what
+its bus carried in a slot, in the cycle after that slot, and the bus carries nothing outside its
+slots.
 
 The registers sit behind a 32-bit AXI4-Lite slave on ``ck_half`` and are held on ``ck_quarter``. Each
 partition keeps a copy of the configuration registers it uses, written over the narrow
@@ -304,6 +424,44 @@ A repair job runs as follows:
 
 A line written with its poison flag set gets a check pattern that decodes as uncorrectable, so a copy
 never turns bad data into good.
+
+A spare job makes progress however busy the lanes are, because the controller's slot share bounds
+every wait for the lane bus. The bound below holds with lanes 0 and 1 granted at every ck_half edge,
+with no host traffic to the job's partition, and with the reset values of the timing registers. It
+counts from the ``JOB`` write to the end of the job, in ``ck_half`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Step
+     - ``ck_half`` cycles
+   * - Slot of each copy read, 64 x 16
+     - 1,024
+   * - Slot of each copy write, 64 x 16
+     - 1,024
+   * - Each copy write from its slot to the controller's next request, 64 x 16. That is the
+       request FIFO and gearbox (3 ``ck_core`` cycles), queue entry and a WR on its parity (4), CWL
+       and the burst (19), ``COPY_LINE_DONE`` to the controller (2), and the buffer read and the
+       registered offer (3), 31 ``ck_core`` cycles in all.
+     - 1,024
+   * - Each batch turn, 2 x 60. The last copy read waits for PRE after tWR, ACT and CL, and its data
+       takes the response path (about 75 ``ck_core`` cycles). The first copy write then waits for
+       tRTP, PRE and ACT of the spare row (about 42).
+     - 120
+   * - Two refreshes, each PREab, tRP and tRFC (about 330 ``ck_core`` cycles)
+     - 340
+   * - Job start and end: the queue and progress reads, two log reads and a log write, three progress
+       writes and four sparing commands of four cycles each (about 80 ``ck_core`` cycles)
+     - 40
+   * - Total
+     - 3,572
+
+A 64-line spare job therefore ends within 3,600 ``ck_half`` cycles (7,200 ``ck_core`` cycles) of
+its ``JOB`` write under full load on lanes 0 and 1. Every refused request lasts 14 ``ck_half``
+cycles rather than 16, so the bound holds with 128 cycles to spare for the polling of
+``JOB_STATUS``. Without the share, the lanes would hold the job back for as long as they keep both
+slots busy.
 
 The master remap log (``fakeram7_2048x39``) holds one entry for each of the four partitions' 512 remap
 table entries, at index ``{partition, way, set}``, as 32 data bits with 7 SEC-DED check bits. The
@@ -529,12 +687,11 @@ as unshared, about 550 ps on each side.
    * - Margin
      - 66.31
 
-On the top's side of the host ports, the partition outputs that the top's logic counts with are
-copied into registers beside the partition's pins at every ``ck_core`` edge. These are
-``req_credit_host``, ``req_credit_ctl`` and the valid, control and lane bits of the response. They
-change only at a ck_half edge and are used only at the next one, so the copy taken one ``ck_core``
-cycle after the edge holds the same value. The arbiter's credit counts and the egress FIFOs'
-pointers and counts work from the copies, so they stay exact and no latency is added.
+On the top's side of the host ports, ``req_credit_host`` and ``req_credit_ctl`` are copied into
+registers beside the partition's pins at every ``ck_core`` edge. They change only at a ck_half edge
+and are used only at the next one, so the copy taken one ``ck_core`` cycle after the edge holds the
+same value. The arbiter's credit counts work from the copies, so they stay exact and no latency is
+added.
 
 ``req_ready`` comes from a ``ck_core`` register in the partition. The request FIFOs take it at the
 pins, because the partition samples their head with the value of the last cycle. The arbiter takes
@@ -542,17 +699,14 @@ the copy, which can only lag conservatively. A rise seen one cycle late leaves a
 for one edge, and the pin falls only in a reset or at the start of a restart, when the arbiter
 grants nothing.
 
-The sparing events (``spr_evt_``) are copied the same way and reach the sparing controller one
-cycle later. ``spr_ready`` only clears the controller's command valid bits, and the next command
-follows one cycle after the take.
+The sparing events (``spr_evt_``) are copied the same way, each only while its partition holds the
+active job, and reach the sparing controller one cycle later. ``spr_ready`` is taken by the command
+stage beside the partition.
 
 Three paths still start at a partition pin and pass logic in the top before a register:
 
-* The response data, tag and valid bits load the egress FIFO entries and the copy buffer from the
-  response buses, through the bus slot multiplexer and the entry or buffer write enables. In the
-  second slot the entries' enables come from the captured launches, so only the data passes the
-  multiplexer. The copy buffer takes the bus of the active job's partition, selected by a
-  register. A capture register for the 522 data bits would cost about 2,000 cells for each copy.
+* The response bits pass the bus slot multiplexer into the response bus stage. The stage is the only
+  load of the multiplexer, so the placer can keep both beside the partitions of its bus.
 * The room decision of each egress FIFO reads ``rsp_want`` and the response launches at the pins
   in the first ``ck_core`` cycle after the edge, because the room for the next edge must be in its
   register by the end of that cycle. A decision from the copies of the edge before returned 615 to
@@ -669,7 +823,9 @@ runs, under 40 seconds together in the simulator.
        sets the FIFO depths.
    * - ``test=copy``
      - A live copy under traffic to the row, with host writes between a line's copy read and its copy
-       write, and jobs queued on two partitions.
+       write, and jobs queued on two partitions. Then a spare job on partition 0 while lanes 0 and 1
+       read from the other partitions at every ck_half edge, which must end within 3,600 ``ck_half``
+       cycles.
    * - ``test=repair``
      - A repair with host writes during the save and reads queued before the block.
    * - ``test=errors``
@@ -696,8 +852,9 @@ start of placement.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d908dd9``, the last change to ``rtl/``, which takes the partitions'
-credit, response and sparing event outputs into registers beside their pins at the top. From that
-commit on, an RTL change needs a reason from a sign-off report, the design review or a failing test,
-and is made as an ECO on the frozen design. Coverage of the RTL's lines and branches by the
-testbench runs in CI from the freeze on.
+The RTL was frozen at commit ``d908dd9``, which takes the partitions' credit, response and sparing
+event outputs into registers beside their pins at the top. From that commit on, an RTL change needs a
+reason from a sign-off report, the design review or a failing test. The register stages across the
+strip and the controller's slot share are such a change, for the top's setup miss at sign-off and
+for design review I12, and they changed only the top's RTL. The freeze moves to the commit that adds
+them. Coverage of the RTL's lines and branches by the testbench runs in CI from the freeze on.
