@@ -42,6 +42,7 @@
     "rtl/okh_arbiter.sv",
     "rtl/okh_axil_slave.sv",
     "rtl/okh_clocking.sv",
+    "rtl/okh_command_stage.sv",
     "rtl/okh_egress_fifo.sv",
     "rtl/okh_host_lane.sv",
     "rtl/okh_lane_bus.sv",

@@ -142,7 +142,6 @@ module okehampton_dmc
   logic [3:0] egress_head_valid;
   logic [3:0] egress_moved;
   logic [3:0] egress_room [4];
-  logic [3:0] launched [4];
   logic [3:0] launching [4];
 
   request_t bus_a;
@@ -166,8 +165,6 @@ module okehampton_dmc
   logic [3:0] ready_q;
   logic [1:0] credit_host_q [4];
   logic [1:0] credit_ctl_q [4];
-  logic [3:0] launched_q;
-  logic [1:0] launched_lane_q [4];
 
   logic offer_valid;
   logic [1:0] offer_partition;
@@ -176,20 +173,33 @@ module okehampton_dmc
   logic control_slot_first;
   logic control_slot_second;
 
+  logic [3:0] command_send;
+  logic [3:0] command_op;
+  logic command_way;
+  logic [4:0] command_bank;
+  logic [15:0] command_row;
+  logic [7:0] command_index;
+  logic [31:0] command_data;
+  logic [3:0] command_taken;
   logic [3:0] spr_cmd_valid;
-  logic [3:0] spr_cmd_op;
-  logic spr_cmd_way;
-  logic [4:0] spr_cmd_bank;
-  logic [15:0] spr_cmd_row;
-  logic [7:0] spr_cmd_index;
-  logic [31:0] spr_cmd_data;
+  logic [3:0] spr_cmd_op [4];
+  logic [3:0] spr_cmd_way;
+  logic [4:0] spr_cmd_bank [4];
+  logic [15:0] spr_cmd_row [4];
+  logic [7:0] spr_cmd_index [4];
+  logic [31:0] spr_cmd_data [4];
   logic [3:0] spr_ready;
   logic [3:0] spr_evt_valid;
   logic [2:0] spr_evt_op [4];
   logic [6:0] spr_evt_line [4];
+  logic [3:0] event_select;
+  logic [3:0] event_select_q;
   logic [3:0] event_valid_q;
   logic [2:0] event_op_q [4];
   logic [6:0] event_line_q [4];
+  logic event_valid;
+  logic [2:0] event_op;
+  logic [6:0] event_line;
 
   logic write_valid;
   logic [11:2] write_address;
@@ -306,7 +316,6 @@ module okehampton_dmc
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
-    .launched(launched[0]),
     .launching(launching[0]),
     .wanted(wanted[0]),
     .moved(egress_moved[0]),
@@ -359,7 +368,6 @@ module okehampton_dmc
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
-    .launched(launched[1]),
     .launching(launching[1]),
     .wanted(wanted[1]),
     .moved(egress_moved[1]),
@@ -412,7 +420,6 @@ module okehampton_dmc
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
-    .launched(launched[2]),
     .launching(launching[2]),
     .wanted(wanted[2]),
     .moved(egress_moved[2]),
@@ -465,7 +472,6 @@ module okehampton_dmc
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
-    .launched(launched[3]),
     .launching(launching[3]),
     .wanted(wanted[3]),
     .moved(egress_moved[3]),
@@ -475,40 +481,49 @@ module okehampton_dmc
     .room(egress_room[3])
   );
 
-  // Capture the partitions' host-port outputs beside their pins
-  // The credits and the response valid, control and lane hold for a whole ck_half cycle and are
-  // used only at the next ck_half edge, so a copy taken one ck_core cycle after the edge carries the
-  // same value. req_ready comes from a ck_core register, so the request FIFOs take it at the pins
-  // for the exact handshake, and the arbiter takes the copy. It rises late in the copy, which only
-  // leaves a FIFO entry unused for an edge, and it falls only in a reset or at the start of a
-  // restart, when the arbiter grants nothing.
+  // Capture the partitions' credit and ready outputs beside their pins
+  // The credits hold for a whole ck_half cycle and are used only at the next ck_half edge, so a
+  // copy taken one ck_core cycle after the edge carries the same value. req_ready comes from a
+  // ck_core register, so the request FIFOs take it at the pins for the exact handshake, and the
+  // arbiter takes the copy. It rises late in the copy, which only leaves a FIFO entry unused for
+  // an edge, and it falls only in a reset or at the start of a restart, when the arbiter grants
+  // nothing.
   always_ff @(posedge ck_root) begin
     for (int partition = 0; partition < 4; partition++) begin
       ready_q[partition] <= req_ready[partition];
       credit_host_q[partition] <= req_credit_host[partition];
       credit_ctl_q[partition] <= req_credit_ctl[partition];
-      launched_q[partition] <= partition_response[partition].valid && !partition_response[partition].ctl;
-      launched_lane_q[partition] <= partition_response[partition].lane;
     end
   end
 
-  // Capture the sparing events beside the pins
-  // The controller sits in the west column, so it takes each event one cycle after the partition
-  // sends it. Events keep their order, and the controller waits on them, never on a cycle count.
+  // Capture the sparing events beside the pins, only from the active job's partition
+  // The select is a registered copy of the controller's, so it lags by a cycle. The first event
+  // that a job waits on comes long after its commands, and the controller ignores the events of
+  // any other partition anyway. The controller then takes the four captures combined, one cycle
+  // after the partition sends the event, and its own partition select stays in the west column.
   always_ff @(posedge ck_root) begin
     for (int partition = 0; partition < 4; partition++) begin
-      event_valid_q[partition] <= spr_evt_valid[partition];
-      event_op_q[partition] <= spr_evt_op[partition];
-      event_line_q[partition] <= spr_evt_line[partition];
+      if (rst_core) begin
+        event_select_q[partition] <= 1'b0;
+        event_valid_q[partition] <= 1'b0;
+      end else begin
+        event_select_q[partition] <= event_select[partition];
+        event_valid_q[partition] <= spr_evt_valid[partition] && event_select_q[partition];
+      end
+      event_op_q[partition] <= event_select_q[partition] ? spr_evt_op[partition] : 3'd0;
+      event_line_q[partition] <= event_select_q[partition] ? spr_evt_line[partition] : 7'd0;
     end
   end
 
-  // Captured launches of the last ck_half edge, per lane and partition
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int partition = 0; partition < 4; partition++) begin
-        launched[lane][partition] = launched_q[partition] && launched_lane_q[partition] == 2'(lane);
-      end
+  assign event_valid = |event_valid_q;
+  assign event_op = event_op_q[0] | event_op_q[1] | event_op_q[2] | event_op_q[3];
+  assign event_line = event_line_q[0] | event_line_q[1] | event_line_q[2] | event_line_q[3];
+
+  // Check that at most one capture is open
+  always_ff @(posedge ck_root) begin
+    if (!rst_core) begin
+      assert ($onehot0(event_select_q))
+        else $error("sparing events: captures of two partitions open");
     end
   end
 
@@ -557,6 +572,7 @@ module okehampton_dmc
   // Lane bus
   okh_lane_bus u_lane_bus (
     .ck_root(ck_root),
+    .reset(rst_core),
     .half_edge_ahead(half_edge_ahead),
     .lane_request(lane_request),
     .lane_destination(lane_destination),
@@ -573,7 +589,7 @@ module okehampton_dmc
     .response_bus_b(response_bus_b)
   );
 
-  // Partition 0 request FIFO, configuration stage and room
+  // Partition 0 request FIFO, configuration and command stages, and room
   okh_request_fifo #(
     .PARTITION(2'd0),
     .DEPTH(REQUEST_FIFO_DEPTH)
@@ -608,9 +624,30 @@ module okehampton_dmc
     .sts_summary(partition_sts_summary[0])
   );
 
+  okh_command_stage u_command0 (
+    .ck_root(ck_root),
+    .reset(rst_core),
+    .send(command_send[0]),
+    .op_in(command_op),
+    .way_in(command_way),
+    .bank_in(command_bank),
+    .row_in(command_row),
+    .index_in(command_index),
+    .data_in(command_data),
+    .taken(command_taken[0]),
+    .spr_cmd_valid(spr_cmd_valid[0]),
+    .spr_cmd_op(spr_cmd_op[0]),
+    .spr_cmd_way(spr_cmd_way[0]),
+    .spr_cmd_bank(spr_cmd_bank[0]),
+    .spr_cmd_row(spr_cmd_row[0]),
+    .spr_cmd_index(spr_cmd_index[0]),
+    .spr_cmd_data(spr_cmd_data[0]),
+    .spr_ready(spr_ready[0])
+  );
+
   assign rsp_room[0] = {!rst_core, egress_room[3][0], egress_room[2][0], egress_room[1][0], egress_room[0][0]};
 
-  // Partition 1 request FIFO, configuration stage and room
+  // Partition 1 request FIFO, configuration and command stages, and room
   okh_request_fifo #(
     .PARTITION(2'd1),
     .DEPTH(REQUEST_FIFO_DEPTH)
@@ -645,9 +682,30 @@ module okehampton_dmc
     .sts_summary(partition_sts_summary[1])
   );
 
+  okh_command_stage u_command1 (
+    .ck_root(ck_root),
+    .reset(rst_core),
+    .send(command_send[1]),
+    .op_in(command_op),
+    .way_in(command_way),
+    .bank_in(command_bank),
+    .row_in(command_row),
+    .index_in(command_index),
+    .data_in(command_data),
+    .taken(command_taken[1]),
+    .spr_cmd_valid(spr_cmd_valid[1]),
+    .spr_cmd_op(spr_cmd_op[1]),
+    .spr_cmd_way(spr_cmd_way[1]),
+    .spr_cmd_bank(spr_cmd_bank[1]),
+    .spr_cmd_row(spr_cmd_row[1]),
+    .spr_cmd_index(spr_cmd_index[1]),
+    .spr_cmd_data(spr_cmd_data[1]),
+    .spr_ready(spr_ready[1])
+  );
+
   assign rsp_room[1] = {!rst_core, egress_room[3][1], egress_room[2][1], egress_room[1][1], egress_room[0][1]};
 
-  // Partition 2 request FIFO, configuration stage and room
+  // Partition 2 request FIFO, configuration and command stages, and room
   okh_request_fifo #(
     .PARTITION(2'd2),
     .DEPTH(REQUEST_FIFO_DEPTH)
@@ -682,9 +740,30 @@ module okehampton_dmc
     .sts_summary(partition_sts_summary[2])
   );
 
+  okh_command_stage u_command2 (
+    .ck_root(ck_root),
+    .reset(rst_core),
+    .send(command_send[2]),
+    .op_in(command_op),
+    .way_in(command_way),
+    .bank_in(command_bank),
+    .row_in(command_row),
+    .index_in(command_index),
+    .data_in(command_data),
+    .taken(command_taken[2]),
+    .spr_cmd_valid(spr_cmd_valid[2]),
+    .spr_cmd_op(spr_cmd_op[2]),
+    .spr_cmd_way(spr_cmd_way[2]),
+    .spr_cmd_bank(spr_cmd_bank[2]),
+    .spr_cmd_row(spr_cmd_row[2]),
+    .spr_cmd_index(spr_cmd_index[2]),
+    .spr_cmd_data(spr_cmd_data[2]),
+    .spr_ready(spr_ready[2])
+  );
+
   assign rsp_room[2] = {!rst_core, egress_room[3][2], egress_room[2][2], egress_room[1][2], egress_room[0][2]};
 
-  // Partition 3 request FIFO, configuration stage and room
+  // Partition 3 request FIFO, configuration and command stages, and room
   okh_request_fifo #(
     .PARTITION(2'd3),
     .DEPTH(REQUEST_FIFO_DEPTH)
@@ -717,6 +796,27 @@ module okehampton_dmc
     .sts_sel(stage_sts_sel[3]),
     .sts_data(partition_sts_data[3]),
     .sts_summary(partition_sts_summary[3])
+  );
+
+  okh_command_stage u_command3 (
+    .ck_root(ck_root),
+    .reset(rst_core),
+    .send(command_send[3]),
+    .op_in(command_op),
+    .way_in(command_way),
+    .bank_in(command_bank),
+    .row_in(command_row),
+    .index_in(command_index),
+    .data_in(command_data),
+    .taken(command_taken[3]),
+    .spr_cmd_valid(spr_cmd_valid[3]),
+    .spr_cmd_op(spr_cmd_op[3]),
+    .spr_cmd_way(spr_cmd_way[3]),
+    .spr_cmd_bank(spr_cmd_bank[3]),
+    .spr_cmd_row(spr_cmd_row[3]),
+    .spr_cmd_index(spr_cmd_index[3]),
+    .spr_cmd_data(spr_cmd_data[3]),
+    .spr_ready(spr_ready[3])
   );
 
   assign rsp_room[3] = {!rst_core, egress_room[3][3], egress_room[2][3], egress_room[1][3], egress_room[0][3]};
@@ -756,12 +856,12 @@ module okehampton_dmc
     .rsp_room(rsp_room[0]),
     .rsp_want(rsp_want[0]),
     .spr_cmd_valid(spr_cmd_valid[0]),
-    .spr_cmd_op(spr_cmd_op),
-    .spr_cmd_way(spr_cmd_way),
-    .spr_cmd_bank(spr_cmd_bank),
-    .spr_cmd_row(spr_cmd_row),
-    .spr_cmd_index(spr_cmd_index),
-    .spr_cmd_data(spr_cmd_data),
+    .spr_cmd_op(spr_cmd_op[0]),
+    .spr_cmd_way(spr_cmd_way[0]),
+    .spr_cmd_bank(spr_cmd_bank[0]),
+    .spr_cmd_row(spr_cmd_row[0]),
+    .spr_cmd_index(spr_cmd_index[0]),
+    .spr_cmd_data(spr_cmd_data[0]),
     .spr_ready(spr_ready[0]),
     .spr_evt_valid(spr_evt_valid[0]),
     .spr_evt_op(spr_evt_op[0]),
@@ -816,12 +916,12 @@ module okehampton_dmc
     .rsp_room(rsp_room[1]),
     .rsp_want(rsp_want[1]),
     .spr_cmd_valid(spr_cmd_valid[1]),
-    .spr_cmd_op(spr_cmd_op),
-    .spr_cmd_way(spr_cmd_way),
-    .spr_cmd_bank(spr_cmd_bank),
-    .spr_cmd_row(spr_cmd_row),
-    .spr_cmd_index(spr_cmd_index),
-    .spr_cmd_data(spr_cmd_data),
+    .spr_cmd_op(spr_cmd_op[1]),
+    .spr_cmd_way(spr_cmd_way[1]),
+    .spr_cmd_bank(spr_cmd_bank[1]),
+    .spr_cmd_row(spr_cmd_row[1]),
+    .spr_cmd_index(spr_cmd_index[1]),
+    .spr_cmd_data(spr_cmd_data[1]),
     .spr_ready(spr_ready[1]),
     .spr_evt_valid(spr_evt_valid[1]),
     .spr_evt_op(spr_evt_op[1]),
@@ -876,12 +976,12 @@ module okehampton_dmc
     .rsp_room(rsp_room[2]),
     .rsp_want(rsp_want[2]),
     .spr_cmd_valid(spr_cmd_valid[2]),
-    .spr_cmd_op(spr_cmd_op),
-    .spr_cmd_way(spr_cmd_way),
-    .spr_cmd_bank(spr_cmd_bank),
-    .spr_cmd_row(spr_cmd_row),
-    .spr_cmd_index(spr_cmd_index),
-    .spr_cmd_data(spr_cmd_data),
+    .spr_cmd_op(spr_cmd_op[2]),
+    .spr_cmd_way(spr_cmd_way[2]),
+    .spr_cmd_bank(spr_cmd_bank[2]),
+    .spr_cmd_row(spr_cmd_row[2]),
+    .spr_cmd_index(spr_cmd_index[2]),
+    .spr_cmd_data(spr_cmd_data[2]),
     .spr_ready(spr_ready[2]),
     .spr_evt_valid(spr_evt_valid[2]),
     .spr_evt_op(spr_evt_op[2]),
@@ -936,12 +1036,12 @@ module okehampton_dmc
     .rsp_room(rsp_room[3]),
     .rsp_want(rsp_want[3]),
     .spr_cmd_valid(spr_cmd_valid[3]),
-    .spr_cmd_op(spr_cmd_op),
-    .spr_cmd_way(spr_cmd_way),
-    .spr_cmd_bank(spr_cmd_bank),
-    .spr_cmd_row(spr_cmd_row),
-    .spr_cmd_index(spr_cmd_index),
-    .spr_cmd_data(spr_cmd_data),
+    .spr_cmd_op(spr_cmd_op[3]),
+    .spr_cmd_way(spr_cmd_way[3]),
+    .spr_cmd_bank(spr_cmd_bank[3]),
+    .spr_cmd_row(spr_cmd_row[3]),
+    .spr_cmd_index(spr_cmd_index[3]),
+    .spr_cmd_data(spr_cmd_data[3]),
     .spr_ready(spr_ready[3]),
     .spr_evt_valid(spr_evt_valid[3]),
     .spr_evt_op(spr_evt_op[3]),
@@ -982,17 +1082,18 @@ module okehampton_dmc
     .job_phase(job_phase),
     .job_copied(job_copied),
     .job_poisoned(job_poisoned),
-    .spr_cmd_valid(spr_cmd_valid),
-    .spr_cmd_op(spr_cmd_op),
-    .spr_cmd_way(spr_cmd_way),
-    .spr_cmd_bank(spr_cmd_bank),
-    .spr_cmd_row(spr_cmd_row),
-    .spr_cmd_index(spr_cmd_index),
-    .spr_cmd_data(spr_cmd_data),
-    .spr_ready(spr_ready),
-    .spr_evt_valid(event_valid_q),
-    .spr_evt_op(event_op_q),
-    .spr_evt_line(event_line_q),
+    .command_send(command_send),
+    .command_op(command_op),
+    .command_way(command_way),
+    .command_bank(command_bank),
+    .command_row(command_row),
+    .command_index(command_index),
+    .command_data(command_data),
+    .command_taken(command_taken),
+    .event_select(event_select),
+    .event_valid(event_valid),
+    .event_op(event_op),
+    .event_line(event_line),
     .offer_valid(offer_valid),
     .offer_partition(offer_partition),
     .bus_partition(offer_bus_partition),

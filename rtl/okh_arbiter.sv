@@ -28,11 +28,18 @@ module okh_arbiter #(
   localparam int HOST_CREDITS = QUEUE_DEPTH - 4;
   localparam int CONTROL_CREDITS = 4;
 
+  // Refusals before the controller's slot is forced
+  // The controller cannot ask in the ck_half cycle after a grant, while its slot is on the bus, so
+  // 14 refusals give it one slot in every 16 ck_half cycles.
+  localparam logic [3:0] SHARE_REFUSALS = 4'd14;
+
   logic [5:0] host_credit_q [4];
   logic [2:0] control_credit_q [4];
   logic [1:0] pointer_q [4];
   logic [1:0] second_slot_q [4];
   logic [3:0] starve_q;
+  logic [3:0] wait_q;
+  logic control_eligible;
   logic slot_first_q;
   logic slot_second_q;
   logic control_request;
@@ -47,7 +54,7 @@ module okh_arbiter #(
 
   // Controller waits while its last grant is still on the bus
   assign control_request = control_valid && enable && !slot_first_q && !slot_second_q;
-  assign force_control = control_request && starve_q == 4'd15;
+  assign force_control = control_request && starve_q == SHARE_REFUSALS;
 
   always_comb begin
     lane_grant = 4'd0;
@@ -119,7 +126,7 @@ module okh_arbiter #(
       slot_second_q <= control_grant && !control_first;
       if (control_grant || !control_request) begin
         starve_q <= 4'd0;
-      end else if (starve_q != 4'd15) begin
+      end else if (starve_q != SHARE_REFUSALS) begin
         starve_q <= starve_q + 4'd1;
       end
       for (int partition = 0; partition < 4; partition++) begin
@@ -143,6 +150,27 @@ module okh_arbiter #(
         control_credit_q[partition] <= control_credit_q[partition] + 3'(req_credit_ctl[partition])
           - 3'(control_grant && control_partition == 2'(partition));
       end
+    end
+  end
+
+  // Check that a request with room and a reserved credit is granted by its 15th edge
+  assign control_eligible = control_request && capacity[control_partition] > 0
+    && control_credit_q[control_partition] != 3'd0;
+
+  always_ff @(posedge ck_half) begin
+    if (reset) begin
+      wait_q <= 4'd0;
+    end else if (control_grant || !control_request) begin
+      wait_q <= 4'd0;
+    end else if (control_eligible && wait_q != 4'd15) begin
+      wait_q <= wait_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge ck_half) begin
+    if (!reset) begin
+      assert (!(control_eligible && !control_grant && wait_q >= SHARE_REFUSALS))
+        else $error("arbiter: controller refused at %0d edges with room and a reserved credit", wait_q + 4'd1);
     end
   end
 

@@ -12,7 +12,6 @@ module okh_egress_fifo
   input logic half_edge_ahead,
   input response_t bus_a,
   input response_t bus_b,
-  input logic [3:0] launched,
   input logic [3:0] launching,
   input logic [3:0] wanted,
   input logic moved,
@@ -33,15 +32,10 @@ module okh_egress_fifo
   logic half_edge_q;
   logic slot_first_q;
   logic slot_first;
-  logic slot_second;
-  logic load_a;
-  logic load_b;
   logic take_a;
   logic take_b;
+  logic [2:0] loads;
   logic pop;
-  logic [1:0] first_loads_q;
-  logic [2:0] first_loads;
-  logic [2:0] all_loads;
   logic [POINTER_BITS-1:0] write_a;
   logic [POINTER_BITS-1:0] write_b;
   logic [1:0] turn_q;
@@ -54,6 +48,7 @@ module okh_egress_fifo
   logic [3:0] room_q;
   logic [3:0] room_next;
   logic granted_q;
+  logic held_next;
   logic drain_next;
   logic drain_q;
   int budget;
@@ -71,41 +66,22 @@ module okh_egress_fifo
   endfunction
 
   // Mark the first ck_core cycle after every ck_half edge
-  // The pulse puts the counter at phase 3 at once, so an edge can be followed by an odd phase.
   always_ff @(posedge ck_root) begin
     half_edge_q <= half_edge_ahead;
     slot_first_q <= half_edge_q;
   end
 
   assign slot_first = slot_first_q;
-  assign slot_second = half_edge_q;
 
-  // Take this lane's responses off both buses
-  // The first slot's entry enables see the partitions' pins, and so does the room below. Pointers
-  // and count follow the captured launches, which are known from the second slot on.
-  assign load_a = bus_a.valid && !bus_a.ctl && bus_a.lane == LANE;
-  assign load_b = bus_b.valid && !bus_b.ctl && bus_b.lane == LANE;
-
-  // Place the second slot behind the first slot's responses
-  // Partitions 0 and 2 use the first slot, 1 and 3 the second. The first slot's loads are kept
-  // as they happened, because a restart can hold the second slot back past a partition's edge.
-  always_ff @(posedge ck_root) begin
-    if (reset) begin
-      first_loads_q <= 2'd0;
-    end else if (slot_first) begin
-      first_loads_q <= 2'(load_a) + 2'(load_b);
-    end
-  end
-
-  // Take the second slot's enables from the captured launches
-  // Those equal the bus bits in that slot, so the second slot's pins reach only the entries' data.
-  assign take_a = slot_second ? launched[1] : load_a;
-  assign take_b = slot_second ? launched[3] : load_b;
-
-  assign first_loads = 3'(first_loads_q);
-  assign all_loads = first_loads + 3'(launched[1]) + 3'(launched[3]);
-  assign write_a = slot_second ? advance(write_q, first_loads) : write_q;
-  assign write_b = slot_second ? advance(write_a, 3'(launched[1])) : load_a ? advance(write_a, 3'd1) : write_a;
+  // Take this lane's responses off both bus stages
+  // A stage holds a response in the cycle after its slot, partitions 0 and 2 in the second slot and
+  // partitions 1 and 3 in the first slot of the next ck_half cycle. Entries, pointers and count all
+  // follow the stage bits, so no partition pin reaches them.
+  assign take_a = bus_a.valid && !bus_a.ctl && bus_a.lane == LANE;
+  assign take_b = bus_b.valid && !bus_b.ctl && bus_b.lane == LANE;
+  assign loads = 3'(take_a) + 3'(take_b);
+  assign write_a = write_q;
+  assign write_b = take_a ? advance(write_q, 3'd1) : write_q;
 
   // Free the entry that the egress register took at the last ck_half edge
   // An entry already counted as drained is freed even if a lane reset stopped the move, so the
@@ -121,7 +97,6 @@ module okh_egress_fifo
     end
   end
 
-  // Count the launches of the last edge in its second slot
   always_ff @(posedge ck_root) begin
     if (reset) begin
       read_q <= '0;
@@ -131,10 +106,8 @@ module okh_egress_fifo
       if (pop) begin
         read_q <= advance(read_q, 3'd1);
       end
-      if (slot_second) begin
-        write_q <= advance(write_q, all_loads);
-      end
-      count_q <= count_q + (slot_second ? COUNT_BITS'(all_loads) : '0) - COUNT_BITS'(pop);
+      write_q <= advance(write_q, loads);
+      count_q <= count_q + COUNT_BITS'(loads) - COUNT_BITS'(pop);
     end
   end
 
@@ -164,31 +137,42 @@ module okh_egress_fifo
         else $error("egress FIFO %0d: entry overwritten", LANE);
       assert (!(take_b && occupied_q[write_b] && !(pop && read_q == write_b)))
         else $error("egress FIFO %0d: entry overwritten", LANE);
-      assert (!slot_second || (load_a == launched[1] && load_b == launched[3]))
-        else $error("egress FIFO %0d: second slot differs from the captured launches", LANE);
     end
   end
 
-  assign head = entry_q[read_q];
+  // Pass a stage's response straight to the egress register while the FIFO is empty
+  // Partitions 0 and 2 reach the stages in the second slot, in the cycle that ends at the edge, and
+  // would otherwise wait a whole ck_half cycle for the next one. The response is still written at
+  // write_q, which equals read_q here, so the pop after the take frees it like any other head.
+  always_comb begin
+    head = entry_q[read_q];
+    if (count_q == '0) begin
+      if (take_a) begin
+        head = '{tag: bus_a.tag, write: bus_a.write, poison: bus_a.poison, data: bus_a.data};
+      end else begin
+        head = '{tag: bus_b.tag, write: bus_b.write, poison: bus_b.poison, data: bus_b.data};
+      end
+    end
+  end
 
-  // The egress register samples the head only in the second slot, when the first slot's responses
-  // are in the entries but not yet counted.
-  assign head_valid = count_q != '0 || (slot_second && first_loads != 3'd0);
+  assign head_valid = count_q != '0 || take_a || take_b;
 
   // Count the head that an empty egress register takes at the next edge
-  // That entry is freed at the end of the first slot after the edge, in time for the responses
-  // launched at the edge.
-  assign drain_next = !out_valid && !room_reset && (count_q != '0 || launching[0] || launching[2]);
+  // At that edge the FIFO holds at least what is left after this cycle, and the stages then hold the
+  // responses that partitions 0 and 2 launch now, so the take is certain. Its entry is freed at the
+  // end of the first slot after the edge, before any response launched at that edge can land.
+  assign held_next = (count_q > COUNT_BITS'(pop)) || take_a || take_b || launching[0] || launching[2];
+  assign drain_next = !out_valid && !room_reset && held_next;
 
   // Room for the next ck_half edge, decided at the end of the first slot
-  // This is the one decision that takes the partitions' pins in the cycle after their edge. Room
-  // for the next edge must be in its register by the end of this slot, and a decision from the
-  // captured launches and rsp_want of the edge before returned about 620 to 770 lines per 1000
-  // ck_half cycles on the sustained read stream in place of 1000. The ranks below are counted in
-  // parallel, so the pins pass a population count and a compare rather than a chain of eight.
+  // The responses in a stage now land at the end of this slot, and those launched at this edge a
+  // slot or two later, so both count as taken. This is the one decision that takes the
+  // partitions' pins in the cycle after their edge, because room for the next edge must be in its
+  // register by the end of this slot. The ranks below are counted in parallel, so the pins pass a
+  // population count and a compare rather than a chain of eight.
   always_comb begin
     arrivals = 3'(launching[0]) + 3'(launching[1]) + 3'(launching[2]) + 3'(launching[3]);
-    budget = DEPTH - int'(count_q) + int'(pop) + int'(drain_next) - int'(arrivals);
+    budget = DEPTH - int'(count_q) + int'(pop) + int'(drain_next) - int'(loads) - int'(arrivals);
 
     // Rank the partitions from this lane's turn, those holding a response for it first
     for (int step = 0; step < 4; step++) begin

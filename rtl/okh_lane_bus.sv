@@ -4,6 +4,7 @@ module okh_lane_bus
   import okh_pkg::*;
 (
   input logic ck_root,
+  input logic reset,
   input logic half_edge_ahead,
 
   input request_t lane_request [4],
@@ -42,6 +43,10 @@ module okh_lane_bus
   logic [RESPONSE_BITS-1:0] response_bits [4];
   logic [RESPONSE_BITS-1:0] response_a_bits;
   logic [RESPONSE_BITS-1:0] response_b_bits;
+  response_t response_a_slot;
+  response_t response_b_slot;
+  response_t response_a_q;
+  response_t response_b_q;
   logic [3:0] control_destination;
 
   // Copy the slot flags per bus and per slice
@@ -105,15 +110,30 @@ module okh_lane_bus
 
   // Clear the response valid outside the two slots
   always_comb begin
-    response_bus_a = response_a_bits;
-    response_bus_b = response_b_bits;
+    response_a_slot = response_a_bits;
+    response_b_slot = response_b_bits;
     if (!response_a_first_q && !response_a_second_q[SLICES-1]) begin
-      response_bus_a.valid = 1'b0;
+      response_a_slot.valid = 1'b0;
     end
     if (!response_b_first_q && !response_b_second_q[SLICES-1]) begin
-      response_bus_b.valid = 1'b0;
+      response_b_slot.valid = 1'b0;
     end
   end
+
+  // Register each response bus after its slot multiplexer
+  // The partitions' pins then reach only the multiplexer and this stage, and the long run across
+  // the strip to the far lanes and the west column starts at a register.
+  always_ff @(posedge ck_root) begin
+    response_a_q <= response_a_slot;
+    response_b_q <= response_b_slot;
+    if (reset) begin
+      response_a_q.valid <= 1'b0;
+      response_b_q.valid <= 1'b0;
+    end
+  end
+
+  assign response_bus_a = response_a_q;
+  assign response_bus_b = response_b_q;
 
   // Steer the destinations
   assign control_destination = 4'b0001 << control_partition;

@@ -24,17 +24,18 @@ module okh_sparing_controller
   output logic [6:0] job_copied,
   output logic job_poisoned,
 
-  output logic [3:0] spr_cmd_valid,
-  output logic [3:0] spr_cmd_op,
-  output logic spr_cmd_way,
-  output logic [4:0] spr_cmd_bank,
-  output logic [15:0] spr_cmd_row,
-  output logic [7:0] spr_cmd_index,
-  output logic [31:0] spr_cmd_data,
-  input logic [3:0] spr_ready,
-  input logic [3:0] spr_evt_valid,
-  input logic [2:0] spr_evt_op [4],
-  input logic [6:0] spr_evt_line [4],
+  output logic [3:0] command_send,
+  output logic [3:0] command_op,
+  output logic command_way,
+  output logic [4:0] command_bank,
+  output logic [15:0] command_row,
+  output logic [7:0] command_index,
+  output logic [31:0] command_data,
+  input logic [3:0] command_taken,
+  output logic [3:0] event_select,
+  input logic event_valid,
+  input logic [2:0] event_op,
+  input logic [6:0] event_line,
 
   output logic offer_valid,
   output logic [1:0] offer_partition,
@@ -139,7 +140,8 @@ module okh_sparing_controller
   logic prep_q;
 
   // Sparing command register
-  logic [3:0] command_valid_q;
+  logic [3:0] command_send_q;
+  logic [3:0] command_pending_q;
   logic [3:0] command_op_q;
   logic command_way_q;
   logic [7:0] command_index_q;
@@ -193,9 +195,11 @@ module okh_sparing_controller
 
   logic response_from_a;
   logic response_from_b;
-  logic [5:0] response_line;
-  logic response_poison;
-  logic [511:0] response_bits;
+  logic response_valid_q;
+  logic response_write_q;
+  logic response_poison_q;
+  logic [5:0] response_line_q;
+  logic [511:0] response_bits_q;
   logic response_data;
   logic response_done;
   logic advance;
@@ -223,21 +227,28 @@ module okh_sparing_controller
   assign progress_word = {10'd0, way_q, copied_q, phase_q, slot_q, active_q};
   assign partition_mask = 4'b0001 << partition_q;
 
-  // Command register holds until every addressed partition takes it
-  // The next command waits for the register to clear, one cycle after the take, because spr_ready
-  // comes from the far end of the strip and may only clear the valid bits on its way in.
-  assign command_free = command_valid_q == 4'd0;
+  // Send a command once every stage has reported the take of the last one
+  // The stages copy the command register in every cycle, so it must not change while a stage
+  // still holds a command.
+  assign command_free = command_pending_q == 4'd0;
 
-  // Responses addressed to the controller
-  // Only the active job's partition answers the controller, so its bus is selected by the registered
-  // partition and not by the valid bits, which leaves the buffer's data and address a plain bus.
+  // Register the response addressed to the controller
+  // Only the active job's partition answers the controller, so its bus stage is selected by the
+  // registered partition and not by the valid bits. The copy buffer and the counters then work from
+  // this register in the west column, not from the strip.
   assign response_from_a = response_bus_a.valid && response_bus_a.ctl && !bus_partition_q[1];
   assign response_from_b = response_bus_b.valid && response_bus_b.ctl && bus_partition_q[1];
-  assign response_line = bus_partition_q[1] ? response_bus_b.tag[5:0] : response_bus_a.tag[5:0];
-  assign response_poison = bus_partition_q[1] ? response_bus_b.poison : response_bus_a.poison;
-  assign response_bits = bus_partition_q[1] ? response_bus_b.data : response_bus_a.data;
-  assign response_data = (response_from_a && !response_bus_a.write) || (response_from_b && !response_bus_b.write);
-  assign response_done = (response_from_a && response_bus_a.write) || (response_from_b && response_bus_b.write);
+
+  always_ff @(posedge ck_root) begin
+    response_valid_q <= !rst_core && (response_from_a || response_from_b);
+    response_write_q <= bus_partition_q[1] ? response_bus_b.write : response_bus_a.write;
+    response_poison_q <= bus_partition_q[1] ? response_bus_b.poison : response_bus_a.poison;
+    response_line_q <= bus_partition_q[1] ? response_bus_b.tag[5:0] : response_bus_a.tag[5:0];
+    response_bits_q <= bus_partition_q[1] ? response_bus_b.data : response_bus_a.data;
+  end
+
+  assign response_data = response_valid_q && !response_write_q;
+  assign response_done = response_valid_q && response_write_q;
 
   // Stream of copy and repair requests
   assign advance = offer_valid_q && offer_taken && half_edge_next;
@@ -429,7 +440,7 @@ module okh_sparing_controller
     buffer_enable = 1'b0;
     buffer_write = 1'b0;
     buffer_address = stream_read_line;
-    buffer_write_data = response_bits;
+    buffer_write_data = response_bits_q;
     if (state_q == ST_CLEAR) begin
       buffer_enable = walk_q < 12'd64;
       buffer_write = 1'b1;
@@ -438,7 +449,7 @@ module okh_sparing_controller
     end else if (response_data) begin
       buffer_enable = 1'b1;
       buffer_write = 1'b1;
-      buffer_address = response_line;
+      buffer_address = response_line_q;
     end else if (stream_read) begin
       buffer_enable = 1'b1;
     end
@@ -502,8 +513,8 @@ module okh_sparing_controller
       end
       if (state_q == ST_JOB_WAIT) begin
         poison_q <= 64'd0;
-      end else if (response_data && response_poison) begin
-        poison_q[response_line] <= 1'b1;
+      end else if (response_data && response_poison_q) begin
+        poison_q[response_line_q] <= 1'b1;
       end
     end
   end
@@ -558,21 +569,23 @@ module okh_sparing_controller
       write_busy_q <= 1'b0;
       outstanding_q <= 7'd0;
       prep_q <= 1'b0;
-      command_valid_q <= 4'd0;
+      command_send_q <= 4'd0;
+      command_pending_q <= 4'd0;
     end else begin
-      command_valid_q <= command_valid_q & ~spr_ready;
+      command_send_q <= 4'd0;
+      command_pending_q <= command_pending_q & ~command_taken;
       if (dirty_write_now) begin
         progress_dirty_q <= 1'b0;
       end
 
-      // Events from the active job's partition
-      if (spr_evt_valid[partition_q] && active_q) begin
-        if (spr_evt_op[partition_q] == EVT_COPY_LINE_DONE && phase_q == PHASE_COPY) begin
-          copied_q <= spr_evt_line[partition_q] + 7'd1;
+      // Events from the active job's partition, the only one whose capture is open
+      if (event_valid && active_q) begin
+        if (event_op == EVT_COPY_LINE_DONE && phase_q == PHASE_COPY) begin
+          copied_q <= event_line + 7'd1;
           progress_dirty_q <= 1'b1;
           write_busy_q <= 1'b0;
         end
-        if (spr_evt_op[partition_q] == EVT_PPR_DONE) begin
+        if (event_op == EVT_PPR_DONE) begin
           ppr_done_q <= 1'b1;
         end
       end
@@ -639,7 +652,8 @@ module okh_sparing_controller
         // reads back uncorrectable stays out, because a wrong tag could redirect another row.
         ST_REBUILD: begin
           if (send_rebuild && log_decoded[31] && !log_uncorrectable) begin
-            command_valid_q <= 4'b0001 << held_address_q[10:9];
+            command_send_q <= 4'b0001 << held_address_q[10:9];
+            command_pending_q <= 4'b0001 << held_address_q[10:9];
             command_op_q <= SPR_REMAP_WRITE;
             command_way_q <= held_address_q[8];
             command_index_q <= held_address_q[7:0];
@@ -670,7 +684,8 @@ module okh_sparing_controller
 
         ST_REBUILD_DONE: begin
           if (command_free) begin
-            command_valid_q <= 4'b1111;
+            command_send_q <= 4'b1111;
+            command_pending_q <= 4'b1111;
             command_op_q <= SPR_REBUILD_DONE;
             restoring_q <= 1'b0;
             host_enable_q <= 1'b1;
@@ -745,7 +760,8 @@ module okh_sparing_controller
         end
         ST_WINDOW_OPEN: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_WINDOW_OPEN;
             command_bank_q <= bank_q;
             command_row_q <= row_q;
@@ -755,7 +771,8 @@ module okh_sparing_controller
         end
         ST_SPARE_REMAP: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_REMAP_WRITE;
             command_way_q <= way_q;
             command_index_q <= remap_set;
@@ -843,7 +860,8 @@ module okh_sparing_controller
         end
         ST_WINDOW_CLOSE: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_WINDOW_CLOSE;
             command_bank_q <= bank_q;
             command_row_q <= row_q;
@@ -854,7 +872,8 @@ module okh_sparing_controller
         // Run the repair steps
         ST_REPAIR_ENTRY: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_REPAIR_WRITE;
             command_way_q <= 1'b0;
             command_index_q <= {2'b00, repair_set};
@@ -864,7 +883,8 @@ module okh_sparing_controller
         end
         ST_BLOCK_SET: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_BLOCK_SET;
             command_bank_q <= bank_q;
             command_row_q <= row_q;
@@ -873,7 +893,8 @@ module okh_sparing_controller
         end
         ST_PPR_RUN: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_PPR_RUN;
             command_bank_q <= bank_q;
             command_row_q <= row_q;
@@ -890,7 +911,8 @@ module okh_sparing_controller
         end
         ST_REPAIR_RETIRE: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_REPAIR_WRITE;
             command_way_q <= 1'b0;
             command_index_q <= {2'b00, repair_set};
@@ -900,7 +922,8 @@ module okh_sparing_controller
         end
         ST_BLOCK_CLEAR: begin
           if (command_free) begin
-            command_valid_q <= partition_mask;
+            command_send_q <= partition_mask;
+            command_pending_q <= partition_mask;
             command_op_q <= SPR_BLOCK_CLEAR;
             command_bank_q <= bank_q;
             command_row_q <= row_q;
@@ -944,12 +967,13 @@ module okh_sparing_controller
   assign log_corrected_count = corrected_q;
   assign log_uncorrectable_count = uncorrectable_q;
 
-  assign spr_cmd_valid = command_valid_q;
-  assign spr_cmd_op = command_op_q;
-  assign spr_cmd_way = command_way_q;
-  assign spr_cmd_bank = command_bank_q;
-  assign spr_cmd_row = command_row_q;
-  assign spr_cmd_index = command_index_q;
-  assign spr_cmd_data = command_data_q;
+  assign command_send = command_send_q;
+  assign command_op = command_op_q;
+  assign command_way = command_way_q;
+  assign command_bank = command_bank_q;
+  assign command_row = command_row_q;
+  assign command_index = command_index_q;
+  assign command_data = command_data_q;
+  assign event_select = active_q ? partition_mask : 4'd0;
 
 endmodule
