@@ -450,6 +450,7 @@ module okehampton_dmc_tb;
   localparam int TRAFFIC_MIXED = 0;
   localparam int TRAFFIC_RANDOM = 1;
   localparam int TRAFFIC_STREAM = 2;
+  localparam int TRAFFIC_FULL = 3;
 
   bit traffic_on = 0;
   int traffic_mode = 0;
@@ -484,15 +485,32 @@ module okehampton_dmc_tb;
     return owned_address(lane, sub, bg * 4 + int'((j / 128) % 4), 16'h0100 + 16'((j / 512) % 8), int'((j / 8) % 16));
   endfunction
 
+  // Read stream of lanes 0 and 1 over partitions 1 to 3, which keeps both lanes granted at every edge
+  function automatic logic [28:0] full_load_address(int lane);
+    longint step;
+    longint j;
+    int sub;
+    int bg;
+    step = stream_index[lane]++;
+    sub = 1 + int'((step + lane) % 3);
+    j = step / 3;
+    bg = int'((j + 2 * lane) % 8);
+    return owned_address(lane, sub, bg * 4 + int'((j / 128) % 4), 16'h0100 + 16'((j / 512) % 8), int'((j / 8) % 16));
+  endfunction
+
   function automatic void top_up();
     logic [28:0] address;
     bit write;
     int pick;
     for (int lane = 0; lane < 4; lane++) begin
-      while (lane_queue[lane].size() < 2) begin
+      while (lane_queue[lane].size() < 2 && !(traffic_mode == TRAFFIC_FULL && lane > 1)) begin
         write = ($urandom % 100) < write_percent;
         if (traffic_mode == TRAFFIC_STREAM) begin
           address = stream_address(lane);
+          write = 0;
+        end
+        else if (traffic_mode == TRAFFIC_FULL) begin
+          address = full_load_address(lane);
           write = 0;
         end
         else if (row_traffic_sub.size() > 0 && ($urandom % 100) < row_traffic_percent) begin
@@ -514,6 +532,22 @@ module okehampton_dmc_tb;
   always @(posedge ck_core) begin
     if (traffic_on) begin
       top_up();
+    end
+  end
+
+  // Count the ck_half edges at which lanes 0 and 1 present a request and have it taken
+  bit count_load = 0;
+  longint load_edges = 0;
+  longint load_presented [2] = '{default: 0};
+  longint load_taken [2] = '{default: 0};
+
+  always @(negedge ck_core) begin
+    if (count_load && ck_half_phase) begin
+      load_edges++;
+      for (int lane = 0; lane < 2; lane++) begin
+        load_presented[lane] += longint'(req_valid[lane]);
+        load_taken[lane] += longint'(req_valid[lane] && req_ready[lane]);
+      end
     end
   end
 
@@ -1182,6 +1216,77 @@ module okehampton_dmc_tb;
     read_row(2, 17, 16'h0201);
     read_row(0, 11, 16'h0202);
     wait_idle(10000, "copy read-back");
+    full_load_job();
+  endtask
+
+  // Spare job on partition 0 while lanes 0 and 1 read from the other partitions at every edge
+  // The job has to take its bus A slots from the lanes, so only the arbiter's share lets it end.
+  localparam int FULL_LOAD_BOUND = 3600;
+
+  task automatic full_load_job();
+    logic [31:0] status;
+    longint job_start;
+    longint job_half_cycles;
+    longint first_spare_write;
+    longint spare_writes;
+    write_row(0, 13, 16'h0203);
+    wait_idle(5000, "full-load row fill");
+
+    // Bring lanes 0 and 1 up to full load
+    $display("[%0d] full load on lanes 0 and 1", now_cycle);
+    stream_index = '{default: 0};
+    traffic_mode = TRAFFIC_FULL;
+    traffic_on = 1;
+    wait_cycles(400);
+    count_load = 1;
+    job_start = now_cycle;
+    start_job(0, 0, 13, 16'h0203, 8'h04);
+    wait_jobs(12000, status);
+    job_half_cycles = (now_cycle - job_start) / 2;
+    count_load = 0;
+    stop_traffic("full-load drain");
+
+    // Lanes kept busy
+    // Refresh of partitions 1 to 3 fills their host credits and leaves some edges without a grant, so
+    // the load is judged by the requests presented and the grants are only reported.
+    for (int lane = 0; lane < 2; lane++) begin
+      $display("lane %0d: request presented at %0d and taken at %0d of %0d ck_half edges during the job", lane,
+               load_presented[lane], load_taken[lane], load_edges);
+      if (load_presented[lane] < load_edges * 98 / 100) begin
+        fail($sformatf("lane %0d presented a request at only %0d of %0d edges", lane, load_presented[lane],
+                       load_edges));
+      end
+    end
+
+    // Job within the bound, and its copy writes on the spare row
+    spare_writes = 0;
+    first_spare_write = -1;
+    foreach (dram_log[0][i]) begin
+      if (row_is(dram_log[0][i], CMD_WR, 13, 16'hFF04)) begin
+        spare_writes++;
+        if (first_spare_write < 0) begin
+          first_spare_write = dram_log[0][i].clock / 4;
+        end
+      end
+    end
+    $display("[%0d] full-load job ended %0d ck_half cycles after its JOB write, %0d writes to the spare row",
+             now_cycle, job_half_cycles, spare_writes);
+    $display("FIGURE full_load_job_half_cycles %0d", job_half_cycles);
+    if (status[7:0] != 0) begin
+      fail("full-load job did not end");
+    end
+    else if (job_half_cycles > FULL_LOAD_BOUND) begin
+      fail($sformatf("full-load job took %0d ck_half cycles, more than %0d", job_half_cycles, FULL_LOAD_BOUND));
+    end
+    if (spare_writes < 64 || first_spare_write < job_start) begin
+      fail($sformatf("full-load job wrote %0d lines of its spare row", spare_writes));
+    end
+    if (status[18]) begin
+      fail("JOB_STATUS reports a poisoned line after the full-load copy");
+    end
+    check_log_entry(0, 13, 16'h0203, 8'h04);
+    read_row(0, 13, 16'h0203);
+    wait_idle(10000, "full-load read-back");
   endtask
 
   // Repair with traffic, reads queued before the block
@@ -1701,7 +1806,7 @@ module okehampton_dmc_tb;
       "workload": max_cycles = 16000;
       "latency": max_cycles = 10000;
       "errors": max_cycles = 30000;
-      "copy": max_cycles = 35000;
+      "copy": max_cycles = 48000;
       "repair": max_cycles = 30000;
       "reset_core": max_cycles = 40000;
       "div_sync": max_cycles = 20000;
