@@ -49,7 +49,8 @@ define_pdn_grid -name progress_sram_grid -voltage_domains CORE -macro -cells {fa
 add_pdn_stripe -grid progress_sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid progress_sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.2
 add_pdn_stripe -grid progress_sram_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 2.4 -offset 0.3
-add_pdn_stripe -grid progress_sram_grid -layer M8 -width 1.0 -spacing 0.6 -pitch 3.2 -offset 0.2
+# M8 straps stay under 1 um wide, since from that width on the two nets need 1 um apart.
+add_pdn_stripe -grid progress_sram_grid -layer M8 -width 0.9 -spacing 0.7 -pitch 3.2 -offset 0.2
 add_pdn_connect -grid progress_sram_grid -layers {M4 M5}
 add_pdn_connect -grid progress_sram_grid -layers {M5 M6}
 add_pdn_connect -grid progress_sram_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
