@@ -15,8 +15,16 @@ report_clock_latency -corner fast -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
 report_clock_skew -hold -digits 1 >> $report
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners
 repair_timing_helper
+
+# Buffer the input ports that the repair left bare, then legalize
+# Setup repair takes a port's buffer off where that gains, and the port buffering at placement passes by the
+# inputs under case analysis (test_mode). Every port needs a cell of its own at the boundary.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set bare [bare_input_ports]
+buffer_input_ports $bare cts
+puts "clock_tree_finish: [llength $bare] input ports buffered after repair"
 detailed_placement
 estimate_parasitics -placement
 
