@@ -69,6 +69,7 @@ module okh_sparing_controller
     ST_JOB_WAIT,
     ST_ALLOC_FIRST,
     ST_ALLOC_SECOND,
+    ST_ALLOC_CHECK,
     ST_ALLOC_PICK,
     ST_PROGRESS,
     ST_SPARE_LOG,
@@ -94,6 +95,8 @@ module okh_sparing_controller
   logic [11:0] walk_q;
   logic held_q;
   logic [10:0] held_address_q;
+  logic walk_read_q;
+  logic [10:0] walk_address_q;
 
   // Job queue, kept across a warm reset
   logic [5:0] head_q;
@@ -152,6 +155,7 @@ module okh_sparing_controller
 
   // Log readback
   logic refresh_q;
+  logic refresh_ready_q;
   logic refresh_needed;
   logic [10:0] shown_index_q;
   logic shown_stale_q;
@@ -174,6 +178,8 @@ module okh_sparing_controller
   logic [31:0] log_write_value;
   logic [38:0] log_codeword;
   logic [38:0] log_read_data;
+  logic [38:0] log_read_q;
+  logic log_stage_hold;
   logic [31:0] log_decoded;
   logic log_corrected;
   logic log_uncorrectable;
@@ -308,8 +314,11 @@ module okh_sparing_controller
   assign head_next_slot = (head_q == 6'(JOB_SLOTS - 1)) ? 6'd0 : head_q + 6'd1;
 
   // Rebuild walk reads one log entry per cycle while the command register keeps up
+  // An entry passes the memory's output, then the log stage, where it is decoded and sent. A
+  // stage that cannot send holds its entry, and the entry behind it waits in the memory's output.
   assign send_rebuild = state_q == ST_REBUILD && held_q && command_free;
-  assign read_rebuild = state_q == ST_REBUILD && !walk_q[11] && (!held_q || command_free);
+  assign log_stage_hold = state_q == ST_REBUILD && held_q && !command_free;
+  assign read_rebuild = state_q == ST_REBUILD && !walk_q[11] && (!walk_read_q || !log_stage_hold);
 
   assign entry_matches = log_decoded[31] && log_decoded[29:9] == {bank_q, row_q};
 
@@ -400,7 +409,7 @@ module okh_sparing_controller
         log_enable = 1'b1;
         log_address = {partition_q, 1'b1, remap_set};
       end
-      ST_ALLOC_PICK: begin
+      ST_ALLOC_CHECK, ST_ALLOC_PICK: begin
       end
       ST_SPARE_LOG: begin
         log_enable = 1'b1;
@@ -428,8 +437,17 @@ module okh_sparing_controller
     .read_data(log_read_data)
   );
 
+  // Register the log's read data before the decoder
+  // The memory's read and the decode with the command build did not fit one cycle. The stage
+  // costs a cycle on every log read, which happens only in a rebuild, an allocation and a readback.
+  always_ff @(posedge ck_root) begin
+    if (!log_stage_hold) begin
+      log_read_q <= log_read_data;
+    end
+  end
+
   okh_secded_decoder u_log_decoder (
-    .codeword(log_read_data),
+    .codeword(log_read_q),
     .data(log_decoded),
     .corrected(log_corrected),
     .uncorrectable(log_uncorrectable)
@@ -527,7 +545,8 @@ module okh_sparing_controller
   // Log readback and error counts
   always_ff @(posedge ck_root) begin
     refresh_q <= !fsm_log && refresh_needed;
-    if (refresh_q) begin
+    refresh_ready_q <= refresh_q;
+    if (refresh_ready_q) begin
       log_data_q <= log_decoded;
     end
     if (rst_core || log_write) begin
@@ -539,7 +558,7 @@ module okh_sparing_controller
     if (rst_quarter || cold_reset) begin
       corrected_q <= 16'd0;
       uncorrectable_q <= 16'd0;
-    end else if (send_rebuild || state_q == ST_ALLOC_SECOND || state_q == ST_ALLOC_PICK) begin
+    end else if (send_rebuild || state_q == ST_ALLOC_CHECK || state_q == ST_ALLOC_PICK) begin
       if (log_corrected && corrected_q != 16'hFFFF) begin
         corrected_q <= corrected_q + 16'd1;
       end
@@ -558,6 +577,7 @@ module okh_sparing_controller
       restoring_q <= 1'b0;
       walk_q <= 12'd0;
       held_q <= 1'b0;
+      walk_read_q <= 1'b0;
       active_q <= 1'b0;
       partition_q <= 2'd0;
       phase_q <= PHASE_NONE;
@@ -659,14 +679,18 @@ module okh_sparing_controller
             command_index_q <= held_address_q[7:0];
             command_data_q <= log_decoded;
           end
+          if (!log_stage_hold) begin
+            held_q <= walk_read_q;
+            held_address_q <= walk_address_q;
+          end
           if (read_rebuild) begin
             walk_q <= walk_q + 12'd1;
-            held_address_q <= walk_q[10:0];
-            held_q <= 1'b1;
-          end else if (send_rebuild) begin
-            held_q <= 1'b0;
+            walk_address_q <= walk_q[10:0];
+            walk_read_q <= 1'b1;
+          end else if (!log_stage_hold) begin
+            walk_read_q <= 1'b0;
           end
-          if (walk_q[11] && (!held_q || send_rebuild)) begin
+          if (walk_q[11] && !walk_read_q && !log_stage_hold) begin
             walk_q <= 12'd0;
             state_q <= ST_RESTORE;
           end
@@ -727,6 +751,9 @@ module okh_sparing_controller
           state_q <= ST_ALLOC_SECOND;
         end
         ST_ALLOC_SECOND: begin
+          state_q <= ST_ALLOC_CHECK;
+        end
+        ST_ALLOC_CHECK: begin
           way_first_valid_q <= log_decoded[31] && !log_uncorrectable;
           way_first_match_q <= entry_matches && !log_uncorrectable;
           state_q <= ST_ALLOC_PICK;
