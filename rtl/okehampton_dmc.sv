@@ -171,6 +171,7 @@ module okehampton_dmc
   logic [1:0] offer_bus_partition;
   request_t offer;
   logic control_slot_first;
+  logic [4:0] control_slot_first_copy;
   logic control_slot_second;
 
   logic [3:0] command_send;
@@ -549,7 +550,8 @@ module okehampton_dmc
   // Arbiter and credits
   okh_arbiter #(
     .QUEUE_DEPTH(QUEUE_DEPTH),
-    .FIFO_DEPTH(REQUEST_FIFO_DEPTH)
+    .FIFO_DEPTH(REQUEST_FIFO_DEPTH),
+    .SLOT_COPIES(5)
   ) u_arbiter (
     .ck_half(ck_half),
     .rst_core(rst_core),
@@ -561,6 +563,7 @@ module okehampton_dmc
     .control_valid(offer_valid),
     .control_partition(offer_partition),
     .control_slot_first(control_slot_first),
+    .control_slot_first_copy(control_slot_first_copy),
     .control_slot_second(control_slot_second),
     .fifo_count(fifo_count),
     .fifo_head_valid(fifo_head_valid),
@@ -578,7 +581,7 @@ module okehampton_dmc
     .lane_destination(lane_destination),
     .control_request(offer),
     .control_partition(offer_bus_partition),
-    .control_slot_first(control_slot_first),
+    .control_slot_first(control_slot_first_copy),
     .control_slot_second(control_slot_second),
     .partition_response(partition_response),
     .bus_a(bus_a),

@@ -2,7 +2,8 @@
 
 module okh_arbiter #(
   parameter int QUEUE_DEPTH = 48,
-  parameter int FIFO_DEPTH = 3
+  parameter int FIFO_DEPTH = 3,
+  parameter int SLOT_COPIES = 4
 ) (
   input logic ck_half,
   input logic rst_core,
@@ -16,6 +17,7 @@ module okh_arbiter #(
   input logic control_valid,
   input logic [1:0] control_partition,
   output logic control_slot_first,
+  output logic [SLOT_COPIES-1:0] control_slot_first_copy,
   output logic control_slot_second,
 
   input logic [2:0] fifo_count [4],
@@ -41,7 +43,9 @@ module okh_arbiter #(
   logic [3:0] wait_q;
   logic control_eligible;
   logic slot_first_q;
+  logic [SLOT_COPIES-1:0] slot_first_copy_q;
   logic slot_second_q;
+  logic [1:0] granted_partition_q;
   logic control_request;
   logic force_control;
   logic control_grant;
@@ -115,6 +119,7 @@ module okh_arbiter #(
   always_ff @(posedge ck_half) begin
     if (reset) begin
       slot_first_q <= 1'b0;
+      slot_first_copy_q <= '0;
       slot_second_q <= 1'b0;
       starve_q <= 4'd0;
       for (int partition = 0; partition < 4; partition++) begin
@@ -123,8 +128,13 @@ module okh_arbiter #(
       end
     end else begin
       slot_first_q <= control_grant && control_first;
+      slot_first_copy_q <= {SLOT_COPIES{control_grant && control_first}};
       slot_second_q <= control_grant && !control_first;
-      if (control_grant || !control_request) begin
+
+      // Count refusals without the grant, which depends on the host lanes' pins
+      // A grant blocks the request for the next ck_half cycle, so the count is cleared one edge
+      // later than the grant and is never compared while it is stale.
+      if (!control_request) begin
         starve_q <= 4'd0;
       end else if (starve_q != SHARE_REFUSALS) begin
         starve_q <= starve_q + 4'd1;
@@ -133,6 +143,15 @@ module okh_arbiter #(
         pointer_q[partition] <= pointer_next[partition];
         second_slot_q[partition] <= second_slot_next[partition];
       end
+    end
+  end
+
+  // Take the controller's credit one edge after its grant, from the slot flags
+  // The grant depends on the host lanes' pins, and the slot flags block the next request, so no
+  // grant ever reads the credit before it is taken.
+  always_ff @(posedge ck_half) begin
+    if (control_grant) begin
+      granted_partition_q <= control_partition;
     end
   end
 
@@ -148,7 +167,7 @@ module okh_arbiter #(
         host_credit_q[partition] <= host_credit_q[partition] + 6'(req_credit_host[partition])
           - 6'(lanes_granted[partition]);
         control_credit_q[partition] <= control_credit_q[partition] + 3'(req_credit_ctl[partition])
-          - 3'(control_grant && control_partition == 2'(partition));
+          - 3'((slot_first_q || slot_second_q) && granted_partition_q == 2'(partition));
       end
     end
   end
@@ -187,6 +206,7 @@ module okh_arbiter #(
   end
 
   assign control_slot_first = slot_first_q;
+  assign control_slot_first_copy = slot_first_copy_q;
   assign control_slot_second = slot_second_q;
 
 endmodule

@@ -11,7 +11,7 @@ module okh_lane_bus
   input logic [3:0] lane_destination [4],
   input request_t control_request,
   input logic [1:0] control_partition,
-  input logic control_slot_first,
+  input logic [4:0] control_slot_first,
   input logic control_slot_second,
 
   input response_t partition_response [4],
@@ -82,7 +82,7 @@ module okh_lane_bus
     always_comb begin
       bus_a_bits[REQUEST_HIGH:REQUEST_LOW] = lane_bits[0][REQUEST_HIGH:REQUEST_LOW];
       if (a_first_q[slice]) begin
-        if (control_slot_first) begin
+        if (control_slot_first[slice]) begin
           bus_a_bits[REQUEST_HIGH:REQUEST_LOW] = control_bits[REQUEST_HIGH:REQUEST_LOW];
         end
       end else if (a_second_q[slice]) begin
@@ -141,7 +141,7 @@ module okh_lane_bus
   always_comb begin
     bus_a_destination = 4'd0;
     if (a_first_q[SLICES-1]) begin
-      bus_a_destination = control_slot_first ? control_destination : lane_destination[0];
+      bus_a_destination = control_slot_first[SLICES] ? control_destination : lane_destination[0];
     end else if (a_second_q[SLICES-1]) begin
       bus_a_destination = control_slot_second ? control_destination : lane_destination[1];
     end
