@@ -39,19 +39,48 @@ module okh_egress_fifo
   logic [POINTER_BITS-1:0] write_a;
   logic [POINTER_BITS-1:0] write_b;
   logic [1:0] turn_q;
-  logic [2:0] arrivals;
-  logic [1:0] order [4];
-  logic [3:0] order_wanted;
-  logic [2:0] wanted_total;
-  logic [2:0] wanted_before;
-  logic [2:0] others_before;
+  logic [1:0] position [4];
+  logic [3:0] ahead [4];
+  logic [3:0] behind [4];
+  int free_entries;
+  logic [3:0] room_option [4];
   logic [3:0] room_q;
   logic [3:0] room_next;
   logic granted_q;
   logic held_next;
   logic drain_next;
   logic drain_q;
-  int budget;
+
+  // Thermometer count of four bits, bit k set for at least k of them
+  function automatic logic [4:0] at_least(input logic [3:0] bits);
+    at_least[0] = 1'b1;
+    at_least[1] = |bits;
+    at_least[2] = (bits[0] && (bits[1] || bits[2] || bits[3])) || (bits[1] && (bits[2] || bits[3]))
+      || (bits[2] && bits[3]);
+    at_least[3] = (bits[0] && bits[1] && (bits[2] || bits[3])) || (bits[2] && bits[3] && (bits[0] || bits[1]));
+    at_least[4] = &bits;
+  endfunction
+
+  // Thermometer count of a sum of two counts
+  function automatic logic [8:0] sum_at_least(input logic [4:0] first, input logic [4:0] second);
+    sum_at_least = '0;
+    for (int low = 0; low <= 4; low++) begin
+      for (int high = 0; high <= 4; high++) begin
+        sum_at_least[low + high] = sum_at_least[low + high] || (first[low] && second[high]);
+      end
+    end
+  endfunction
+
+  // Whether a thermometer count is below a limit taken from registers
+  function automatic logic below(input logic [8:0] count, input int limit);
+    if (limit <= 0) begin
+      below = 1'b0;
+    end else if (limit > 8) begin
+      below = 1'b1;
+    end else begin
+      below = !count[limit];
+    end
+  endfunction
 
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input logic [2:0] steps);
     int sum;
@@ -168,30 +197,57 @@ module okh_egress_fifo
   // The responses in a stage now land at the end of this slot, and those launched at this edge a
   // slot or two later, so both count as taken. This is the one decision that takes the
   // partitions' pins in the cycle after their edge, because room for the next edge must be in its
-  // register by the end of this slot. The ranks below are counted in parallel, so the pins pass a
-  // population count and a compare rather than a chain of eight.
-  always_comb begin
-    arrivals = 3'(launching[0]) + 3'(launching[1]) + 3'(launching[2]) + 3'(launching[3]);
-    budget = DEPTH - int'(count_q) + int'(pop) + int'(drain_next) - int'(loads) - int'(arrivals);
+  // register by the end of this slot. The partitions are ranked from this lane's turn, those
+  // holding a response for it first, and a partition has room if the free entries exceed the
+  // responses ranked ahead of it and those arriving now.
 
-    // Rank the partitions from this lane's turn, those holding a response for it first
-    for (int step = 0; step < 4; step++) begin
-      order[step] = LANE + turn_q + 2'(step);
-      order_wanted[step] = wanted[order[step]];
+  // Rank positions and free entries from registers
+  always_comb begin
+    free_entries = DEPTH - int'(count_q) + int'(pop) - int'(loads);
+    for (int partition = 0; partition < 4; partition++) begin
+      position[partition] = 2'(partition) - LANE - turn_q;
     end
-    wanted_total = 3'(order_wanted[0]) + 3'(order_wanted[1]) + 3'(order_wanted[2]) + 3'(order_wanted[3]);
-    wanted_before = 3'd0;
-    others_before = 3'd0;
-    room_next = 4'd0;
-    for (int step = 0; step < 4; step++) begin
-      if (order_wanted[step]) begin
-        room_next[order[step]] = budget > int'(wanted_before);
-        wanted_before = wanted_before + 3'd1;
-      end else begin
-        room_next[order[step]] = budget > int'(wanted_total) + int'(others_before);
-        others_before = others_before + 3'd1;
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int other = 0; other < 4; other++) begin
+        ahead[partition][other] = position[other] < position[partition];
+        behind[partition][other] = position[other] > position[partition];
       end
     end
+  end
+
+  // Count the responses ahead of each partition in parallel
+  // A partition that holds a response for this lane follows only the others that hold one. One
+  // that holds none follows every partition ranked before it and every later one that holds a
+  // response, and its position is taken off the free entries, away from the pins. The counts are
+  // thermometer codes, so the pins pass AND-OR terms and a select by a register rather than an
+  // adder and a compare.
+  // Partition 3 is placed farthest from the lanes, so the decision is made for each value of its
+  // launch and want bits, and those two pins only select the result.
+  always_comb begin
+    for (int option = 0; option < 4; option++) begin
+      logic [3:0] launch;
+      logic [3:0] want;
+      logic [4:0] arrivals_at_least;
+      logic [8:0] ahead_at_least;
+      logic [8:0] behind_at_least;
+
+      launch = {option[1], launching[2:0]};
+      want = {option[0], wanted[2:0]};
+      arrivals_at_least = at_least(launch);
+      for (int partition = 0; partition < 4; partition++) begin
+        ahead_at_least = sum_at_least(arrivals_at_least, at_least(want & ahead[partition]));
+        behind_at_least = sum_at_least(arrivals_at_least, at_least(want & behind[partition]));
+        if (want[partition]) begin
+          room_option[option][partition] = drain_next ? below(ahead_at_least, free_entries + 1)
+            : below(ahead_at_least, free_entries);
+        end else begin
+          room_option[option][partition] = drain_next
+            ? below(behind_at_least, free_entries - int'(position[partition]) + 1)
+            : below(behind_at_least, free_entries - int'(position[partition]));
+        end
+      end
+    end
+    room_next = room_option[{launching[3], wanted[3]}];
   end
 
   // Move the start only after a partial grant, so that every partition comes first in turn
