@@ -53,6 +53,8 @@ module okh_arbiter #(
   int capacity [4];
   int host_capacity [4];
   int lanes_granted [4];
+  logic [3:0] control_asking;
+  logic control_room;
   logic [1:0] pointer_next [4];
   logic [1:0] second_slot_next [4];
 
@@ -99,9 +101,20 @@ module okh_arbiter #(
       end
     end
 
+    // Find room for the controller from the lanes asking for its partition
+    // The lanes take all they ask for up to the host capacity, so the room is checked against
+    // both at once, and the host pins pass a count and a compare instead of the four grant steps.
+    for (int lane = 0; lane < 4; lane++) begin
+      control_asking[lane] = enable && candidate_valid[lane] && candidate_partition[lane] == control_partition
+        && !(force_control && lane == 0);
+    end
+    control_room = capacity[control_partition] > 0
+      && (capacity[control_partition] > host_capacity[control_partition]
+      || capacity[control_partition] > int'(control_asking[0]) + int'(control_asking[1])
+      + int'(control_asking[2]) + int'(control_asking[3]));
+
     // Controller takes a bus A slot that no lane holds
-    if (control_request && control_credit_q[control_partition] != 3'd0
-        && capacity[control_partition] > lanes_granted[control_partition]
+    if (control_request && control_credit_q[control_partition] != 3'd0 && control_room
         && (!lane_grant[0] || !lane_grant[1])) begin
       control_grant = 1'b1;
       control_first = !lane_grant[0];
