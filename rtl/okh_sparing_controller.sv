@@ -789,20 +789,26 @@ module okh_sparing_controller
 
         // Stream the row's 64 lines through the partition
         // A spare copy starts again at the recorded line and reads it again from the old row
+        // Start the stream only once the partition has taken the last command
+        // The block or the window must be in place before the first request of the stream reaches
+        // the partition, and a table write ahead of the command can hold spr_ready low for several
+        // cycles while the request passes the lane bus.
         ST_STREAM_START: begin
-          offer_valid_q <= !(phase_q == PHASE_COPY && copied_q[6]);
-          received_q <= 7'd0;
-          completed_q <= 7'd0;
-          stream_write_q <= phase_q == PHASE_WRITEBACK;
-          stream_kind_q <= (phase_q == PHASE_COPY) ? KIND_COPY_READ : KIND_REPAIR;
-          line_q <= (phase_q == PHASE_COPY) ? copied_q : 7'd0;
-          read_line_q <= copied_q;
-          write_line_q <= copied_q;
-          limit_q <= (copied_q > 7'(64 - COPY_BATCH)) ? 7'd64 : copied_q + 7'(COPY_BATCH);
-          write_busy_q <= 1'b0;
-          outstanding_q <= 7'd0;
-          prep_q <= 1'b0;
-          state_q <= ST_STREAM;
+          if (command_free) begin
+            offer_valid_q <= !(phase_q == PHASE_COPY && copied_q[6]);
+            received_q <= 7'd0;
+            completed_q <= 7'd0;
+            stream_write_q <= phase_q == PHASE_WRITEBACK;
+            stream_kind_q <= (phase_q == PHASE_COPY) ? KIND_COPY_READ : KIND_REPAIR;
+            line_q <= (phase_q == PHASE_COPY) ? copied_q : 7'd0;
+            read_line_q <= copied_q;
+            write_line_q <= copied_q;
+            limit_q <= (copied_q > 7'(64 - COPY_BATCH)) ? 7'd64 : copied_q + 7'(COPY_BATCH);
+            write_busy_q <= 1'b0;
+            outstanding_q <= 7'd0;
+            prep_q <= 1'b0;
+            state_q <= ST_STREAM;
+          end
         end
 
         // Copy a batch of lines, then the next
@@ -951,6 +957,14 @@ module okh_sparing_controller
     if (!rst_core) begin
       assert (!(response_from_a && response_from_b))
         else $error("sparing controller: two responses in one cycle");
+    end
+  end
+
+  // Check that no request is offered while a command waits in a stage
+  always_ff @(posedge ck_root) begin
+    if (!rst_core) begin
+      assert (!(offer_valid_q && !command_free))
+        else $error("sparing controller: request offered before the partition took command %0d", command_op_q);
     end
   end
 
