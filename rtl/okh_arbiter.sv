@@ -52,28 +52,38 @@ module okh_arbiter #(
   logic [1:0] pointer_next [4];
   logic [1:0] second_slot_next [4];
 
-  // Controller waits while its last grant is still on the bus
-  assign control_request = control_valid && enable && !slot_first_q && !slot_second_q;
-  assign force_control = control_request && starve_q == SHARE_REFUSALS;
-
+  // Partition room after this edge's pop, capped at two
   always_comb begin
-    lane_grant = 4'd0;
-    control_grant = 1'b0;
-    control_first = 1'b0;
-
-    // Partition room after this edge's pop, capped at two and at the credits
     for (int partition = 0; partition < 4; partition++) begin
       capacity[partition] = FIFO_DEPTH - int'(fifo_count[partition]) - int'(second_slot_q[partition])
         + int'(fifo_head_valid[partition] && req_ready[partition]);
       if (capacity[partition] > 2) begin
         capacity[partition] = 2;
       end
+    end
+  end
+
+  // Controller waits while its last grant is still on the bus
+  // The share withholds lane 0 only at an edge where the controller can take the slot, because its
+  // refusals also count while its partition is out of room or reserved credits, as in a refresh.
+  assign control_request = control_valid && enable && !slot_first_q && !slot_second_q;
+  assign control_eligible = control_request && capacity[control_partition] > 0
+    && control_credit_q[control_partition] != 3'd0;
+  assign force_control = control_eligible && starve_q == SHARE_REFUSALS;
+
+  always_comb begin
+    lane_grant = 4'd0;
+    control_grant = 1'b0;
+    control_first = 1'b0;
+
+    // Host room, capped at the credits
+    for (int partition = 0; partition < 4; partition++) begin
       host_capacity[partition] = capacity[partition];
       if (host_capacity[partition] > int'(host_credit_q[partition])) begin
         host_capacity[partition] = int'(host_credit_q[partition]);
       end
-      if (force_control && int'(control_partition) == partition && capacity[partition] > 0
-          && control_credit_q[partition] != 3'd0 && host_capacity[partition] >= capacity[partition]) begin
+      if (force_control && int'(control_partition) == partition
+          && host_capacity[partition] >= capacity[partition]) begin
         host_capacity[partition] = capacity[partition] - 1;
       end
       lanes_granted[partition] = 0;
@@ -154,9 +164,6 @@ module okh_arbiter #(
   end
 
   // Check that a request with room and a reserved credit is granted by its 15th edge
-  assign control_eligible = control_request && capacity[control_partition] > 0
-    && control_credit_q[control_partition] != 3'd0;
-
   always_ff @(posedge ck_half) begin
     if (reset) begin
       wait_q <= 4'd0;
@@ -171,6 +178,8 @@ module okh_arbiter #(
     if (!reset) begin
       assert (!(control_eligible && !control_grant && wait_q >= SHARE_REFUSALS))
         else $error("arbiter: controller refused at %0d edges with room and a reserved credit", wait_q + 4'd1);
+      assert (!(force_control && !control_grant))
+        else $error("arbiter: lane 0 withheld at an edge where the controller took no slot");
     end
   end
 
