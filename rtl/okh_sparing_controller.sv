@@ -511,10 +511,12 @@ module okh_sparing_controller
       if (finish_now) begin
         head_q <= head_next_slot;
       end
+      // Take each line's flag from its latest read, so a line read again after a warm reset
+      // carries the flag of the data that is now in the buffer
       if (state_q == ST_JOB_WAIT) begin
         poison_q <= 64'd0;
-      end else if (response_data && response_poison_q) begin
-        poison_q[response_line_q] <= 1'b1;
+      end else if (response_data) begin
+        poison_q[response_line_q] <= response_poison_q;
       end
     end
   end
