@@ -485,17 +485,17 @@ module okehampton_dmc_tb;
     return owned_address(lane, sub, bg * 4 + int'((j / 128) % 4), 16'h0100 + 16'((j / 512) % 8), int'((j / 8) % 16));
   endfunction
 
-  // Read stream of lanes 0 and 1 over partitions 1 to 3, which keeps both lanes granted at every edge
+  // Read streams of lane 0 to partition 1 and of lane 1 to partition 2
+  // Each partition then serves one lane, so the room that a lane gives is never taken up by the
+  // other lane's response, and both lanes can be granted at every edge.
+  longint full_load_index [2] = '{default: 0};
+
   function automatic logic [28:0] full_load_address(int lane);
-    longint step;
     longint j;
-    int sub;
     int bg;
-    step = stream_index[lane]++;
-    sub = 1 + int'((step + lane) % 3);
-    j = step / 3;
-    bg = int'((j + 2 * lane) % 8);
-    return owned_address(lane, sub, bg * 4 + int'((j / 128) % 4), 16'h0100 + 16'((j / 512) % 8), int'((j / 8) % 16));
+    j = full_load_index[lane]++;
+    bg = int'(j % 8);
+    return owned_address(lane, lane + 1, bg * 4 + int'((j / 128) % 4), 16'h0100 + 16'((j / 512) % 8), int'((j / 8) % 16));
   endfunction
 
   function automatic void top_up();
@@ -536,10 +536,14 @@ module okehampton_dmc_tb;
   end
 
   // Count the ck_half edges at which lanes 0 and 1 present a request and have it taken
+  // The shortest run of edges between two refusals of lane 0 is kept too, since the share may cost
+  // lane 0 at most one grant in 16 edges.
   bit count_load = 0;
   longint load_edges = 0;
   longint load_presented [2] = '{default: 0};
   longint load_taken [2] = '{default: 0};
+  longint lane0_refused_edge = -1;
+  longint lane0_refusal_gap = 0;
 
   always @(negedge ck_core) begin
     if (count_load && ck_half_phase) begin
@@ -547,6 +551,12 @@ module okehampton_dmc_tb;
       for (int lane = 0; lane < 2; lane++) begin
         load_presented[lane] += longint'(req_valid[lane]);
         load_taken[lane] += longint'(req_valid[lane] && req_ready[lane]);
+      end
+      if (req_valid[0] && !req_ready[0]) begin
+        if (lane0_refused_edge >= 0 && (lane0_refusal_gap == 0 || load_edges - lane0_refused_edge < lane0_refusal_gap)) begin
+          lane0_refusal_gap = load_edges - lane0_refused_edge;
+        end
+        lane0_refused_edge = load_edges;
       end
     end
   end
@@ -1216,39 +1226,68 @@ module okehampton_dmc_tb;
     read_row(2, 17, 16'h0201);
     read_row(0, 11, 16'h0202);
     wait_idle(10000, "copy read-back");
-    full_load_job();
+    full_load_job(13, 16'h0203, 8'h04, 0);
+    full_load_job(14, 16'h0204, 8'h05, 1);
   endtask
 
-  // Spare job on partition 0 while lanes 0 and 1 read from the other partitions at every edge
-  // The job has to take its bus A slots from the lanes, so only the arbiter's share lets it end.
+  // Spare jobs on partition 0 while lanes 0 and 1 read from partitions 1 and 2 at every edge
+  // A job has to take its bus A slots from the lanes, so only the arbiter's share lets it end. The
+  // first job runs with the reset timing. Refresh of partitions 1 and 2 then fills their host
+  // credits and leaves some edges free, so the second job runs with refresh held off, which keeps
+  // both lanes granted at every edge that the share leaves them.
   localparam int FULL_LOAD_BOUND = 3600;
 
-  task automatic full_load_job();
+  task automatic full_load_job(int bank, logic [15:0] row, logic [7:0] spare, bit hold_refresh);
     logic [31:0] status;
     longint job_start;
     longint job_half_cycles;
     longint first_spare_write;
     longint spare_writes;
-    write_row(0, 13, 16'h0203);
+    longint refs_before [4];
+    logic [15:0] spare_row;
+    spare_row = 16'hFF00 | 16'(spare);
+    write_row(0, bank, row);
     wait_idle(5000, "full-load row fill");
+
+    // Push the next refresh of every partition past the job
+    // A partition counts the interval from its last refresh, so the long interval is written just
+    // after every partition has refreshed, and the job ends long before the next refresh.
+    if (hold_refresh) begin
+      $display("[%0d] waiting for a refresh in every partition", now_cycle);
+      refresh_grid_on = 0;
+      for (int sub = 0; sub < 4; sub++) begin
+        refs_before[sub] = ref_count[sub];
+      end
+      while (ref_count[0] == refs_before[0] || ref_count[1] == refs_before[1] || ref_count[2] == refs_before[2]
+             || ref_count[3] == refs_before[3]) begin
+        wait_cycles(10);
+      end
+      $display("[%0d] tREFI of 4095 ck_quarter cycles", now_cycle);
+      reg_write(REG_REFRESH, {4'd0, 12'd4095, 4'd0, 12'd1239});
+    end
 
     // Bring lanes 0 and 1 up to full load
     $display("[%0d] full load on lanes 0 and 1", now_cycle);
-    stream_index = '{default: 0};
     traffic_mode = TRAFFIC_FULL;
     traffic_on = 1;
     wait_cycles(400);
+    load_edges = 0;
+    load_presented = '{default: 0};
+    load_taken = '{default: 0};
+    lane0_refused_edge = -1;
+    lane0_refusal_gap = 0;
     count_load = 1;
     job_start = now_cycle;
-    start_job(0, 0, 13, 16'h0203, 8'h04);
+    start_job(0, 0, bank, row, spare);
     wait_jobs(12000, status);
     job_half_cycles = (now_cycle - job_start) / 2;
     count_load = 0;
     stop_traffic("full-load drain");
+    if (hold_refresh) begin
+      reg_write(REG_REFRESH, RESET_REFRESH);
+    end
 
     // Lanes kept busy
-    // Refresh of partitions 1 to 3 fills their host credits and leaves some edges without a grant, so
-    // the load is judged by the requests presented and the grants are only reported.
     for (int lane = 0; lane < 2; lane++) begin
       $display("lane %0d: request presented at %0d and taken at %0d of %0d ck_half edges during the job", lane,
                load_presented[lane], load_taken[lane], load_edges);
@@ -1257,12 +1296,24 @@ module okehampton_dmc_tb;
                        load_edges));
       end
     end
+    if (hold_refresh && load_taken[1] < load_edges * 99 / 100) begin
+      fail($sformatf("lane 1 was granted at only %0d of %0d edges without refresh", load_taken[1], load_edges));
+    end
+    if (hold_refresh && load_taken[0] < load_edges * 15 / 16) begin
+      fail($sformatf("lane 0 was granted at only %0d of %0d edges, less than 15 in 16", load_taken[0], load_edges));
+    end
+    if (hold_refresh) begin
+      $display("lane 0: shortest run between two refusals %0d ck_half edges", lane0_refusal_gap);
+      if (lane0_refusal_gap != 0 && lane0_refusal_gap < 16) begin
+        fail($sformatf("lane 0 was refused twice within %0d edges", lane0_refusal_gap));
+      end
+    end
 
     // Job within the bound, and its copy writes on the spare row
     spare_writes = 0;
     first_spare_write = -1;
     foreach (dram_log[0][i]) begin
-      if (row_is(dram_log[0][i], CMD_WR, 13, 16'hFF04)) begin
+      if (row_is(dram_log[0][i], CMD_WR, bank, spare_row)) begin
         spare_writes++;
         if (first_spare_write < 0) begin
           first_spare_write = dram_log[0][i].clock / 4;
@@ -1271,7 +1322,12 @@ module okehampton_dmc_tb;
     end
     $display("[%0d] full-load job ended %0d ck_half cycles after its JOB write, %0d writes to the spare row",
              now_cycle, job_half_cycles, spare_writes);
-    $display("FIGURE full_load_job_half_cycles %0d", job_half_cycles);
+    if (hold_refresh) begin
+      $display("FIGURE full_load_job_no_refresh_half_cycles %0d", job_half_cycles);
+    end
+    else begin
+      $display("FIGURE full_load_job_half_cycles %0d", job_half_cycles);
+    end
     if (status[7:0] != 0) begin
       fail("full-load job did not end");
     end
@@ -1284,8 +1340,8 @@ module okehampton_dmc_tb;
     if (status[18]) begin
       fail("JOB_STATUS reports a poisoned line after the full-load copy");
     end
-    check_log_entry(0, 13, 16'h0203, 8'h04);
-    read_row(0, 13, 16'h0203);
+    check_log_entry(0, bank, row, spare);
+    read_row(0, bank, row);
     wait_idle(10000, "full-load read-back");
   endtask
 
@@ -1457,6 +1513,41 @@ module okehampton_dmc_tb;
     wait_jobs(30000, status);
     read_row(3, 11, 16'h0222);
     wait_idle(5000, "copy read-back after warm reset");
+
+    // Warm reset after a transient double error in a copy read
+    // The line reads back clean after the reset, so the copy must not write it poisoned.
+    $display("[%0d] transient double error in a copy read, then a warm reset", now_cycle);
+    address = address_of(2'd3, 5'd12, 16'h0223, 6'd0);
+    inject_error(place_of(address), 0, 40'h0000_0000_06);
+    start_job(0, 3, 12, 16'h0223, 8'h05);
+    seen = -1;
+    while (seen < 0 && now_cycle < max_cycles - 100) begin
+      wait_cycles(1);
+      foreach (dram_log[3][i]) begin
+        if (row_is(dram_log[3][i], CMD_RD, 12, 16'h0223) && dram_log[3][i].line == 0) begin
+          seen = dram_log[3][i].clock / 4;
+        end
+      end
+    end
+    wait_cycles(24);
+    inject_error(place_of(address), 0, 40'h0000_0000_06);
+    written = 0;
+    foreach (dram_log[3][i]) begin
+      if (row_is(dram_log[3][i], CMD_WR, 12, 16'hFF05) && dram_log[3][i].line == 0) begin
+        written = 1;
+      end
+    end
+    if (written) begin
+      fail("copy write of the line with the transient error came before the reset could be placed");
+    end
+    core_reset(40);
+    wait_ready(READY_LIMIT, "warm reset after a transient error");
+    wait_jobs(30000, status);
+    if (status[18]) begin
+      fail("JOB_STATUS[18] set after a job whose lines all read back clean");
+    end
+    read_row(3, 12, 16'h0223);
+    wait_idle(5000, "copy read-back after a transient error");
   endtask
 
   // Warm reset in traffic, mid-copy and mid-repair
@@ -1805,8 +1896,8 @@ module okehampton_dmc_tb;
       "idle": max_cycles = 15000;
       "workload": max_cycles = 16000;
       "latency": max_cycles = 10000;
-      "errors": max_cycles = 30000;
-      "copy": max_cycles = 48000;
+      "errors": max_cycles = 40000;
+      "copy": max_cycles = 70000;
       "repair": max_cycles = 30000;
       "reset_core": max_cycles = 40000;
       "div_sync": max_cycles = 20000;
