@@ -384,6 +384,147 @@ def repair_job(partition, bank, row, lines=64):
     partition.repair_write(0, repair_set(bank, row), 0)
 
 
+# Egress room of one lane
+
+EGRESS_DEPTH = 3
+FIRST_SLOT_PARTITIONS = (0, 2)
+SECOND_SLOT_PARTITIONS = (1, 3)
+
+
+class EgressLane:
+    """One lane's egress FIFO behind the response bus stages, one ck_core cycle per step.
+
+    A response launched at a ck_half edge is on its bus in its partition's slot and in the bus stage
+    one cycle later, and lands in an entry at the end of that cycle. The egress register takes the
+    head at every ck_half edge at which it is empty or the host takes its response, and the entry is
+    freed at the end of the next cycle. The room for the next edge is decided at the end of the first
+    cycle after an edge. count_stages=False leaves the responses in a stage out of the decision.
+    """
+
+    def __init__(self, depth=EGRESS_DEPTH, count_stages=True):
+        self.depth = depth
+        self.count_stages = count_stages
+        self.first_slot = True
+        self.held = 0
+        self.out = False
+        self.moved = False
+        self.stage = 0
+        self.later_stage = 0
+        self.launched = frozenset()
+        self.room = frozenset()
+        self.delivered = 0
+
+    def state(self):
+        return (self.first_slot, self.held, self.out, self.moved, self.stage, self.later_stage,
+                self.launched, self.room)
+
+    def restore(self, state):
+        (self.first_slot, self.held, self.out, self.moved, self.stage, self.later_stage,
+         self.launched, self.room) = state
+
+    def budget(self):
+        pop = self.moved and self.held > 0
+        left = self.held - int(pop)
+        held_next = left > 0 or self.stage > 0 or any(p in self.launched for p in FIRST_SLOT_PARTITIONS)
+        drain = not self.out and held_next
+        budget = self.depth - self.held + int(pop) + int(drain) - len(self.launched)
+        if self.count_stages:
+            budget -= self.stage
+        return budget
+
+    def _land(self):
+        self.held += self.stage
+        if self.held > self.depth:
+            raise OverflowError(f"{self.held} responses for {self.depth} entries")
+
+    def step(self, room=frozenset(), host_ready=True, launches=frozenset()):
+        """Advance one ck_core cycle.
+
+        In the first slot, room is the set of partitions given room for the next edge, and must fit
+        the budget. In the second slot, host_ready is the host's ready at the edge that ends it, and
+        launches the partitions that launch a response to this lane at that edge, from the room.
+        """
+        if self.first_slot:
+            if len(room) > max(self.budget(), 0):
+                raise ValueError("room exceeds the budget")
+            if self.moved and self.held > 0:
+                self.held -= 1
+            self.moved = False
+            self._land()
+            self.room = frozenset(room)
+            self.stage = sum(1 for p in FIRST_SLOT_PARTITIONS if p in self.launched)
+            self.later_stage = sum(1 for p in SECOND_SLOT_PARTITIONS if p in self.launched)
+            self.first_slot = False
+            return
+        if not launches <= self.room:
+            raise ValueError("launch without room")
+        self._land()
+        if self.out and host_ready:
+            self.out = False
+            self.delivered += 1
+        if not self.out and self.held > 0:
+            self.out = True
+            self.moved = True
+        self.stage = self.later_stage
+        self.later_stage = 0
+        self.launched = frozenset(launches)
+        self.room = frozenset()
+        self.first_slot = True
+
+
+def _subsets(items, most):
+    items = sorted(items)
+    found = [frozenset()]
+    for item in items:
+        found += [chosen | {item} for chosen in found if len(chosen) < most]
+    return found
+
+
+def explore_egress(depth=EGRESS_DEPTH, count_stages=True):
+    """Visit every reachable state of one lane, over every room, host and launch choice.
+
+    Returns the number of states and the most entries ever held, or raises OverflowError.
+    """
+    lane = EgressLane(depth, count_stages)
+    start = lane.state()
+    seen = {start}
+    frontier = [start]
+    most = 0
+    while frontier:
+        state = frontier.pop()
+        lane.restore(state)
+        if lane.first_slot:
+            moves = [{"room": room} for room in _subsets(range(4), max(lane.budget(), 0))]
+        else:
+            moves = [{"host_ready": ready, "launches": launches}
+                     for ready in (False, True) for launches in _subsets(lane.room, 4)]
+        for move in moves:
+            lane.restore(state)
+            lane.step(**move)
+            most = max(most, lane.held)
+            following = lane.state()
+            if following not in seen:
+                seen.add(following)
+                frontier.append(following)
+    return len(seen), most
+
+
+def egress_read_rate(half_cycles=1000, depth=EGRESS_DEPTH, count_stages=True):
+    """Responses delivered per 1,000 ck_half cycles with every partition holding a response for the
+    lane, the host always ready and the room handed out in turn from a start that moves by one."""
+    lane = EgressLane(depth, count_stages)
+    start = 0
+    for _ in range(half_cycles):
+        budget = max(lane.budget(), 0)
+        order = [(start + step) % 4 for step in range(4)]
+        room = frozenset(order[:budget])
+        if len(room) < 4:
+            start = (start + 1) % 4
+        lane.step(room=room)
+        lane.step(host_ready=True, launches=lane.room)
+    return lane.delivered * 1000 // half_cycles
+
+
 # Directed case files
 
 def _hex_file(path, header, rows):

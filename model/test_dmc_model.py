@@ -163,3 +163,24 @@ def test_no_requests_before_rebuild():
     partition.warm_reset()
     with pytest.raises(RuntimeError):
         host(partition, False, 0)
+
+
+# Egress room behind the response bus stages
+
+def test_egress_never_overflows():
+    states, most = m.explore_egress()
+    assert most == m.EGRESS_DEPTH
+    assert states > 100
+
+
+def test_egress_overflows_without_counting_stages():
+    with pytest.raises(OverflowError):
+        m.explore_egress(count_stages=False)
+
+
+def test_egress_full_rate():
+    assert m.egress_read_rate() >= 998
+
+
+def test_egress_room_needs_three_entries():
+    assert m.egress_read_rate(depth=2) < 998

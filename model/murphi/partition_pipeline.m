@@ -54,12 +54,14 @@ type
   event_t: enum { EVT_NONE, EVT_LINE_DONE, EVT_PPR_DONE };
   host_state_t: enum { H_IDLE, H_SENT, H_RESEND };
   job_kind_t: enum { SPARE_JOB, REPAIR_JOB };
-  controller_t: enum { C_IDLE, C_OPEN, C_MAP_COPYING, C_SPARE, C_MAP_MOVED, C_CLOSE, C_SAVE, C_PPR,
-                       C_WRITE_BACK,
+  controller_t: enum { C_IDLE, C_BLOCK, C_OPEN, C_MAP_COPYING, C_SPARE, C_MAP_MOVED, C_CLOSE, C_SAVE,
+                       C_PPR_START, C_PPR, C_WRITE_BACK,
                        C_RETIRE, C_REBUILD_MAP, C_REBUILD_JOB, C_REBUILD_DONE, C_DONE };
   buffer_state_t: enum { B_EMPTY, B_READING, B_FULL, B_WRITING, B_DONE };
   phase_t: enum { P_NONE, P_SPARE, P_SAVE, P_PPR, P_WRITE_BACK };
   host_action_t: enum { ACT_NONE, ACT_WRITE, ACT_READ };
+  command_t: enum { CMD_NONE, CMD_REMAP, CMD_WINDOW_OPEN, CMD_WINDOW_CLOSE, CMD_BLOCK_SET,
+                    CMD_BLOCK_CLEAR, CMD_PPR_RUN, CMD_REBUILD_DONE };
 
 var
   -- clocking
@@ -81,6 +83,12 @@ var
   event_line: line_t;
   memory: array [physical_t] of array [line_t] of cell_t;
 
+  -- command stage beside the partition
+  stage_command: command_t;
+  stage_remap: remap_t;
+  stage_index: count_t;
+  command_taken: boolean;
+
   -- sparing controller, memories survive a warm reset
   controller: controller_t;
   job_kind: job_kind_t;
@@ -96,6 +104,7 @@ var
   progress_index: count_t;
   event_delay: event_t;
   event_delay_line: line_t;
+  command_pending: boolean;
 
   -- host
   write_state: host_state_t;
@@ -224,6 +233,10 @@ end;
 
 function controller_wants(): boolean;
 begin
+  -- a stream waits until the partition has taken the last command
+  if command_pending then
+    return false;
+  endif;
   switch controller
   case C_SPARE:
     if next_read < LINES then
@@ -460,9 +473,51 @@ begin
   port_valid := true;
 end;
 
--- One sparing command per cycle, taken at the end of the cycle
+-- Sparing commands pass a register stage beside the partition
+-- The partition takes a command at the end of the cycle after it was sent, and the controller
+-- sends the next one only after it has seen that take, one cycle later again.
+procedure send(command: command_t);
+begin
+  stage_command := command;
+  command_pending := true;
+end;
+
+procedure take_command();
+begin
+  switch stage_command
+  case CMD_REMAP:
+    remap_table := stage_remap;
+  case CMD_WINDOW_OPEN:
+    window_open := true;
+    copied := stage_index;
+    issued := stage_index;
+  case CMD_WINDOW_CLOSE:
+    window_open := false;
+    undefine copied;
+    undefine issued;
+  case CMD_BLOCK_SET:
+    block := true;
+  case CMD_BLOCK_CLEAR:
+    block := false;
+  case CMD_PPR_RUN:
+    ppr_running := true;
+  case CMD_REBUILD_DONE:
+    ready := true;
+  else
+  endswitch;
+  command_taken := stage_command != CMD_NONE;
+  stage_command := CMD_NONE;
+  undefine stage_remap;
+  undefine stage_index;
+end;
+
+-- One controller step per cycle, and a command only once the last one was taken
 procedure controller_step();
 begin
+  if command_pending & controller != C_IDLE & controller != C_SPARE & controller != C_SAVE
+     & controller != C_PPR & controller != C_WRITE_BACK & controller != C_DONE then
+    return;
+  endif;
   switch controller
   case C_IDLE:
     if job_queued then
@@ -483,19 +538,19 @@ begin
       else
         progress_phase := P_SAVE;
         progress_index := 0;
-        if VARIANT != 4 then
-          block := true;
-        endif;
-        controller := C_SAVE;
+        controller := (VARIANT != 4 ? C_BLOCK : C_SAVE);
       endif;
     endif;
+  case C_BLOCK:
+    send(CMD_BLOCK_SET);
+    controller := C_SAVE;
   case C_OPEN:
-    window_open := true;
-    copied := progress_index;
-    issued := progress_index;
+    stage_index := progress_index;
+    send(CMD_WINDOW_OPEN);
     controller := C_MAP_COPYING;
   case C_MAP_COPYING:
-    remap_table := MAP_COPYING;
+    stage_remap := MAP_COPYING;
+    send(CMD_REMAP);
     controller := C_SPARE;
   case C_SPARE:
     if contiguous(B_DONE) = LINES then
@@ -503,25 +558,27 @@ begin
       controller := C_MAP_MOVED;
     endif;
   case C_MAP_MOVED:
-    remap_table := MAP_MOVED;
+    stage_remap := MAP_MOVED;
+    send(CMD_REMAP);
     controller := C_CLOSE;
   case C_CLOSE:
-    window_open := false;
-    undefine copied;
-    undefine issued;
+    send(CMD_WINDOW_CLOSE);
     progress_phase := P_NONE;
     undefine progress_index;
     controller := C_DONE;
   case C_SAVE:
     if contiguous(B_FULL) = LINES then
-      if VARIANT = 4 then
-        block := true;
-      endif;
       progress_phase := P_PPR;
       undefine progress_index;
-      ppr_running := true;
-      controller := C_PPR;
+      controller := C_PPR_START;
     endif;
+  case C_PPR_START:
+    -- the weaker variant installs its block here, in the cycle the repair starts
+    if VARIANT = 4 then
+      block := true;
+    endif;
+    send(CMD_PPR_RUN);
+    controller := C_PPR;
   case C_WRITE_BACK:
     if contiguous(B_DONE) = LINES then
       progress_phase := P_NONE;
@@ -529,17 +586,17 @@ begin
       controller := C_RETIRE;
     endif;
   case C_RETIRE:
-    block := false;
+    send(CMD_BLOCK_CLEAR);
     controller := C_DONE;
   case C_REBUILD_MAP:
-    remap_table := log_entry;
+    stage_remap := log_entry;
+    send(CMD_REMAP);
     controller := C_REBUILD_JOB;
   case C_REBUILD_JOB:
     switch progress_phase
     case P_SPARE:
-      window_open := true;
-      copied := progress_index;
-      issued := progress_index;
+      stage_index := progress_index;
+      send(CMD_WINDOW_OPEN);
       for l: line_t do
         if l < progress_index then
           buffer[l].state := B_DONE;
@@ -551,7 +608,9 @@ begin
       next_read := progress_index;
       next_write := progress_index;
     case P_SAVE:
-      block := VARIANT != 4;
+      if VARIANT != 4 then
+        send(CMD_BLOCK_SET);
+      endif;
       for l: line_t do
         if l >= progress_index then
           buffer[l].state := B_EMPTY;
@@ -560,11 +619,11 @@ begin
       endfor;
       next_read := progress_index;
     case P_PPR:
-      block := true;
+      send(CMD_BLOCK_SET);
     case P_WRITE_BACK:
       -- Start the write-back again at line 0, because a burst cut by the
       -- reset may already have been counted.
-      block := true;
+      send(CMD_BLOCK_SET);
       for l: line_t do
         buffer[l].state := B_FULL;
       endfor;
@@ -573,15 +632,14 @@ begin
     endswitch;
     controller := C_REBUILD_DONE;
   case C_REBUILD_DONE:
-    ready := true;
+    send(CMD_REBUILD_DONE);
     switch progress_phase
     case P_SPARE:
       controller := (log_entry = MAP_MOVED ? C_CLOSE : C_SPARE);
     case P_SAVE:
       controller := C_SAVE;
     case P_PPR:
-      ppr_running := true;
-      controller := C_PPR;
+      controller := C_PPR_START;
     case P_WRITE_BACK:
       controller := C_WRITE_BACK;
     else
@@ -617,6 +675,12 @@ ruleset pick: choice_t; action: host_action_t; host_line: line_t; host_first: bo
     endif;
     port_valid := false;
     undefine port;
+
+    -- controller sees last cycle's take
+    if command_taken then
+      command_pending := false;
+      command_taken := false;
+    endif;
 
     -- mark last cycle's lookups as returned
     for j: queue_index_t do
@@ -679,6 +743,9 @@ ruleset pick: choice_t; action: host_action_t; host_line: line_t; host_first: bo
       host_present(action, host_line);
     endif;
 
+    -- partition takes the staged command at the end of the cycle
+    take_command();
+
     controller_step();
     half_phase := 1 - half_phase;
   end;
@@ -721,6 +788,11 @@ begin
   undefine event_line;
   event_delay := EVT_NONE;
   undefine event_delay_line;
+  stage_command := CMD_NONE;
+  undefine stage_remap;
+  undefine stage_index;
+  command_taken := false;
+  command_pending := false;
   undefine next_read;
   undefine next_write;
   controller := C_REBUILD_MAP;
@@ -744,6 +816,11 @@ ruleset kind: job_kind_t; bad: boolean; resets: 0..1 do
     ppr_running := false;
     event_reg := EVT_NONE;
     undefine event_line;
+    stage_command := CMD_NONE;
+    undefine stage_remap;
+    undefine stage_index;
+    command_taken := false;
+    command_pending := false;
     for p: physical_t do
       for l: line_t do
         memory[p][l].value := 0;
