@@ -874,6 +874,54 @@ of a lane. A read returns the data of the last write that takes effect before it
 A read of a moved line that was speculatively activated in the old row costs tRAS plus tRP of
 latency. The result is unaffected.
 
+Shared resources
+~~~~~~~~~~~~~~~~
+
+The table gives, for every resource on which two requests can meet, which one wins or that the order
+is free. A checker may assume nothing about an order that the table leaves free, and must accept
+every outcome it lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Resource and requests
+     - Outcome
+   * - One line, requests from one lane
+     - They take effect in the order in which the lane accepted them.
+   * - Different lines, on one lane or several
+     - The order is free. The scheduler serves the oldest row hit first, then the oldest request that
+       needs an activate or a precharge, so responses may return in any order.
+   * - One tag, two outstanding requests on one lane
+     - Not allowed. The outcome is not specified, and a checker flags the second request.
+   * - One partition, several lanes at one ck_half edge
+     - The top grants at most two of them, no more than the partition's free request FIFO entries
+       and host credits allow. Each partition keeps a pointer that starts at lane 0 after a reset.
+       The lanes are offered in order from the pointer, and the pointer moves to the lane after the
+       last one granted. A lane that is not granted keeps its request and is offered again at the next
+       edge.
+   * - One request bus, two lanes
+     - No contention. Lanes 0 and 2 always use slot 0 and lanes 1 and 3 slot 1 of their bus.
+   * - One response bus, two partitions
+     - No contention. Partitions 0 and 2 always use the first slot and partitions 1 and 3 the second
+       slot of their bus.
+   * - One lane's egress FIFO, several partitions
+     - The room is given as Response room describes, so no two responses take one entry.
+   * - One request FIFO entry at the top, host and sparing requests
+     - A host request needs a host credit and a sparing request a control credit. Neither kind can
+       take the other's queue entries in the partition.
+   * - One line-buffer SRAM, host side and DFI side
+     - Never at one edge. The two halves of each buffer are accessed one ``ck_core`` cycle apart, and
+       an assertion in each SRAM wrapper checks it.
+   * - One row, a host request and a copy or repair job
+     - As the rows for a row under copy and a row under repair above give.
+   * - One register, an AXI4-Lite write and a read at one edge
+     - The order is free. The read returns the old or the new value.
+   * - The job queue, a ``JOB`` write while the memories are cleared
+     - The later write replaces the earlier one, as the register map gives.
+   * - The copy buffer, two jobs
+     - Never. Only one job is active in the whole block, and the next job starts when it ends.
+
 div_sync restart
 ----------------
 
