@@ -29,30 +29,31 @@ Levels and sizes
    * - Partition
      - ``dmc_subchannel``
      - ``u_sub0`` to ``u_sub3``
-     - 72,000 each
-     - about 70,600 each
+     - 70,200 each
+     - 70,198 each
      - four ``fakeram7_64x256``, two ``fakeram7_256x32``, two ``fakeram7_64x28``
    * - Top
      - ``okehampton_dmc``
      - one
-     - 34,000 of its own
-     - about 68,900 of its own
+     - 70,500 of its own
+     - 70,514 of its own
      - one ``fakeram7_2048x39``, one ``fakeram7_64x28``, two ``fakeram7_64x256``
 
-The block has about 350,000 cells and 36 SRAMs. ``QUEUE_DEPTH`` (16 to 48) moves the partition size
-most, and it stays at its default of 48, which the top does not override. The first synthesis (run
-record First synthesis) gave the partition 69,551 cells, and with the completed RTL it has 70,641 at
-placement (run record Partition placement), 2% under its plan.
+The planned sizes are now those of synthesis (commit ``baacb1c``, run record Hand-off views). The
+first plan gave the partition 72,000 cells and the top 34,000, 320,000 instances in all, and it left
+out the top's storage. The block has about 351,000 synthesized cells and 36 SRAMs, and the README
+gives the placed counts. ``QUEUE_DEPTH`` (16 to 48) moves the partition size most, and it stays at its default of 48, which the
+top does not override. The partition's first synthesis gave 69,551 cells (run record First
+synthesis), 3.4% under the first plan.
 
-The top is twice its plan and 900 cells over its ceiling of 68,000. Its storage is the cost,
-because every register bit of the lane registers, request FIFOs and egress FIFOs takes about 3.9
-cells (the flop, its inverter and a hold or load multiplexer), and each sits behind a 512-bit
-multiplexer. The first synthesis gave 89,944 cells. The request FIFOs were then cut to two entries
-and the egress FIFOs to one shared FIFO of three entries per lane. Synthesis of that RTL gives 67,888
-cells and 17,042 registers, and 66,849 cells once the broadcast signals were given local register
-copies (the netlist of run record Top strip). Registering the sparing controller's 555-bit offer
-for timing then added about 1,630 cells, and the latest synthesis gives 68,900 cells and 17,643
-registers. A further egress entry would cost about 8,000 cells over four lanes.
+The top is twice its first plan. Its storage is the cost, because every register bit of the lane
+registers, request FIFOs and egress FIFOs takes about 3.9 cells (the flop, its inverter and a hold or
+load multiplexer), and each sits behind a 512-bit multiplexer. The first synthesis gave 89,944 cells.
+The request FIFOs were then cut to two entries and the egress FIFOs to one shared FIFO of three
+entries per lane, which gave 67,888 cells and 17,042 registers. Local register copies of the
+broadcast signals and a register stage on the sparing controller's 555-bit offer then brought it to
+70,514. The sign-off size check passes against the locked ceiling of 68,000 cells (run record Whole
+sign-off runs). A further egress entry would cost about 8,000 cells over four lanes.
 
 Clocks and modes
 ----------------
@@ -376,15 +377,15 @@ Top outline
    * - Four partitions
      - 4 x 30,080 = 120,320 um2
    * - Cells of the top
-     - 34,000 x 0.16 = 5,440 um2
+     - 70,500 x 0.16 = 11,280 um2
    * - ``fakeram7_2048x39`` (20.33 x 166.60 um)
      - 3,387 um2
    * - ``fakeram7_64x256`` and ``fakeram7_64x28``
      - 2 x 1,556 + 88 = 3,200 um2
    * - Total
-     - 132,347 um2
+     - 138,187 um2
    * - Outline, 730 x 292 um (5:2)
-     - 213,160 um2, 62.1% used
+     - 213,160 um2, 64.8% used
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +413,8 @@ Top outline
 The height follows from the width at 5:2, and the strip takes what is left above the partitions. The
 channels are within the 12 um limit.
 
-The synthesized top needs about 11,300 um2 of cells with its scan flops, not 5,440, so a 98 um
-strip starts at 65%. The strip is therefore raised until the top's cells fill 62% of the core,
+With the first plan's 5,440 um2 of top cells the outline started at 62.1%. The synthesized top needs
+about 11,300 um2 with its scan flops, so a 98 um strip starts at 65%. The strip is therefore raised until the top's cells fill 62% of the core,
 which takes about 112 um and a die of 730.6 by 307.5 um (run record Top strip). The taller strip
 also cut the trial global route's overflow from 13,241 to 2,891 tracks.
 
