@@ -173,19 +173,31 @@ $(eval $(call cts_rule,$(PARTITION),))
 $(eval $(call route_rule,$(PARTITION)))
 $(eval $(call gds_rule,$(PARTITION),))
 
-# Partition views for the top: the abstract and one timing view a corner of the routed partition
+# Timing views and abstract of a level's routed database
 # Each corner has a session of its own, because a second corner loaded leaks its clock-to-output into the view.
+# The router writes the raw view and the setup margin of each input that its arcs leave out, which
+# scripts/view_margins.py then adds to the input's setup arcs.
 corner_cell_libs = $(subst _SS_,_$(1)_,$(SLOW_CELL_LIBS))
-$(FLOW_DIR)/$(PARTITION)/views.sha: $(call final_gds,$(PARTITION)) flow/scripts/partition_views.tcl \
+VIEW_BOUNDED_INPUTS = rst_core_n rst_half_n rst_quarter_n
+VIEW_SCRIPTS = flow/scripts/partition_views.tcl scripts/view_margins.py
+
+# $(call write_view,LEVEL,CORNER,FOLDER,ABSTRACT,LIBS)
+define write_view
+	@mkdir -p $(3)
+	$(call layout_script,flow/scripts/partition_views.tcl,$(3)/views_$(2).log,\
+	  VIEW_DESIGN=$(1) VIEW_SDC=constraints/$(1).func.sdc VIEWS_DIR=$(3) FINAL_ODB=$(call results,$(1))/6_final.odb \
+	  VIEW_CORNER=$(2) VIEW_ABSTRACT=$(4) VIEW_BOUNDED_INPUTS='$(VIEW_BOUNDED_INPUTS)' VIEW_LIBS='$(5)')
+	@python3 -B scripts/view_margins.py $(3)/$(1)_$(2).raw.lib $(3)/$(1)_$(2).margins -o $(3)/$(1)_$(2).lib
+endef
+
+# Partition views for the top: the abstract and one timing view a corner of the routed partition
+$(FLOW_DIR)/$(PARTITION)/views.sha: $(call final_gds,$(PARTITION)) $(VIEW_SCRIPTS) \
     constraints/$(PARTITION).func.sdc constraints/$(PARTITION).common.sdc FORCE
 	$(stamp)
 
 define view_rule
 $(PARTITION_VIEWS)/$(PARTITION)_$(1).lib: $(FLOW_DIR)/$(PARTITION)/views.sha
-	@mkdir -p $(PARTITION_VIEWS)
-	$$(call layout_script,flow/scripts/partition_views.tcl,$(PARTITION_VIEWS)/views_$(1).log,\
-	  VIEWS_DIR=$(PARTITION_VIEWS) FINAL_ODB=$(call results,$(PARTITION))/6_final.odb VIEW_CORNER=$(1) \
-	  VIEW_ABSTRACT=$(2) VIEW_LIBS='$(call corner_cell_libs,$(3)) $(SRAM_LIBS)')
+	$$(call write_view,$(PARTITION),$(1),$(PARTITION_VIEWS),$(2),$(call corner_cell_libs,$(3)) $(SRAM_LIBS))
 endef
 
 $(eval $(call view_rule,ss,$(PARTITION_VIEWS)/$(PARTITION).lef,SS))

@@ -86,3 +86,23 @@ set_output_delay {*}$core -max 476.190 $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
 set_false_path -setup -from $scan_inputs
 set_false_path -setup -to $scan_outputs
+
+# Partition configuration and status pins
+# Each partition captures cfg_ and sts_sel and launches sts_data and sts_summary on its own ck_quarter,
+# which div_sync holds in phase with the top's. A partition's timing view relates these pins to ck_core
+# at its clock pin, so where the partitions are blocks the paths get back the four ck_core periods of
+# ck_quarter, and hold stays at the launch edge. A flat netlist times them on each partition's own
+# ck_quarter and takes no exception.
+set blocks [get_cells -quiet -filter "ref_name == dmc_subchannel && is_hierarchical == false" u_sub*]
+if {[llength $blocks] > 0} {
+    set config_pins {}
+    set status_pins {}
+    foreach block $blocks {
+        set config_pins [concat $config_pins [get_pins [get_full_name $block]/cfg_*] [get_pins [get_full_name $block]/sts_sel*]]
+        set status_pins [concat $status_pins [get_pins [get_full_name $block]/sts_data*] [get_pins [get_full_name $block]/sts_summary*]]
+    }
+    set_multicycle_path 4 -setup -end -from [get_clocks ck_quarter] -to $config_pins
+    set_multicycle_path 3 -hold -end -from [get_clocks ck_quarter] -to $config_pins
+    set_multicycle_path 4 -setup -start -through $status_pins -to [get_clocks ck_quarter]
+    set_multicycle_path 3 -hold -start -through $status_pins -to [get_clocks ck_quarter]
+}

@@ -219,3 +219,32 @@ check-slvt-case:
 .PHONY: check-idle-case
 check-idle-case:
 	@python3 -B scripts/idle_ratio.py judge tests/cases/idle_power_high.txt
+
+# The top's boundary paths on the partition's views, as sign-off times them, against flat timing of both levels
+# Each copy's groups of pins are compared in both modes, slow and fast, and must agree within 10 ps.
+BOUNDARY_DIR = $(CHECK_DIR)/boundary
+BOUNDARY_LIMIT_PS = 10
+define boundary_session
+	@mkdir -p $(BOUNDARY_DIR)
+	@BOUNDARY_MODE=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_SOURCE=$(3) BOUNDARY_TOP=$(TOP) BOUNDARY_PARTITION=$(PARTITION) \
+	  BOUNDARY_LIBS='$(call check_cell_libs,$(4)) $(CHECK_SRAM_LIBS) $(if $(filter views,$(3)),$(CHECK_VIEWS)/$(PARTITION)_$(2).lib)' \
+	  BOUNDARY_NETLISTS='$(call check_results,$(TOP))/6_final.v $(if $(filter flat,$(3)),$(call check_results,$(PARTITION))/6_final.v)' \
+	  BOUNDARY_TOP_SPEF=$(call check_results,$(TOP))/6_final.spef \
+	  BOUNDARY_PARTITION_SPEF=$(call check_results,$(PARTITION))/6_final.spef BOUNDARY_SDC=constraints/$(TOP).$(1).sdc \
+	  $(TIMING_EXE) scripts/boundary_timing.tcl > $(BOUNDARY_DIR)/$(3)_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(BOUNDARY_DIR)/$(3)_$(1)_$(2).log; false)
+	@grep "^boundary_timing: DONE\|^boundary_timing: FAIL" $(BOUNDARY_DIR)/$(3)_$(1)_$(2).log
+endef
+
+.PHONY: check-boundary
+check-boundary:
+	$(call boundary_session,func,ss,flat,SS)
+	$(call boundary_session,func,ss,views,SS)
+	$(call boundary_session,func,ff,flat,FF)
+	$(call boundary_session,func,ff,views,FF)
+	$(call boundary_session,shift,ss,flat,SS)
+	$(call boundary_session,shift,ss,views,SS)
+	$(call boundary_session,shift,ff,flat,FF)
+	$(call boundary_session,shift,ff,views,FF)
+	@python3 -B scripts/boundary_timing.py --limit $(BOUNDARY_LIMIT_PS) $(foreach mode,func shift,$(foreach corner,ss ff,\
+	  $(BOUNDARY_DIR)/flat_$(mode)_$(corner).log $(BOUNDARY_DIR)/views_$(mode)_$(corner).log))
