@@ -206,6 +206,16 @@ module okh_arbiter #(
     end
   end
 
+  // Check that no controller grant falls in a lane reset
+  // The reset clears the slot flags that take the controller's credit, so such a grant would keep
+  // its credit.
+  always_ff @(posedge ck_half) begin
+    if (!rst_core) begin
+      assert (!(reset && control_grant))
+        else $error("arbiter: controller granted in a lane reset, its credit not taken");
+    end
+  end
+
   // Check credits stay within the queue
   always_ff @(posedge ck_half) begin
     if (!rst_core) begin
