@@ -5,7 +5,7 @@ Each row is a fault found in the plan or the design, with the case that shows it
 severity, the fix taken into the design and the run or check that covers it. Rows R1 to R18 came from
 the review of the plan, and rows S1 to S6 from a second reading of the fixed plan. Rows I1 to I12 were
 found while the RTL, the models and the testbench were built, and each changes a rule of the plan.
-Row I13 came from the sign-off of the routed top.
+Row I13 came from the sign-off of the routed top, and row I14 from the placed top after its fix.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -295,3 +295,21 @@ No requirement was eased by any fix.
        taken. Responses of partitions 0 and 2 reach the host one ``ck_half`` cycle later.
      - all twelve runs (test=workload, test=random, test=copy), reference model of the egress
        room, top synthesis. Timing of a new layout not yet run.
+   * - I14
+     - With the register stages of I13, the top placed at commit ``f012658`` still missed the
+       placed margin of -47.6 ps at SS on 135 endpoints. The master remap log's read of 240 ps was
+       followed by the SEC-DED decode and the command build in one ``ck_core`` cycle (-398.4 ps).
+       ``host_req3_valid`` reached the arbiter's controller credits (-98.0 ps) and refusal count
+       through the grant, ``u_arbiter.slot_first_q`` drove the bus A selects into request FIFOs 2
+       and 3 (-97.0 ps), and ``u_sub3``'s ``rsp_want``, ``rsp_valid`` and ``rsp_lane`` passed an
+       adder and a compare into the room of egress FIFOs 0 to 2 (-88.4 ps).
+     - high
+     - A register on the log's read data before the decoder, with the rebuild walk kept at one
+       entry per cycle and one more allocation state. The controller's credit is taken one edge
+       after its grant and the refusal count is cleared by the request alone, in the cycle in which
+       the request is blocked anyway. Five copies of the first-slot flag, and the controller's room
+       checked without the grant steps. Thermometer counts in the egress room, with partition 3's
+       bits selecting the result. A warm rebuild ends two cycles later.
+     - all twelve runs (test=workload, test=copy, test=reset_core), equivalence of the new egress
+       room and controller room with the old, the arbiter's grants compared with the old for 8
+       edges, arbiter assertion on a grant in a lane reset. Timing of a new layout not yet run.

@@ -522,8 +522,9 @@ After every ``ck_core`` reset each partition clears its own remap and repair tab
 * After a warm reset it reads the log at one entry per cycle and sends ``REMAP_WRITE`` only for the
   valid entries that decode without an uncorrectable error. It then restores the active job's copy
   window or repair block from the progress word and sends ``REBUILD_DONE``. The host lanes are
-  ready 1,950 to 2,300 ``ck_core`` cycles after the reset is released, depending on the number of
-  entries and the job.
+  ready 1,953 to 2,281 ``ck_core`` cycles after the reset is released in the testbench runs
+  (``test=div_sync``, ``test=errors`` and ``test=reset_core``), depending on the number of entries
+  and the job.
 
 Your testbench must wait for ``host_reqN_ready`` rather than count cycles.
 

@@ -147,11 +147,11 @@ cycles after release.
 
 After a warm reset the controller reads the log and sends only its valid entries to the
 partitions' remap tables. It then puts back the active job's copy window or repair block from its
-progress word and sends ``REBUILD_DONE``, 1,950 to 2,300 cycles after release. It resumes the job
-from the recorded line (see Sparing and repair). Independently, each partition waits
-out the longest of tRFC, tRAS and CWL + 8 + tWR after the reset, because the DRAM may still be
-refreshing, holding rows open or writing. It then issues a precharge-all and waits tRP before any
-other command.
+progress word and sends ``REBUILD_DONE``, 1,953 to 2,281 cycles after release in the testbench
+runs. It resumes the job from the recorded line (see Sparing and repair). Independently, each
+partition waits out the longest of tRFC, tRAS and CWL + 8 + tWR after the reset, because the DRAM
+may still be refreshing, holding rows open or writing. It then issues a precharge-all and waits
+tRP before any other command.
 
 Partition
 ---------
@@ -384,6 +384,73 @@ The request direction, the host credits, the activate latency and the read rate 
 stages make no transfer of their own during a ``div_sync`` restart. A response stage holds only what
 its bus carried in a slot, in the cycle after that slot, and the bus carries nothing outside its
 slots.
+
+With these stages the placed top of commit ``f012658`` still missed the margin of 5% of the period
+(-47.6 ps) at SS on 135 endpoints (design review I14). These paths stay inside the strip or the west
+column, and each is changed where it starts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Path
+     - Placed slack
+     - Change
+   * - ``u_sparing.u_log`` read data to the controller's log data, command, state, way and error
+       count registers
+     - -398.4 ps
+     - A register on the log's read data in front of the SEC-DED decoder
+   * - ``host_reqN_valid`` to the arbiter's controller credits and refusal count
+     - -98.0 ps
+     - The controller's credit is taken one edge after its grant, and the refusal count is cleared
+       by the request alone
+   * - ``u_arbiter.slot_first_q`` to the heads and stores of request FIFOs 2 and 3
+     - -97.0 ps
+     - Five copies of the first-slot flag, one for each bus A slice and one for the destinations
+   * - ``u_sub3/rsp_want``, ``rsp_valid`` and ``rsp_lane`` to the room of egress FIFOs 0 to 2
+     - -88.4 ps
+     - Thermometer counts in the room decision, and partition 3's bits only select the result
+
+The log is read in a rebuild, in an allocation and for ``LOG_DATA``, and each read now gives its
+data one cycle later. The rebuild walk still reads one entry per cycle. An entry passes the memory's
+output and then the log stage, where it is decoded and sent. While the command register is busy the
+stage holds its entry, and the entry behind it waits in the memory's output, which keeps its data
+while the memory is not enabled. An allocation checks each way one cycle later, which adds one state
+(``ST_ALLOC_CHECK``) to every spare job, and ``LOG_DATA`` follows ``LOG_INDEX`` one cycle later. A
+warm rebuild ends two cycles later than before.
+
+The controller cannot present a request in the ``ck_half`` cycle after a grant, while its slot is
+on the bus. The arbiter therefore takes the controller's credit at the edge after the grant, from
+the slot flags and a register of the granted partition, and clears the refusal count only when no
+request is presented. Neither count is read by a grant or a forced slot in the cycle between, so
+every grant is the same as before, and the host pins no longer reach these registers. This holds
+only while the arbiter grants nothing in a lane reset, which clears the slot flags, and an
+assertion checks it. The room that
+the controller needs is checked against the lanes asking for its partition and against the host
+capacity at once, instead of after the four grant steps, because the lanes take all they ask for up
+to that capacity. In a synthesis of the arbiter alone the first-slot flag gained about 75 ps on its
+path from the host pins (run record Placed paths of the top).
+
+The egress room decision gives the same result as before for every lane, and partition 3 is placed
+farthest from the lanes, so its launch and want bits select among four decisions made from the other
+pins. The stages add these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Stage
+     - Registers
+     - Reset
+   * - Log read stage (39 bits), the walk's second address and flag, and the readback flag
+     - 52
+     - the walk's flag, by ``rst_core``
+   * - Copies of the first-slot flag
+     - 5
+     - by the lane reset (``rst_half`` or ``rst_core``)
+   * - Granted partition of the controller
+     - 2
+     - none
 
 The registers sit behind a 32-bit AXI4-Lite slave on ``ck_half`` and are held on ``ck_quarter``. Each
 partition keeps a copy of the configuration registers it uses, written over the narrow
@@ -709,7 +776,8 @@ Three paths still start at a partition pin and pass logic in the top before a re
   load of the multiplexer, so the placer can keep both beside the partitions of its bus.
 * The room decision of each egress FIFO reads ``rsp_want`` and the response launches at the pins
   in the first ``ck_core`` cycle after the edge, because the room for the next edge must be in its
-  register by the end of that cycle. A decision from the copies of the edge before returned 615 to
+  register by the end of that cycle. Those of partition 3 only select among four decisions made
+  from the other pins. A decision from the copies of the edge before returned 615 to
   774 lines per 1,000 ``ck_half`` cycles on the sustained read stream instead of 1,000 (run record
   Host-port capture).
 * ``req_ready`` selects the request FIFO's next head, as above.
