@@ -949,4 +949,6 @@ event outputs into registers beside their pins at the top. From that commit on, 
 reason from a sign-off report, the design review or a failing test. The register stages across the
 strip and the controller's slot share are such a change, for the top's setup miss at sign-off and
 for design review I12, and they changed only the top's RTL. The freeze moves to the commit that adds
-them. Coverage of the RTL's lines and branches by the testbench runs in CI from the freeze on.
+them. The log stage, the arbiter's credit timing, the slot flag copies and the room decision are
+another such change, for the paths that the placed top still missed (design review I14), and they
+also change only the top's RTL. Coverage of the RTL's lines and branches by the testbench runs in CI from the freeze on.
