@@ -1235,7 +1235,9 @@ module okehampton_dmc_tb;
   // first job runs with the reset timing. Refresh of partitions 1 and 2 then fills their host
   // credits and leaves some edges free, so the second job runs with refresh held off, which keeps
   // both lanes granted at every edge that the share leaves them.
+  // The bound without refresh leaves out the 340 cycles that the bound gives two refreshes
   localparam int FULL_LOAD_BOUND = 3600;
+  localparam int FULL_LOAD_BOUND_NO_REFRESH = 3260;
 
   task automatic full_load_job(int bank, logic [15:0] row, logic [7:0] spare, bit hold_refresh);
     logic [31:0] status;
@@ -1331,8 +1333,9 @@ module okehampton_dmc_tb;
     if (status[7:0] != 0) begin
       fail("full-load job did not end");
     end
-    else if (job_half_cycles > FULL_LOAD_BOUND) begin
-      fail($sformatf("full-load job took %0d ck_half cycles, more than %0d", job_half_cycles, FULL_LOAD_BOUND));
+    else if (job_half_cycles > (hold_refresh ? FULL_LOAD_BOUND_NO_REFRESH : FULL_LOAD_BOUND)) begin
+      fail($sformatf("full-load job took %0d ck_half cycles, more than %0d", job_half_cycles,
+                     hold_refresh ? FULL_LOAD_BOUND_NO_REFRESH : FULL_LOAD_BOUND));
     end
     if (spare_writes < 64 || first_spare_write < job_start) begin
       fail($sformatf("full-load job wrote %0d lines of its spare row", spare_writes));
@@ -1529,7 +1532,8 @@ module okehampton_dmc_tb;
         end
       end
     end
-    wait_cycles(24);
+    // Let the read's data reach the controller before the stored line is mended
+    wait_cycles(60);
     inject_error(place_of(address), 0, 40'h0000_0000_06);
     written = 0;
     foreach (dram_log[3][i]) begin
