@@ -5,7 +5,8 @@ Each row is a fault found in the plan or the design, with the case that shows it
 severity, the fix taken into the design and the run or check that covers it. Rows R1 to R18 came from
 the review of the plan, and rows S1 to S6 from a second reading of the fixed plan. Rows I1 to I12 were
 found while the RTL, the models and the testbench were built, and each changes a rule of the plan.
-Row I13 came from the sign-off of the routed top.
+Row I13 came from the sign-off of the routed top, and row I14 from a probe of the command stages
+that I13 added. Rows U1 to U6 came from a review of the changed plan for the stages and the share.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -278,10 +279,12 @@ No requirement was eased by any fix.
        granted slot is on the bus the controller got one slot in 17 ``ck_half`` cycles, not 16.
      - medium
      - After 14 refusals in a row the arbiter withholds lane 0, and one host grant of the
-       controller's partition if the lanes would fill it, so the controller takes slot 0. A
-       request is granted by the 15th edge at which its partition has room and a reserved credit,
-       and a spare job ends within 3,600 ``ck_half`` cycles under full load on lanes 0 and 1.
-     - test=copy (full-load job), arbiter assertion on the wait
+       controller's partition if the lanes would fill it, so the controller takes slot 0 (see U2
+       for the edges at which it does so). A request is granted by the 15th edge at which its
+       partition has room and a reserved credit, and a spare job ends within 3,600 ``ck_half``
+       cycles under full load on lanes 0 and 1.
+     - test=copy (two full-load jobs, 3,334 and 3,169 ``ck_half`` cycles), arbiter assertion on
+       the wait
    * - I13
      - The routed top missed setup by 106.0 ps at SS on 3,134 endpoints. Its worst paths crossed
        450 to 707 um of the die in one ``ck_core`` cycle: ``u_sub3``'s response data into the copy
@@ -292,6 +295,74 @@ No requirement was eased by any fix.
      - A register stage on each response bus, a response register in the sparing controller in
        front of the copy buffer, a command stage beside each partition, and event capture gated by
        the active partition beside the pins. The egress room counts the responses in a stage as
-       taken. Responses of partitions 0 and 2 reach the host one ``ck_half`` cycle later.
+       taken, and a response that finds its egress FIFO empty passes straight to the egress
+       register, so no host response is later than before.
      - all twelve runs (test=workload, test=random, test=copy), reference model of the egress
-       room, top synthesis. Timing of a new layout not yet run.
+       room, pipeline Murphi model, top synthesis. Timing of a new layout not yet run.
+   * - I14
+     - The controller offered the first request of a copy or repair stream in the cycle after it
+       sent the command ahead of it. In test=repair a table write held ``spr_ready`` low, and the
+       first save read reached the partition's pins one cycle after the partition took its
+       ``BLOCK_SET``. A longer hold would let the save read enter ahead of the block, so a host
+       write to the row could be lost under the write-back. The frozen RTL had the same fault, and
+       there the save read reached the pins in the cycle of the take.
+     - high
+     - A stream starts only once every command stage has reported its take. The same save read
+       then reached the pins five cycles after the take. The controller asserts that it never
+       offers a request while a command waits in a stage.
+     - controller assertion, test=repair and test=copy, pipeline Murphi model
+   * - U1
+     - A copy read of line 40 hits a transient double error and sets the line's poison flag. A
+       warm reset comes before its copy write, and the resumed job reads line 40 again, clean. The
+       flag was only ever set, so the spare row's line 40 was written poisoned, and a host write
+       that reached the old row before the second read would read back as poison.
+     - medium
+     - Each copy or save read now writes its line's flag, set or clear, from the controller's
+       response register, so the flag always belongs to the data in the copy buffer, as both
+       Murphi models already had it. The frozen RTL had the same fault.
+     - test=errors (transient double error, then a warm reset before the copy write)
+   * - U2
+     - The share counted every refusal and then withheld lane 0 at every edge, also while the
+       controller's partition had no free entry or reserved credit. During a refresh of the job's
+       partition the reserved entries fill, and lane 0 lost about 110 grants in a row while its
+       slot stayed empty.
+     - medium
+     - Lane 0 is withheld only at an edge where the controller's partition has a free request FIFO
+       entry and a reserved credit, and the arbiter asserts that the controller takes the slot at
+       every such edge.
+     - arbiter assertion, test=copy (full-load jobs)
+   * - U3
+     - The warm rebuild reads the log at one entry per cycle but now sends one command every four
+       cycles. The stated ready time of 1,950 to 2,300 cycles cannot hold for more than about 570
+       valid log entries, and a full log of 2,048 valid entries needs about 8,400 cycles.
+     - medium
+     - The specification and the interface now give 2,070 to 2,280 cycles with a few valid
+       entries, as test=errors and test=reset_core measure, plus up to three cycles for each valid
+       entry.
+     - test=errors and test=reset_core for a few entries. A full log was not run.
+   * - U4
+     - At the forced edge, lanes 2 and 3 both ask for the job's partition, which has two free
+       entries. One of them waits, although the interface allowed that only at a single free entry.
+     - low
+     - None in the design, because the partition takes at most two requests an edge and one goes
+       to the controller. The interface and specification now say that another lane waits when
+       the lanes ask for every entry the partition can take at that edge.
+     - not covered by a directed case
+   * - U5
+     - The latency table gave ranges such as 2 to 4 for the response of partitions 0 and 2 and one
+       row for the controller's response from both slots, and the interface gave ``e + 4`` for
+       every partition.
+     - low
+     - The table now has a column for the frozen RTL and one for the stages, and a row per slot.
+       A response of partitions 0 and 2 that finds its egress FIFO empty passes straight to the
+       egress register, so it still reaches ``host_rspN`` at ``e + 2``, and the interface says so.
+     - latency probe on test=latency, test=workload, test=copy and test=repair, the same on both
+       RTLs (run record Register stages across the strip)
+   * - U6
+     - The stages add about 1,850 registers, and the size table still gave 68,900 cells for the
+       top, against its ceiling of 68,000.
+     - low
+     - The size is restated from a synthesis of the changed RTL, 74,822 cells and 19,564
+       registers against 70,514 and 17,725 for the frozen RTL. The top is 6,822 cells over its
+       ceiling, which stays open.
+     - top synthesis. The sign-off size check was not run on this netlist.

@@ -522,8 +522,9 @@ After every ``ck_core`` reset each partition clears its own remap and repair tab
 * After a warm reset it reads the log at one entry per cycle and sends ``REMAP_WRITE`` only for the
   valid entries that decode without an uncorrectable error. It then restores the active job's copy
   window or repair block from the progress word and sends ``REBUILD_DONE``. The host lanes are
-  ready 1,950 to 2,300 ``ck_core`` cycles after the reset is released, depending on the number of
-  entries and the job.
+  ready 2,070 to 2,280 ``ck_core`` cycles after the reset is released with a few valid entries, and
+  up to three cycles later for each valid entry, because the commands go out one every four cycles. A
+  full log of 2,048 valid entries takes up to about 8,400 cycles.
 
 Your testbench must wait for ``host_reqN_ready`` rather than count cycles.
 
@@ -800,10 +801,12 @@ A request accepted at ``host_reqN`` at ck_half edge ``c0`` is first valid at the
 pins at ``ck_core`` edge ``c0 + 2`` for lanes 0 and 2 (bus slot 0) and ``c0 + 3`` for lanes 1 and 3
 (bus slot 1), when no other request contends for the lane bus or the request FIFO.
 
-A response that a partition launches at ck_half edge ``e`` is valid at ``host_rspN`` from ck_half
-edge ``e + 4`` at the earliest, whichever partition sends it. It reaches the lane's egress FIFO at
-``e + 2`` from partitions 0 and 2 and at ``e + 3`` from partitions 1 and 3, and the lane's egress
-register takes the FIFO's head at the next ck_half edge.
+A response that a partition launches at ck_half edge ``e`` is held in its response bus stage from
+``ck_core`` edge ``e + 1`` for partitions 0 and 2 (bus slot 0) and ``e + 2`` for partitions 1 and 3
+(bus slot 1), and lands in the lane's egress FIFO one cycle later. It is valid at ``host_rspN`` from
+``ck_core`` edge ``e + 2`` for partitions 0 and 2 and ``e + 4`` for partitions 1 and 3 when the
+FIFO is empty, because a response of slot 0 that finds the FIFO empty passes straight to the egress
+register at the ck_half edge that ends its stage cycle.
 
 A read that finds its partition idle, its bank precharged and the bank's timers expired, with early
 activate enabled, no refresh due and no restart, has its ACT on the DFI at most 6 ``ck_core`` cycles
@@ -869,10 +872,11 @@ of a lane. A read returns the data of the last write that takes effect before it
    * - Sparing controller against the lanes
      - The controller takes a bus A slot that lanes 0 and 1 leave free, against a reserved
        credit. After it has been refused at 14 ck_half edges in a row, lane 0 gets no grant at the
-       next edge and the controller takes its slot, as long as its partition has a request FIFO
-       entry and a reserved credit free. A request of lane 0 can wait one edge more for this, and
-       so can a request of another lane to that partition when it has a single free entry. The
-       controller gets at least one slot in every 16 ``ck_half`` cycles. A 64-line spare job
+       next edge at which the controller's partition has a request FIFO entry and a reserved
+       credit free, and the controller takes its slot. A request of lane 0 can wait one edge more
+       for this, and so can a request of another lane to that partition when the lanes ask for
+       every entry that the partition can take at that edge. The controller gets at least one slot
+       in every 16 ``ck_half`` cycles, and lane 0 loses at most one grant in 16. A 64-line spare job
        under full load on lanes 0 and 1 ends within 3,600 ``ck_half`` cycles of its ``JOB``
        write when no host traffic goes to its partition.
    * - div_sync restart against bursts in flight

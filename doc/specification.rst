@@ -36,23 +36,25 @@ Levels and sizes
      - ``okehampton_dmc``
      - one
      - 34,000 of its own
-     - about 68,900 of its own
+     - about 74,800 of its own
      - one ``fakeram7_2048x39``, one ``fakeram7_64x28``, two ``fakeram7_64x256``
 
-The block has about 350,000 cells and 36 SRAMs. ``QUEUE_DEPTH`` (16 to 48) moves the partition size
+The block has about 357,000 cells and 36 SRAMs. ``QUEUE_DEPTH`` (16 to 48) moves the partition size
 most, and it stays at its default of 48, which the top does not override. The first synthesis (run
 record First synthesis) gave the partition 69,551 cells, and with the completed RTL it has 70,641 at
 placement (run record Partition placement), 2% under its plan.
 
-The top is twice its plan and 900 cells over its ceiling of 68,000. Its storage is the cost,
+The top is more than twice its plan and 6,822 cells over its ceiling of 68,000. Its storage is the cost,
 because every register bit of the lane registers, request FIFOs and egress FIFOs takes about 3.9
 cells (the flop, its inverter and a hold or load multiplexer), and each sits behind a 512-bit
 multiplexer. The first synthesis gave 89,944 cells. The request FIFOs were then cut to two entries
 and the egress FIFOs to one shared FIFO of three entries per lane. Synthesis of that RTL gives 67,888
 cells and 17,042 registers, and 66,849 cells once the broadcast signals were given local register
 copies (the netlist of run record Top strip). Registering the sparing controller's 555-bit offer
-for timing then added about 1,630 cells, and the latest synthesis gives 68,900 cells and 17,643
-registers. A further egress entry would cost about 8,000 cells over four lanes.
+for timing then added about 1,630 cells, and synthesis of the frozen RTL gives 70,514 cells and
+17,725 registers. The register stages across the strip bring it to 74,822 cells and 19,564
+registers (run record Register stages across the strip). A further egress entry would cost about
+8,000 cells over four lanes.
 
 Clocks and modes
 ----------------
@@ -147,7 +149,10 @@ cycles after release.
 
 After a warm reset the controller reads the log and sends only its valid entries to the
 partitions' remap tables. It then puts back the active job's copy window or repair block from its
-progress word and sends ``REBUILD_DONE``, 1,950 to 2,300 cycles after release. It resumes the job
+progress word and sends ``REBUILD_DONE``. The controller reads the log at one entry per cycle but
+sends one command every four cycles, so the host lanes are ready 2,070 to 2,280 cycles after
+release with the few valid entries of the testbench's runs, and up to three cycles later for each
+valid entry. A full log of 2,048 valid entries takes up to about 8,400 cycles. It resumes the job
 from the recorded line (see Sparing and repair). Independently, each partition waits
 out the longest of tRFC, tRAS and CWL + 8 + tWR after the reset, because the DRAM may still be
 refreshing, holding rows open or writing. It then issues a precharge-all and waits tRP before any
@@ -273,15 +278,18 @@ the responses land.
 The sparing controller is a fifth requester and a fifth response destination. It sits in the west
 column and uses request bus A, against the partition's reserved credits. It takes a slot of that bus
 that lanes 0 and 1 leave free, and the arbiter guarantees it a share of the slots. The arbiter counts
-the ck_half edges at which the controller presents a request and gets no grant. At the edge after 14
-such refusals it grants no request of lane 0, and leaves one grant of the controller's partition
-unused if the lanes would take them all, so the controller takes slot 0. A controller request is
-therefore granted at the latest at the 15th edge at which it is presented with a free request FIFO
-entry and a reserved credit at its partition. The controller presents its next request one
-``ck_half`` cycle after a grant, because its offer steps only when the slot has been on the bus, so it
-gets at least one slot in every 16 ``ck_half`` cycles however busy lanes 0 and 1 are. Lane 0 loses at
-most one grant in 16 ``ck_half`` cycles. Another lane loses one only when it asks for the
-controller's partition at an edge where that partition has a single free request FIFO entry.
+the ck_half edges at which the controller presents a request and gets no grant. Once it has counted
+14 such refusals, at the next edge at which the controller's partition has a free request FIFO entry
+and a reserved credit, it grants no request of lane 0 and leaves one grant of that partition unused
+if the lanes would take them all, so the controller takes slot 0. Lane 0 is never held back at an
+edge where the controller cannot take the slot, such as during a refresh of its partition, when its
+reserved credits run out. A controller request is therefore granted at the latest at the 15th edge
+at which it is presented with a free request FIFO entry and a reserved credit at its partition. The
+controller presents its next request one ``ck_half`` cycle after a grant, because its offer steps
+only when the slot has been on the bus, so it gets at least one slot in every 16 ``ck_half`` cycles
+however busy lanes 0 and 1 are. Lane 0 loses at most one grant in 16 ``ck_half`` cycles. Another lane
+loses one only when it asks for the controller's partition at an edge where the lanes ask for every
+entry that the partition can take.
 
 Register stages across the strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,38 +360,54 @@ holds a command. A command therefore reaches the partition one cycle later than 
 controller can send one command every four cycles instead of every two. A warm rebuild sends one
 command per valid log entry, so it takes two more cycles for each of them.
 
-The stages change these latencies:
+A copy or repair stream starts only when every take has been reported, so the block or the window
+is in place before the first request of the stream reaches the partition. The partition can hold
+``spr_ready`` low for several cycles while a table write ahead of the command completes, and a
+request offered at once would pass the lane bus in that time. The sparing controller asserts that
+it never offers a request while a command waits in a stage.
+
+The stages change the latencies below, in ``ck_core`` cycles from the edge at which the partition or
+the controller launches. A response of partitions 0 and 2 that finds its egress FIFO empty passes
+from the stage to the egress register in the same cycle, so the host sees no response later than
+before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 60 20 20
 
    * - Latency
-     - ``ck_core`` cycles
-     - ``ck_half`` cycles
-   * - Response of partitions 0 and 2, launch to ``host_rspN_valid``
-     - 2 to 4
-     - 1 to 2
-   * - Response of partitions 1 and 3, launch to ``host_rspN_valid``
-     - 4, unchanged
-     - 2, unchanged
-   * - Controller response, launch to the copy buffer write
-     - 1 to 3, from slot 0 or 1
-     - 
-   * - Sparing command, send to the partition's take
-     - 1 to 2, at the least
-     - 
-   * - Sparing command, send to the next send
-     - 2 to 4, at the least
-     - 
+     - Frozen RTL
+     - With the stages
+   * - Response of partitions 0 and 2 to ``host_rspN_valid``, into an empty egress FIFO
+     - 2
+     - 2
+   * - Response of partitions 1 and 3 to ``host_rspN_valid``, into an empty egress FIFO
+     - 4
+     - 4
+   * - Controller response to the copy buffer write, partitions 0 and 2
+     - 1
+     - 3
+   * - Controller response to the copy buffer write, partitions 1 and 3
+     - 2
+     - 4
+   * - Sparing command, send to the partition's take, at the least
+     - 1
+     - 2
+   * - Sparing command, send to the next send, at the least
+     - 2
+     - 4
    * - Sparing event, pulse to the controller
-     - 1, unchanged
-     - 
+     - 1
+     - 1
 
 The request direction, the host credits, the activate latency and the read rate are unchanged. The
 stages make no transfer of their own during a ``div_sync`` restart. A response stage holds only what
 its bus carried in a slot, in the cycle after that slot, and the bus carries nothing outside its
-slots.
+slots. The response slots follow the ck_half edges themselves, which a restart only stretches. A
+response launched at the last edge before a restart therefore has its first slot in the cycle after
+that edge and its second slot in the cycle before the first edge after the restart, while the
+partition still holds it, and it is carried exactly once. ``test=div_sync`` pulses ``div_sync`` at
+four offsets under reads on all four lanes and checks that every tag returns once.
 
 The registers sit behind a 32-bit AXI4-Lite slave on ``ck_half`` and are held on ``ck_quarter``. Each
 partition keeps a copy of the configuration registers it uses, written over the narrow
@@ -458,10 +482,10 @@ counts from the ``JOB`` write to the end of the job, in ``ck_half`` cycles.
      - 3,572
 
 A 64-line spare job therefore ends within 3,600 ``ck_half`` cycles (7,200 ``ck_core`` cycles) of
-its ``JOB`` write under full load on lanes 0 and 1. Every refused request lasts 14 ``ck_half``
-cycles rather than 16, so the bound holds with 128 cycles to spare for the polling of
-``JOB_STATUS``. Without the share, the lanes would hold the job back for as long as they keep both
-slots busy.
+its ``JOB`` write under full load on lanes 0 and 1, and within 3,260 when no refresh falls in it.
+The full-load jobs of ``test=copy`` took 3,334 and 3,169 cycles, polling of ``JOB_STATUS`` included
+(run record Register stages across the strip). Without the share, the lanes would hold the job back
+for as long as they keep both slots busy.
 
 The master remap log (``fakeram7_2048x39``) holds one entry for each of the four partitions' 512 remap
 table entries, at index ``{partition, way, set}``, as 32 data bits with 7 SEC-DED check bits. The
@@ -823,9 +847,14 @@ runs, under 40 seconds together in the simulator.
        sets the FIFO depths.
    * - ``test=copy``
      - A live copy under traffic to the row, with host writes between a line's copy read and its copy
-       write, and jobs queued on two partitions. Then a spare job on partition 0 while lanes 0 and 1
-       read from the other partitions at every ck_half edge, which must end within 3,600 ``ck_half``
-       cycles.
+       write, and jobs queued on two partitions. Then two spare jobs on partition 0 while lane 0
+       presents a read to partition 1 and lane 1 a read to partition 2 at every ck_half edge. Each
+       job is timed from its ``JOB`` write. The first runs with the reset timing and must end within
+       3,600 ``ck_half`` cycles. Refresh of partitions 1 and 2 fills their host credits and leaves
+       some edges free, so the second runs with ``tREFI`` at 4,095 ``ck_quarter`` cycles from just
+       after a refresh and must end within 3,260, the bound less its two refreshes. Lane 1 must then
+       be granted at 99% of the edges, and lane 0 must lose no more than one grant in 16. Prints
+       ``FIGURE full_load_job_half_cycles N`` and ``FIGURE full_load_job_no_refresh_half_cycles N``.
    * - ``test=repair``
      - A repair with host writes during the save and reads queued before the block.
    * - ``test=errors``
@@ -856,5 +885,6 @@ The RTL was frozen at commit ``d908dd9``, which takes the partitions' credit, re
 event outputs into registers beside their pins at the top. From that commit on, an RTL change needs a
 reason from a sign-off report, the design review or a failing test. The register stages across the
 strip and the controller's slot share are such a change, for the top's setup miss at sign-off and
-for design review I12, and they changed only the top's RTL. The freeze moves to the commit that adds
-them. Coverage of the RTL's lines and branches by the testbench runs in CI from the freeze on.
+for design review I12, I13, I14, U1 and U2, and they changed only the top's RTL. The freeze moves to
+commit ``14ef197``, the last RTL commit of that change. Coverage of the RTL's lines and branches
+by the testbench runs in CI from the freeze on.

@@ -45,7 +45,9 @@ trial clock trunk of the top is recorded with `top-placement`_: 249.6 ps late an
 early to ``u_sub3``, against the 270 ps of the Okehampton-DMC architecture (Clock tree and
 timing budgets). On the taller strip of `top-strip`_ it takes 267.4 ps late and 230.8 ps early.
 
-The early sign-off runs of both levels are recorded in `early-signoff`_, and the testbench run on
+The register stages across the strip and the sparing controller's slot share, with the
+testbench and synthesis figures before and after, are recorded in `strip-stages`_. The early
+sign-off runs of both levels are recorded in `early-signoff`_, and the testbench run on
 the model that the mutant check simulates in `mutant-model`_, and the bench checks added for the
 surviving mutants in `mutant-sharpening`_. Each level's placed
 picture is in this folder (``dmc_subchannel_place.png`` and
@@ -76,3 +78,4 @@ top's crossing-skew report, before and after the balance.
 .. _signoff-runs: signoff-runs.rst
 .. _crossing-skew: crossing-skew.rst
 .. _top-clock-balance: top-clock-balance.rst
+.. _strip-stages: strip-stages.rst
