@@ -88,6 +88,17 @@ instead of from ``u_sub0/rsp_ctl`` to an egress entry. The top is 6,822 cells ov
 have, so it was not run. The four-state reset check on the changed RTL passed, with 29 of 29
 control outputs known throughout.
 
+The partition's own bench check, which tests it where it stands in the top, and its four-state
+reset check (11 of 11 control outputs known) passed on the same RTL.
+
+The review of the changed plan also reported that responses at the start of a ``div_sync``
+restart could be lost or carried several times, and that lane 0 could lose a grant every 15
+edges. Neither was seen. The response slots follow the ck_half edges themselves, and
+``test=div_sync``, which pulses ``div_sync`` at four offsets under reads on all four lanes, returns
+every tag exactly once. The shortest run between two refusals of lane 0 in the second full-load
+job was 16 edges, because the controller cannot present a request while its last slot is on the
+bus.
+
 Checks seen to fail
 -------------------
 
