@@ -301,6 +301,28 @@ congestion-$(TOP): $(CONGESTION_DIR)/summary.txt
 pictures: $(FLOW_DIR)/$(PARTITION)/place.png $(FLOW_DIR)/$(TOP)/place.png $(FLOW_DIR)/$(PARTITION)/route.png \
   $(FLOW_DIR)/$(TOP)/route.png
 
+# Stage netlists for the equivalence checks, each written from the flow's database at the end of its stage
+# The flops are swapped for scan flops with the floorplan and stitched after the first global placement.
+EQUIVALENCE_STAGES = 2_floorplan 3_1_place_gp_skip_io 3_place 4_cts 5_1_grt 5_route 6_final
+EQUIVALENCE_CHAINED = $(filter-out 2_floorplan,$(EQUIVALENCE_STAGES))
+stage_netlist = $(FLOW_DIR)/$(1)/stages/$(2).v
+stage_done_2_floorplan = floorplan_def
+stage_done_3_1_place_gp_skip_io = place_def
+stage_done_3_place = place_def
+stage_done_4_cts = cts_def
+stage_done_5_1_grt = grt_def
+stage_done_5_route = route_def
+stage_done_6_final = final_gds
+
+define stage_netlist_rule
+$(call stage_netlist,$(1),$(2)): $(call $(stage_done_$(2)),$(1)) flow/scripts/stage_netlist.tcl
+	@mkdir -p $$(@D)
+	$$(call layout_script,flow/scripts/stage_netlist.tcl,$$(@D)/$(2).log,\
+	  STAGE_ODB=$(call results,$(1))/$(2).odb STAGE_NETLIST=$$@)
+endef
+
+$(foreach level,$(PARTITION) $(TOP),$(foreach stage,$(EQUIVALENCE_STAGES),$(eval $(call stage_netlist_rule,$(level),$(stage)))))
+
 # Own checks and equivalence
 include scripts/checks.mk
 include tools/equivalence.mk
