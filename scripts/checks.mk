@@ -219,3 +219,10 @@ check-slvt-case:
 .PHONY: check-idle-case
 check-idle-case:
 	@python3 -B scripts/idle_ratio.py judge tests/cases/idle_power_high.txt
+
+# The functional copy of a netlist whose lockup latch also drives an output, which must fail
+.PHONY: check-lockup-case
+check-lockup-case:
+	@mkdir -p $(CHECK_DIR)/lockup
+	@python3 -B scripts/functional_netlist.py tests/cases/lockup_misused.v --module lockup_misused --port scan_out \
+	  --chains tests/cases/lockup_misused.json -o $(CHECK_DIR)/lockup/lockup_misused.v
