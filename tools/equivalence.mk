@@ -2,7 +2,7 @@
 
 EQUIV_THREADS ?= 3
 EQUIV_REFERENCE_BUDGET_S ?= 600
-EQUIV_PAIR_BUDGET_S ?= 300
+EQUIV_PAIR_BUDGET_S ?= 120
 EQUIV_DIR = $(CHECK_DIR)/equivalence
 equiv_clocks_$(PARTITION) = ck_core
 equiv_clocks_$(TOP) = ck_core ck_scan
