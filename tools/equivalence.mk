@@ -1,7 +1,7 @@
 # Equivalence of each level with eqcheck
 
 EQUIV_THREADS ?= 3
-EQUIV_REFERENCE_BUDGET_S ?= 600
+EQUIV_REFERENCE_BUDGET_S ?= 300
 EQUIV_PAIR_BUDGET_S ?= 120
 EQUIV_DIR = $(CHECK_DIR)/equivalence
 equiv_clocks_$(PARTITION) = ck_core
@@ -34,6 +34,8 @@ define equiv_pair
 endef
 
 # $(call equiv_reference,LEVEL,DIR): the RTL against the synthesized netlist, guided by the synthesis stages
+# Every stage goes in with the ladder of register fates. With only the three that hints.lec names, the top with
+# its register stages had no answer in 1,500 s, and with all of them it was proved in 41 s.
 define equiv_reference
 	@rm -rf $(2) && mkdir -p $(2)/in/stages
 	@echo "equivalence: $(1), reference of the RTL"
@@ -43,9 +45,8 @@ define equiv_reference
 	  || { tail -20 $(2)/ref.log; echo "equivalence: FAIL no reference"; exit 1; }
 	@awk '{print $$$$1}' $(2)/in/findings.txt | sort | uniq -c | awk '{printf "equivalence: reference findings %s %s\n", $$$$2, $$$$1}'
 	@$(call equiv_input,$(1),$(call netlist,$(1)),synthesis,$(2)/in/net.v)
-	@cp $(FLOW_DIR)/$(1)/synth/stages/hints.lec $(2)/in/stages/
-	@for file in $$$$(awk '$$$$1 == "middle" {print $$$$3}' $(FLOW_DIR)/$(1)/synth/stages/hints.lec); do \
-	  cp $(FLOW_DIR)/$(1)/synth/stages/$$$$file $(2)/in/stages/; done
+	@test -f $(FLOW_DIR)/$(1)/synth/stages/ladder.txt || { echo "equivalence: FAIL no synthesis stages"; exit 1; }
+	@cp $(FLOW_DIR)/$(1)/synth/stages/* $(2)/in/stages/
 	-@$(call equiv_job,$(1),RTL to synthesis,$(2),tools/equivalence.yaml,$(EQUIV_REFERENCE_BUDGET_S),$(SLOW_CELL_LIBS) $(SRAM_LIBS))
 endef
 
