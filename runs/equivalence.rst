@@ -35,7 +35,7 @@ Command                                    What it proves
 =========================================  =======================================================
 
 Only a proof passes. A difference, no answer within the budget, a refused job or a job that left
-no result fails the target. The job from the RTL has 600 s and each job between netlists 120 s.
+no result fails the target. The job from the RTL has 300 s and each job between netlists 120 s.
 CI runs ``check-equivalence-LEVEL`` at both levels once their layouts are built.
 
 Results
@@ -60,10 +60,10 @@ detailed route to final (``6_final``)               proved, 7 s     proved, 6 s
 ==================================  ==============  ==============
 RTL to final, job                   Partition       Top
 ==================================  ==============  ==============
-RTL to synthesis                    proved, 33 s    proved, 166 s
-synthesis to scan swap              proved, 7 s     proved, 6 s
-scan swap to final                  proved, 13 s    proved, 17 s
-whole target, reference included    64 s            200 s
+RTL to synthesis                    proved, 41 s    proved, 38 s
+synthesis to scan swap              proved, 5 s     proved, 4 s
+scan swap to final                  proved, 12 s    proved, 9 s
+whole target, reference included    71 s            63 s
 ==================================  ==============  ==============
 
 The top's partitions are compared at their pins, through the partition's slow timing view, and
@@ -93,7 +93,11 @@ The fix
 The lockup latches are tied low in the functional copy once the copy has checked that each latch
 feeds scan inputs alone. That made the swap-to-stitched job pass in 10 s. The proof from the RTL
 is now split at the synthesized netlist, because the synthesis stages guide the search only as
-far as that netlist. A single job from the RTL to the final partition with the latches tied low
+far as that netlist. The job from the RTL is guided by every synthesis stage and its ladder of
+register fates, where it first took only the three stages that the synthesis hints name. With
+three stages the top's job took 166 s, and the top of commit ``35a56c2``, whose RTL has the new
+register stages, had no answer within 1,500 s (exit 2 at 1,232 s). With every stage the two took
+38 s and 41 s. A single job from the RTL to the final partition with the latches tied low
 still had no answer when its 600 s ran out (exit 2 at 579 s), and neither had one with the
 latches replaced by buffers (588 s).
 
@@ -106,10 +110,12 @@ Check                                    Before                                A
 =======================================  ====================================  ========================
 partition, scan swap to stitched         no answer in 44 s (3 latches          proved in 10 s
                                          without a partner)
-partition, RTL to final                  no answer at 1,001 s (one job), and   proved in 53 s of jobs
+partition, RTL to final                  no answer at 1,001 s (one job), and   proved in 58 s of jobs
                                          at 579 s with the latches tied low    (three jobs)
-top, RTL to final                        no answer within 1,500 s (one job)    proved in 189 s of jobs
+top, RTL to final                        no answer within 1,500 s (one job)    proved in 51 s of jobs
                                                                                (three jobs)
+top of ``35a56c2``, RTL to synthesis     no answer at 1,232 s (three stages    proved in 41 s (every
+                                         as hints)                             stage as hints)
 =======================================  ====================================  ========================
 
 Failures seen
@@ -119,17 +125,18 @@ Failures seen
 into an ``OR2x2``. The job found the difference in 12 s at the data input of
 ``u_core.u_copy_window.entry_window_wait[14]`` and the target failed.
 
-The job from the RTL was run once by hand against the synthesized partition with the same instance
-made an ``OR2x2``. It gave no answer within its 600 s (exit 2 at 595 s), so it fails, but it names
-no difference. A gate that synthesis got wrong would therefore show as an undecided proof, and
-only the jobs after synthesis point at a changed gate.
+The job from the RTL was run by hand against the synthesized partition with the same instance made
+an ``OR2x2``. With the three stages as hints it gave no answer within 600 s (exit 2 at 595 s).
+With every stage it gave no answer within its 300 s either (exit 2 at 296 s), although its
+diagnosis named one register input that differs and a list of suspect gates. Either way the target
+fails, but a gate that synthesis got wrong shows as an undecided proof, not as a difference.
 
 ``make check-lockup-case`` failed on ``tests/cases/lockup_misused.v``, because its latch reaches
 ``u_flag/A`` beside the scan input.
 
 In the first run of the top's RTL-to-final target the job script was changed while its first job
 ran, that job left no result, and the table counted it as failed, so the target failed although
-the other two jobs passed. The figures above come from the run after it.
+the other two jobs passed. The figures above come from later runs.
 
 What is not checked
 -------------------
@@ -141,10 +148,9 @@ What is not checked
   best-effort one and makes no claim about clock crossings at either level.
 - The top's job from the RTL starts from its resets without counting a clock tick, where the
   partition's counts 8 ticks of ``ck_core``. Why the two differ was not traced.
-- A difference that synthesis makes shows only as no answer from the job from the RTL, which
-  names no point.
-- The top's RTL with its new register stages was not proved. Its job from the RTL took 166 s
-  against the budget of 600 s.
+- A difference that synthesis makes shows as no answer from the job from the RTL, not as a
+  difference.
+- The top of commit ``35a56c2`` was proved from its RTL to its synthesized netlist only.
 - The top's stage netlists were written from its layout as built, without the detailed route
   that make would have run again for the later routing files.
 
