@@ -69,6 +69,30 @@ whole target, reference included    71 s            63 s
 The top's partitions are compared at their pins, through the partition's slow timing view, and
 each is proved at its own level. The partition's stitching adds 3 lockup latches and the top's 2.
 
+The top with its register stages
+--------------------------------
+
+The same targets ran on the top whose RTL has the register stages of commit ``c733145``, laid out
+from the sources of commit ``b7ff2f1`` through global routing and routed with the constraints,
+routed repair and detailed route hook of commit ``8d6217a``. Its partitions are those above.
+
+==================================================  ==============
+Job                                                 Top
+==================================================  ==============
+synthesis to scan swap (``2_floorplan``)            proved, 5 s
+scan swap to stitched (``3_1_place_gp_skip_io``)    proved, 8 s
+stitched to placed (``3_place``)                    proved, 4 s
+placed to clock tree (``4_cts``)                    proved, 7 s
+clock tree to global route (``5_1_grt``)            proved, 7 s
+global route to detailed route (``5_route``)        proved, 5 s
+detailed route to final (``6_final``)               proved, 6 s
+RTL to synthesis                                    proved, 40 s
+synthesis to scan swap                              proved, 5 s
+scan swap to final                                  proved, 10 s
+==================================================  ==============
+
+The stage targets and the RTL-to-final target together took 174 s.
+
 The stage that lost the proof
 -----------------------------
 
@@ -95,7 +119,7 @@ feeds scan inputs alone. That made the swap-to-stitched job pass in 10 s. The pr
 is now split at the synthesized netlist, because the synthesis stages guide the search only as
 far as that netlist. The job from the RTL is guided by every synthesis stage and its ladder of
 register fates, where it first took only the three stages that the synthesis hints name. With
-three stages the top's job took 166 s, and the top of commit ``35a56c2``, whose RTL has the new
+three stages the top's job took 166 s, and the top of commit ``c733145``, whose RTL has the new
 register stages, had no answer within 1,500 s (exit 2 at 1,232 s). With every stage the two took
 38 s and 41 s. A single job from the RTL to the final partition with the latches tied low
 still had no answer when its 600 s ran out (exit 2 at 579 s), and neither had one with the
@@ -114,7 +138,7 @@ partition, RTL to final                  no answer at 1,001 s (one job), and   p
                                          at 579 s with the latches tied low    (three jobs)
 top, RTL to final                        no answer within 1,500 s (one job)    proved in 51 s of jobs
                                                                                (three jobs)
-top of ``35a56c2``, RTL to synthesis     no answer at 1,232 s (three stages    proved in 41 s (every
+top of ``c733145``, RTL to synthesis     no answer at 1,232 s (three stages    proved in 41 s (every
                                          as hints)                             stage as hints)
 =======================================  ====================================  ========================
 
@@ -150,7 +174,6 @@ What is not checked
   partition's counts 8 ticks of ``ck_core``. Why the two differ was not traced.
 - A difference that synthesis makes shows as no answer from the job from the RTL, not as a
   difference.
-- The top of commit ``35a56c2`` was proved from its RTL to its synthesized netlist only.
 - The top's stage netlists were written from its layout as built, without the detailed route
   that make would have run again for the later routing files.
 
