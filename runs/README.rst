@@ -60,7 +60,8 @@ sign-off's figures on the routed layouts: the partition, and the top before and 
 `top-clock-balance`_, whose record holds the other runs of that change. `crossing-skew`_ holds the
 top's crossing-skew report, before and after the balance. `top-placed-paths`_ records the RTL change
 for the paths that the placed top still missed after the register stages, with estimates from
-synthesizing each changed module alone, and has no row because no layout was built from it.
+synthesizing each changed module alone, and has no row because no layout was built from it. The equivalence proofs of both levels,
+stage by stage and from the RTL to the final netlist, are recorded in `equivalence`_.
 
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
@@ -82,3 +83,4 @@ synthesizing each changed module alone, and has no row because no layout was bui
 .. _top-clock-balance: top-clock-balance.rst
 .. _top-placed-paths: top-placed-paths.rst
 .. _strip-stages: strip-stages.rst
+.. _equivalence: equivalence.rst

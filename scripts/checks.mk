@@ -248,3 +248,10 @@ check-boundary:
 	$(call boundary_session,shift,ff,views,FF)
 	@python3 -B scripts/boundary_timing.py --limit $(BOUNDARY_LIMIT_PS) $(foreach mode,func shift,$(foreach corner,ss ff,\
 	  $(BOUNDARY_DIR)/flat_$(mode)_$(corner).log $(BOUNDARY_DIR)/views_$(mode)_$(corner).log))
+
+# The functional copy of a netlist whose lockup latch also drives an output, which must fail
+.PHONY: check-lockup-case
+check-lockup-case:
+	@mkdir -p $(CHECK_DIR)/lockup
+	@python3 -B scripts/functional_netlist.py tests/cases/lockup_misused.v --module lockup_misused --port scan_out \
+	  --chains tests/cases/lockup_misused.json -o $(CHECK_DIR)/lockup/lockup_misused.v
