@@ -1445,6 +1445,63 @@ module okehampton_dmc_tb;
     wait_idle(20000, "read-back");
   endtask
 
+  // DRAM clocks from a row's last ACT to its first RD after it
+  function automatic longint act_to_read(int sub, int bank, logic [15:0] row);
+    longint act;
+    act = -1;
+    foreach (dram_log[sub][i]) begin
+      if (row_is(dram_log[sub][i], CMD_ACT, bank, row)) begin
+        act = dram_log[sub][i].clock;
+      end
+      else if (act >= 0 && row_is(dram_log[sub][i], CMD_RD, bank, row)) begin
+        return dram_log[sub][i].clock - act;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Partition timing copies after rst_quarter_n
+  // TIMING0 is the last register written before the reset, with a tRCD of 160 DRAM clocks, so a
+  // copy that kept it would still hold every RD that long after its ACT.
+  localparam int LONG_TRCD = 160;
+
+  task automatic check_timing_reset();
+    longint gap;
+    $display("[%0d] tRCD of %0d DRAM clocks, then rst_quarter_n", now_cycle, LONG_TRCD);
+    reg_write(REG_TIMING0, {RESET_TIMING0[31:8], 8'(LONG_TRCD)});
+    wait_cycles(40);
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, address_of(sub[1:0], 5'(28 + sub), 16'h0600, 6'd0), '0);
+    end
+    wait_idle(3000, "reads with a long tRCD");
+    for (int sub = 0; sub < 4; sub++) begin
+      gap = act_to_read(sub, 28 + sub, 16'h0600);
+      if (gap < LONG_TRCD) begin
+        fail($sformatf("partition %0d: RD %0d DRAM clocks after its ACT with tRCD of %0d", sub, gap, LONG_TRCD));
+      end
+    end
+
+    quarter_reset(40);
+    expect_reg(REG_TIMING0, RESET_TIMING0, '1, "TIMING0 after rst_quarter_n");
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, address_of(sub[1:0], 5'(28 + sub), 16'h0601, 6'd1), '0);
+    end
+    wait_idle(3000, "reads after rst_quarter_n");
+    for (int sub = 0; sub < 4; sub++) begin
+      gap = act_to_read(sub, 28 + sub, 16'h0601);
+      if (gap < 0) begin
+        fail($sformatf("partition %0d: no ACT and RD for the read after rst_quarter_n", sub));
+      end
+      else if (gap >= LONG_TRCD) begin
+        fail($sformatf("partition %0d kept the tRCD written before rst_quarter_n: RD %0d DRAM clocks after its ACT",
+                       sub, gap));
+      end
+      else begin
+        pass_check();
+      end
+    end
+  endtask
+
   // ck_quarter reset in traffic
   task automatic test_reset_quarter();
     logic [31:0] value;
@@ -1467,6 +1524,7 @@ module okehampton_dmc_tb;
     stop_traffic("traffic after ck_quarter reset");
     wait_cycles(T_REFI_CORE + 600 - 1500);
     check_refresh_overdue();
+    check_timing_reset();
   endtask
 
   // Register map
