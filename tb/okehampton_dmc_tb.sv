@@ -1060,6 +1060,46 @@ module okehampton_dmc_tb;
     wait_idle(20000, "random read-back");
   endtask
 
+  // Neither RD nor WR reaches a spared row after its job
+  function automatic void check_row_left(int sub, int bank, logic [15:0] row, longint since);
+    foreach (dram_log[sub][i]) begin
+      if (dram_log[sub][i].clock / 4 > since && (row_is(dram_log[sub][i], CMD_RD, bank, row)
+                                                 || row_is(dram_log[sub][i], CMD_WR, bank, row))) begin
+        fail($sformatf("spared row %h of partition %0d bank %0d accessed at cycle %0d, after cycle %0d", row, sub,
+                       bank, dram_log[sub][i].clock / 4, since));
+        return;
+      end
+    end
+    pass_check();
+  endfunction
+
+  // Way 1 of remap sets 0x0B and 0x1B
+  // Set 0x0B of partition 0 already holds two spared rows. Two more rows in set 0x1B take both ways
+  // there, so a way 1 entry whose set index lost bit 4 would overwrite the one of set 0x0B. The new
+  // rows are not filled first, because only the row that their reads reach is judged.
+  task automatic check_remap_sets();
+    logic [31:0] status;
+    longint done_cycle;
+    $display("[%0d] two spare jobs in remap set 1b of partition 0", now_cycle);
+    start_job(0, 0, 13, 16'h0214, 8'h06);
+    start_job(0, 0, 15, 16'h0216, 8'h07);
+    wait_jobs(20000, status);
+    done_cycle = now_cycle;
+    check_log_entry(0, 13, 16'h0214, 8'h06);
+    check_log_entry(0, 15, 16'h0216, 8'h07);
+    for (int line = 0; line < 16; line++) begin
+      queue_request(line % 4, 0, address_of(2'd0, 5'd9, 16'h0200, 6'(line)), '0);
+      queue_request(line % 4, 0, address_of(2'd0, 5'd11, 16'h0202, 6'(line)), '0);
+      queue_request(line % 4, 0, address_of(2'd0, 5'd13, 16'h0214, 6'(line)), '0);
+      queue_request(line % 4, 0, address_of(2'd0, 5'd15, 16'h0216, 6'(line)), '0);
+    end
+    wait_idle(10000, "remap set read-back");
+    check_row_left(0, 9, 16'h0200, done_cycle);
+    check_row_left(0, 11, 16'h0202, done_cycle);
+    check_row_left(0, 13, 16'h0214, done_cycle);
+    check_row_left(0, 15, 16'h0216, done_cycle);
+  endtask
+
   // Live copy under traffic, two jobs queued at once
   task automatic test_copy();
     logic [31:0] status;
@@ -1182,6 +1222,7 @@ module okehampton_dmc_tb;
     read_row(2, 17, 16'h0201);
     read_row(0, 11, 16'h0202);
     wait_idle(10000, "copy read-back");
+    check_remap_sets();
   endtask
 
   // Repair with traffic, reads queued before the block
@@ -1759,7 +1800,7 @@ module okehampton_dmc_tb;
       "workload": max_cycles = 16000;
       "latency": max_cycles = 10000;
       "errors": max_cycles = 30000;
-      "copy": max_cycles = 35000;
+      "copy": max_cycles = 50000;
       "repair": max_cycles = 30000;
       "reset_core": max_cycles = 40000;
       "div_sync": max_cycles = 20000;
