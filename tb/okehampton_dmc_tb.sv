@@ -1395,6 +1395,48 @@ module okehampton_dmc_tb;
     wait_idle(5000, "copy read-back after warm reset");
   endtask
 
+  // Warm resets in the cycles around a REFab of partition 0
+  // A refresh granted in the first cycle of a warm reset never reaches the DFI, so it stays due and
+  // must still be served within 512 cycles of falling due. An idle partition with every bank closed
+  // issues each REFab a fixed time after its due, so the next one is known one interval ahead. A
+  // REFab after a PREab comes in place of the PREab, and the next one without it.
+  task automatic check_reset_at_refresh();
+    longint seen;
+    longint next;
+    longint start;
+    wait_idle(5000, "traffic before the resets at a REFab");
+    seen = ref_count[0];
+    start = now_cycle;
+    while (ref_count[0] == seen && now_cycle - start < T_REFI_CORE + REFRESH_LATE_CYCLES) begin
+      wait_cycles(1);
+    end
+    if (ref_count[0] == seen) begin
+      fail("partition 0 issued no REFab while idle");
+      return;
+    end
+    next = last_ref_clock[0] / 4;
+    foreach (dram_log[0][i]) begin
+      if (dram_log[0][i].kind == CMD_PREAB && dram_log[0][i].clock / 4 < next && dram_log[0][i].clock / 4 > next - 64) begin
+        next = dram_log[0][i].clock / 4;
+      end
+    end
+    next += T_REFI_CORE;
+
+    for (int offset = 4; offset >= 2; offset--) begin
+      while (now_cycle < next - offset) begin
+        wait_cycles(1);
+      end
+      $display("[%0d] warm reset %0d cycles before the REFab due at the DFI in cycle %0d", now_cycle, offset, next);
+      core_reset(40);
+      while (now_cycle < next + REFRESH_LATE_CYCLES + REFRESH_SLACK_CYCLES + 32) begin
+        wait_cycles(1);
+      end
+      check_refresh_overdue();
+      next += T_REFI_CORE;
+    end
+    wait_ready(READY_LIMIT, "warm resets at a REFab");
+  endtask
+
   // Warm reset in traffic, mid-copy and mid-repair
   task automatic test_reset_core();
     logic [31:0] status;
@@ -1454,6 +1496,7 @@ module okehampton_dmc_tb;
         fail($sformatf("partition %0d ran no repair sequence", sub));
       end
     end
+    check_reset_at_refresh();
   endtask
 
   // ck_half reset in traffic
@@ -1802,7 +1845,7 @@ module okehampton_dmc_tb;
       "errors": max_cycles = 30000;
       "copy": max_cycles = 50000;
       "repair": max_cycles = 30000;
-      "reset_core": max_cycles = 40000;
+      "reset_core": max_cycles = 56000;
       "div_sync": max_cycles = 20000;
       default: max_cycles = 15000;
     endcase
