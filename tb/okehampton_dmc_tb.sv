@@ -906,6 +906,44 @@ module okehampton_dmc_tb;
     end
   endtask
 
+  // Age order among row hits
+  // Lane n sends reads of lines 0 to 63 of one row to partition n, one per ck_half cycle. The RDs of
+  // one bank leave at most one per tCCD_L, so the queue fills, and each RD must take the oldest row
+  // hit, which is the order of arrival.
+  task automatic check_age_order();
+    int expected;
+    int misplaced;
+    int bank;
+    $display("[%0d] 64 reads of one row on each partition", now_cycle);
+    for (int line = 0; line < 64; line++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        queue_request(sub, 0, address_of(sub[1:0], 5'(4 * sub + 2), 16'h0700, 6'(line)), '0);
+      end
+    end
+    wait_idle(5000, "row reads in order");
+    for (int sub = 0; sub < 4; sub++) begin
+      bank = 4 * sub + 2;
+      expected = 0;
+      misplaced = 0;
+      foreach (dram_log[sub][i]) begin
+        if (row_is(dram_log[sub][i], CMD_RD, bank, 16'h0700)) begin
+          if (int'(dram_log[sub][i].line) != expected && misplaced < 4) begin
+            fail($sformatf("partition %0d: RD of line %0d where line %0d arrived first", sub,
+                           dram_log[sub][i].line, expected));
+          end
+          misplaced += int'(int'(dram_log[sub][i].line) != expected);
+          expected = int'(dram_log[sub][i].line) + 1;
+        end
+      end
+      if (expected != 64 || misplaced != 0) begin
+        fail($sformatf("partition %0d: %0d RDs out of arrival order, last line %0d", sub, misplaced, expected - 1));
+      end
+      else begin
+        pass_check();
+      end
+    end
+  endtask
+
   // Uncontended reads in both bus slots
   task automatic test_latency();
     int worst;
@@ -972,6 +1010,7 @@ module okehampton_dmc_tb;
       fail($sformatf("read activate latency %0d cycles, more than 6", worst));
     end
     $display("FIGURE act_latency_cycles %0d", worst);
+    check_age_order();
   endtask
 
   // Refresh only
@@ -1841,7 +1880,7 @@ module okehampton_dmc_tb;
     case (test_name)
       "idle": max_cycles = 15000;
       "workload": max_cycles = 16000;
-      "latency": max_cycles = 10000;
+      "latency": max_cycles = 12000;
       "errors": max_cycles = 30000;
       "copy": max_cycles = 50000;
       "repair": max_cycles = 30000;
