@@ -1264,6 +1264,67 @@ module okehampton_dmc_tb;
     check_remap_sets();
   endtask
 
+  // JOB_STATUS through a repair's exit
+  // PPR_DONE comes 16 cycles after the exit MRW, and only then does the job move to its write-back,
+  // so JOB_STATUS read back to back must show phase 4 until that time.
+  task automatic check_repair_exit(int sub, int bank, logic [15:0] row);
+    logic [31:0] status;
+    longint read_cycle [$];
+    int read_phase [$];
+    longint start;
+    longint leave;
+    longint writeback;
+    bit seen_active;
+    bit looked;
+    start = now_cycle;
+    start_job(1, sub, bank, row, 8'h00);
+    seen_active = 0;
+    status = '0;
+    while (now_cycle - start < 20000) begin
+      reg_read(REG_JOB_STATUS, status);
+      read_cycle.push_back(now_cycle);
+      read_phase.push_back(int'(status[10:8]));
+      seen_active |= status[7];
+      if (status[10:8] >= 3'd5 || (seen_active && !status[7])) begin
+        break;
+      end
+    end
+    wait_jobs(20000, status);
+
+    leave = -1;
+    foreach (dram_log[sub][i]) begin
+      if (leave < 0 && dram_log[sub][i].kind == CMD_MRW && dram_log[sub][i].row == MR_PPR
+          && dram_log[sub][i].line == 0 && dram_log[sub][i].clock / 4 > start) begin
+        leave = dram_log[sub][i].clock / 4;
+      end
+    end
+    writeback = -1;
+    looked = 0;
+    foreach (read_cycle[i]) begin
+      if (writeback < 0 && read_phase[i] >= 5) begin
+        writeback = read_cycle[i];
+      end
+      if (read_cycle[i] > leave && read_cycle[i] < leave + 16 && read_phase[i] == 4) begin
+        looked = 1;
+      end
+    end
+    $display("[%0d] partition %0d: exit MRW at cycle %0d, write-back first read at cycle %0d", now_cycle, sub, leave,
+             writeback);
+    if (leave < 0) begin
+      fail($sformatf("partition %0d: no repair exit MRW", sub));
+    end
+    else if (writeback >= 0 && writeback < leave + 16) begin
+      fail($sformatf("partition %0d: JOB_STATUS shows the write-back %0d cycles after the exit MRW, before PPR_DONE",
+                     sub, writeback - leave));
+    end
+    else if (!looked) begin
+      fail($sformatf("partition %0d: no JOB_STATUS read in the 16 cycles after the exit MRW", sub));
+    end
+    else begin
+      pass_check();
+    end
+  endtask
+
   // Repair with traffic, reads queued before the block
   task automatic test_repair();
     logic [31:0] status;
@@ -1320,6 +1381,8 @@ module okehampton_dmc_tb;
     check_refresh_in_repair(2, anchor, 4 * 96);
     read_row(2, 5, 16'h0212);
     wait_idle(10000, "second repair read-back");
+    check_repair_exit(0, 14, 16'h0240);
+    check_repair_exit(3, 19, 16'h0241);
   endtask
 
   // Injected errors, poison through copy, repair and a warm reset
@@ -1883,7 +1946,7 @@ module okehampton_dmc_tb;
       "latency": max_cycles = 12000;
       "errors": max_cycles = 30000;
       "copy": max_cycles = 50000;
-      "repair": max_cycles = 30000;
+      "repair": max_cycles = 40000;
       "reset_core": max_cycles = 56000;
       "div_sync": max_cycles = 20000;
       default: max_cycles = 15000;
