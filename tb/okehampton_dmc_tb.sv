@@ -1038,6 +1038,31 @@ module okehampton_dmc_tb;
     end
   endtask
 
+  // Responses held on every lane
+  // With no lane taking responses, the egress FIFOs, the partitions' output entries, their read
+  // buffers and then their queues fill, and every lane stops. The lanes then take responses at half
+  // rate and at full rate, and every request must still be answered once, with its own data.
+  task automatic check_full_return();
+    $display("[%0d] every lane holds its responses", now_cycle);
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 0;
+    end
+    write_percent = 20;
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_on = 1;
+    wait_cycles(800);
+    $display("[%0d] lanes take half their responses, %0d requests open", now_cycle, total_outstanding());
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 50;
+    end
+    wait_cycles(600);
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 100;
+    end
+    wait_cycles(400);
+    stop_traffic("drain after held responses");
+  endtask
+
   // Random traffic with collisions
   task automatic test_random();
     longint start_done [4];
@@ -1097,6 +1122,7 @@ module okehampton_dmc_tb;
       queue_request(n, 0, collision_lines[n], '0);
     end
     wait_idle(20000, "random read-back");
+    check_full_return();
   endtask
 
   // Neither RD nor WR reaches a spared row after its job
@@ -1949,6 +1975,7 @@ module okehampton_dmc_tb;
       "repair": max_cycles = 40000;
       "reset_core": max_cycles = 56000;
       "div_sync": max_cycles = 20000;
+      "random": max_cycles = 20000;
       default: max_cycles = 15000;
     endcase
     $display("run %s, ck_core period %0.6f ns", test_name, period_ns);
