@@ -219,3 +219,13 @@ check-slvt-case:
 .PHONY: check-idle-case
 check-idle-case:
 	@python3 -B scripts/idle_ratio.py judge tests/cases/idle_power_high.txt
+
+# Equivalence proofs of surviving mutants
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	@python3 -B scripts/mutant_proofs.py --keep $(CHECK_DIR)/mutant_proofs
+
+# The mutant proof of an arbiter that gives one lane in place of two, which must fail
+.PHONY: check-mutant-proofs-case
+check-mutant-proofs-case:
+	@python3 -B scripts/mutant_proofs.py --case tests/cases/mutant_proof_unequal.json --keep $(CHECK_DIR)/mutant_proofs/case
