@@ -46,8 +46,9 @@ early to ``u_sub3``, against the 270 ps of the Okehampton-DMC architecture (Cloc
 timing budgets). On the taller strip of `top-strip`_ it takes 267.4 ps late and 230.8 ps early.
 
 The early sign-off runs of both levels are recorded in `early-signoff`_, and the testbench run on
-the model that the mutant check simulates in `mutant-model`_, and the bench checks added for the
-surviving mutants in `mutant-sharpening`_. Each level's placed
+the model that the mutant check simulates in `mutant-model`_, the bench checks added for the
+surviving mutants in `mutant-sharpening`_, and those added for the mutants that survived them in
+`mutant-survivors`_. Each level's placed
 picture is in this folder (``dmc_subchannel_place.png`` and
 ``okehampton_dmc_place.png``), and so is the routed partition (``dmc_subchannel_route.png``).
 The partition's routed rows differ in RTL. The second `partition-route`_ row misses by 180 ps
@@ -66,6 +67,7 @@ top's crossing-skew report, before and after the balance.
 .. _partition-port-hold: partition-port-hold.rst
 .. _mutant-model: mutant-model.rst
 .. _mutant-sharpening: mutant-sharpening.rst
+.. _mutant-survivors: mutant-survivors.rst
 .. _top-regions: top-regions.rst
 .. _early-signoff: early-signoff.rst
 .. _partition-route: partition-route.rst
