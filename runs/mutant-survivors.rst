@@ -104,10 +104,16 @@ The sign-off reports of the runs after the change::
 
 Control logic passes at both levels, and all modules miss at both. At the partition, the two
 checks that were added only for the top (age order and held responses) catch nothing new, and
-of the top's survivors only mutant 94 was caught. With no mutant on, the twelve runs of the
-partition's mutant model take 27.3 s of Verilator CPU time together, against 25.2 s before
-(the specification allows 40 s). The longest runs are ``test=reset_core`` (6.0 s) and
-``test=copy`` (4.9 s).
+of the top's survivors only mutant 94 was caught.
+
+Sign-off's bench check of the top was run after the change (``signoff run
+signoff/okehampton_dmc.toml --only design,bench -j 3``, run ``sig-bench-okehampton_dmc``). It
+passes 16 of 16 items, with the read rate of 1,000 and the activate latency of 4 unchanged. Its
+twelve runs took 36.8 s of Verilator CPU time together, against the specification's 40 s, on a
+machine loaded by other jobs. The six runs that did not change took 13.8 s of that, where the
+record of the first sharpening gives 13.5 s for all twelve, so the machine ran about twice as
+slow. The longest runs are ``test=reset_core`` (7.3 s) and ``test=copy`` (6.5 s), and the three
+warm resets at a REFab and the two spare jobs in set 0x1B take most of what was added.
 
 Not caught
 ----------
@@ -250,7 +256,7 @@ Not checked
 
 The new checks were run on the RTL and on the mutant models in Verilator with seed 1, not on a
 netlist, so gate-level simulation of them was not run, and the runs are longer now. Sign-off's
-own bench and gatesim checks were not run on this commit. The reasons given for the unproved
+gatesim check was not run, nor its bench check at the partition. The reasons given for the unproved
 survivors are arguments over the RTL, not proofs. Partition survivors 0 and 7 and top survivors
 1 and 10 may still break the specification in a case that no run makes. The top's own check
 did not look for survivors that change only unused outputs, because the design is too large.
