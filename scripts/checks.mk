@@ -255,3 +255,13 @@ check-lockup-case:
 	@mkdir -p $(CHECK_DIR)/lockup
 	@python3 -B scripts/functional_netlist.py tests/cases/lockup_misused.v --module lockup_misused --port scan_out \
 	  --chains tests/cases/lockup_misused.json -o $(CHECK_DIR)/lockup/lockup_misused.v
+
+# Equivalence proofs of surviving mutants
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	@python3 -B scripts/mutant_proofs.py --keep $(CHECK_DIR)/mutant_proofs
+
+# The mutant proof of an arbiter that gives one lane in place of two, which must fail
+.PHONY: check-mutant-proofs-case
+check-mutant-proofs-case:
+	@python3 -B scripts/mutant_proofs.py --case tests/cases/mutant_proof_unequal.json --keep $(CHECK_DIR)/mutant_proofs/case

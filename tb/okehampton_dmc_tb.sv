@@ -950,6 +950,44 @@ module okehampton_dmc_tb;
     end
   endtask
 
+  // Age order among row hits
+  // Lane n sends reads of lines 0 to 63 of one row to partition n, one per ck_half cycle. The RDs of
+  // one bank leave at most one per tCCD_L, so the queue fills, and each RD must take the oldest row
+  // hit, which is the order of arrival.
+  task automatic check_age_order();
+    int expected;
+    int misplaced;
+    int bank;
+    $display("[%0d] 64 reads of one row on each partition", now_cycle);
+    for (int line = 0; line < 64; line++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        queue_request(sub, 0, address_of(sub[1:0], 5'(4 * sub + 2), 16'h0700, 6'(line)), '0);
+      end
+    end
+    wait_idle(5000, "row reads in order");
+    for (int sub = 0; sub < 4; sub++) begin
+      bank = 4 * sub + 2;
+      expected = 0;
+      misplaced = 0;
+      foreach (dram_log[sub][i]) begin
+        if (row_is(dram_log[sub][i], CMD_RD, bank, 16'h0700)) begin
+          if (int'(dram_log[sub][i].line) != expected && misplaced < 4) begin
+            fail($sformatf("partition %0d: RD of line %0d where line %0d arrived first", sub,
+                           dram_log[sub][i].line, expected));
+          end
+          misplaced += int'(int'(dram_log[sub][i].line) != expected);
+          expected = int'(dram_log[sub][i].line) + 1;
+        end
+      end
+      if (expected != 64 || misplaced != 0) begin
+        fail($sformatf("partition %0d: %0d RDs out of arrival order, last line %0d", sub, misplaced, expected - 1));
+      end
+      else begin
+        pass_check();
+      end
+    end
+  endtask
+
   // Uncontended reads in both bus slots
   task automatic test_latency();
     int worst;
@@ -1016,6 +1054,7 @@ module okehampton_dmc_tb;
       fail($sformatf("read activate latency %0d cycles, more than 6", worst));
     end
     $display("FIGURE act_latency_cycles %0d", worst);
+    check_age_order();
   endtask
 
   // Refresh only
@@ -1041,6 +1080,31 @@ module okehampton_dmc_tb;
         end
       end
     end
+  endtask
+
+  // Responses held on every lane
+  // With no lane taking responses, the egress FIFOs, the partitions' output entries, their read
+  // buffers and then their queues fill, and every lane stops. The lanes then take responses at half
+  // rate and at full rate, and every request must still be answered once, with its own data.
+  task automatic check_full_return();
+    $display("[%0d] every lane holds its responses", now_cycle);
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 0;
+    end
+    write_percent = 20;
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_on = 1;
+    wait_cycles(800);
+    $display("[%0d] lanes take half their responses, %0d requests open", now_cycle, total_outstanding());
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 50;
+    end
+    wait_cycles(600);
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 100;
+    end
+    wait_cycles(400);
+    stop_traffic("drain after held responses");
   endtask
 
   // Random traffic with collisions
@@ -1102,6 +1166,47 @@ module okehampton_dmc_tb;
       queue_request(n, 0, collision_lines[n], '0);
     end
     wait_idle(20000, "random read-back");
+    check_full_return();
+  endtask
+
+  // Neither RD nor WR reaches a spared row after its job
+  function automatic void check_row_left(int sub, int bank, logic [15:0] row, longint since);
+    foreach (dram_log[sub][i]) begin
+      if (dram_log[sub][i].clock / 4 > since && (row_is(dram_log[sub][i], CMD_RD, bank, row)
+                                                 || row_is(dram_log[sub][i], CMD_WR, bank, row))) begin
+        fail($sformatf("spared row %h of partition %0d bank %0d accessed at cycle %0d, after cycle %0d", row, sub,
+                       bank, dram_log[sub][i].clock / 4, since));
+        return;
+      end
+    end
+    pass_check();
+  endfunction
+
+  // Way 1 of remap sets 0x0B and 0x1B
+  // Set 0x0B of partition 0 already holds two spared rows. Two more rows in set 0x1B take both ways
+  // there, so a way 1 entry whose set index lost bit 4 would overwrite the one of set 0x0B. The new
+  // rows are not filled first, because only the row that their reads reach is judged.
+  task automatic check_remap_sets();
+    logic [31:0] status;
+    longint done_cycle;
+    $display("[%0d] two spare jobs in remap set 1b of partition 0", now_cycle);
+    start_job(0, 0, 13, 16'h0214, 8'h06);
+    start_job(0, 0, 15, 16'h0216, 8'h07);
+    wait_jobs(20000, status);
+    done_cycle = now_cycle;
+    check_log_entry(0, 13, 16'h0214, 8'h06);
+    check_log_entry(0, 15, 16'h0216, 8'h07);
+    for (int line = 0; line < 16; line++) begin
+      queue_request(line % 4, 0, address_of(2'd0, 5'd9, 16'h0200, 6'(line)), '0);
+      queue_request(line % 4, 0, address_of(2'd0, 5'd11, 16'h0202, 6'(line)), '0);
+      queue_request(line % 4, 0, address_of(2'd0, 5'd13, 16'h0214, 6'(line)), '0);
+      queue_request(line % 4, 0, address_of(2'd0, 5'd15, 16'h0216, 6'(line)), '0);
+    end
+    wait_idle(10000, "remap set read-back");
+    check_row_left(0, 9, 16'h0200, done_cycle);
+    check_row_left(0, 11, 16'h0202, done_cycle);
+    check_row_left(0, 13, 16'h0214, done_cycle);
+    check_row_left(0, 15, 16'h0216, done_cycle);
   endtask
 
   // Live copy under traffic, two jobs queued at once
@@ -1226,6 +1331,7 @@ module okehampton_dmc_tb;
     read_row(2, 17, 16'h0201);
     read_row(0, 11, 16'h0202);
     wait_idle(10000, "copy read-back");
+    check_remap_sets();
     full_load_job(13, 16'h0203, 8'h04, 0);
     full_load_job(14, 16'h0204, 8'h05, 1);
   endtask
@@ -1348,6 +1454,67 @@ module okehampton_dmc_tb;
     wait_idle(10000, "full-load read-back");
   endtask
 
+  // JOB_STATUS through a repair's exit
+  // PPR_DONE comes 16 cycles after the exit MRW, and only then does the job move to its write-back,
+  // so JOB_STATUS read back to back must show phase 4 until that time.
+  task automatic check_repair_exit(int sub, int bank, logic [15:0] row);
+    logic [31:0] status;
+    longint read_cycle [$];
+    int read_phase [$];
+    longint start;
+    longint leave;
+    longint writeback;
+    bit seen_active;
+    bit looked;
+    start = now_cycle;
+    start_job(1, sub, bank, row, 8'h00);
+    seen_active = 0;
+    status = '0;
+    while (now_cycle - start < 20000) begin
+      reg_read(REG_JOB_STATUS, status);
+      read_cycle.push_back(now_cycle);
+      read_phase.push_back(int'(status[10:8]));
+      seen_active |= status[7];
+      if (status[10:8] >= 3'd5 || (seen_active && !status[7])) begin
+        break;
+      end
+    end
+    wait_jobs(20000, status);
+
+    leave = -1;
+    foreach (dram_log[sub][i]) begin
+      if (leave < 0 && dram_log[sub][i].kind == CMD_MRW && dram_log[sub][i].row == MR_PPR
+          && dram_log[sub][i].line == 0 && dram_log[sub][i].clock / 4 > start) begin
+        leave = dram_log[sub][i].clock / 4;
+      end
+    end
+    writeback = -1;
+    looked = 0;
+    foreach (read_cycle[i]) begin
+      if (writeback < 0 && read_phase[i] >= 5) begin
+        writeback = read_cycle[i];
+      end
+      if (read_cycle[i] > leave && read_cycle[i] < leave + 16 && read_phase[i] == 4) begin
+        looked = 1;
+      end
+    end
+    $display("[%0d] partition %0d: exit MRW at cycle %0d, write-back first read at cycle %0d", now_cycle, sub, leave,
+             writeback);
+    if (leave < 0) begin
+      fail($sformatf("partition %0d: no repair exit MRW", sub));
+    end
+    else if (writeback >= 0 && writeback < leave + 16) begin
+      fail($sformatf("partition %0d: JOB_STATUS shows the write-back %0d cycles after the exit MRW, before PPR_DONE",
+                     sub, writeback - leave));
+    end
+    else if (!looked) begin
+      fail($sformatf("partition %0d: no JOB_STATUS read in the 16 cycles after the exit MRW", sub));
+    end
+    else begin
+      pass_check();
+    end
+  endtask
+
   // Repair with traffic, reads queued before the block
   task automatic test_repair();
     logic [31:0] status;
@@ -1404,6 +1571,8 @@ module okehampton_dmc_tb;
     check_refresh_in_repair(2, anchor, 4 * 96);
     read_row(2, 5, 16'h0212);
     wait_idle(10000, "second repair read-back");
+    check_repair_exit(0, 14, 16'h0240);
+    check_repair_exit(3, 19, 16'h0241);
   endtask
 
   // Injected errors, poison through copy, repair and a warm reset
@@ -1554,6 +1723,48 @@ module okehampton_dmc_tb;
     wait_idle(5000, "copy read-back after a transient error");
   endtask
 
+  // Warm resets in the cycles around a REFab of partition 0
+  // A refresh granted in the first cycle of a warm reset never reaches the DFI, so it stays due and
+  // must still be served within 512 cycles of falling due. An idle partition with every bank closed
+  // issues each REFab a fixed time after its due, so the next one is known one interval ahead. A
+  // REFab after a PREab comes in place of the PREab, and the next one without it.
+  task automatic check_reset_at_refresh();
+    longint seen;
+    longint next;
+    longint start;
+    wait_idle(5000, "traffic before the resets at a REFab");
+    seen = ref_count[0];
+    start = now_cycle;
+    while (ref_count[0] == seen && now_cycle - start < T_REFI_CORE + REFRESH_LATE_CYCLES) begin
+      wait_cycles(1);
+    end
+    if (ref_count[0] == seen) begin
+      fail("partition 0 issued no REFab while idle");
+      return;
+    end
+    next = last_ref_clock[0] / 4;
+    foreach (dram_log[0][i]) begin
+      if (dram_log[0][i].kind == CMD_PREAB && dram_log[0][i].clock / 4 < next && dram_log[0][i].clock / 4 > next - 64) begin
+        next = dram_log[0][i].clock / 4;
+      end
+    end
+    next += T_REFI_CORE;
+
+    for (int offset = 4; offset >= 2; offset--) begin
+      while (now_cycle < next - offset) begin
+        wait_cycles(1);
+      end
+      $display("[%0d] warm reset %0d cycles before the REFab due at the DFI in cycle %0d", now_cycle, offset, next);
+      core_reset(40);
+      while (now_cycle < next + REFRESH_LATE_CYCLES + REFRESH_SLACK_CYCLES + 32) begin
+        wait_cycles(1);
+      end
+      check_refresh_overdue();
+      next += T_REFI_CORE;
+    end
+    wait_ready(READY_LIMIT, "warm resets at a REFab");
+  endtask
+
   // Warm reset in traffic, mid-copy and mid-repair
   task automatic test_reset_core();
     logic [31:0] status;
@@ -1613,6 +1824,7 @@ module okehampton_dmc_tb;
         fail($sformatf("partition %0d ran no repair sequence", sub));
       end
     end
+    check_reset_at_refresh();
   endtask
 
   // ck_half reset in traffic
@@ -1645,6 +1857,63 @@ module okehampton_dmc_tb;
     wait_idle(20000, "read-back");
   endtask
 
+  // DRAM clocks from a row's last ACT to its first RD after it
+  function automatic longint act_to_read(int sub, int bank, logic [15:0] row);
+    longint act;
+    act = -1;
+    foreach (dram_log[sub][i]) begin
+      if (row_is(dram_log[sub][i], CMD_ACT, bank, row)) begin
+        act = dram_log[sub][i].clock;
+      end
+      else if (act >= 0 && row_is(dram_log[sub][i], CMD_RD, bank, row)) begin
+        return dram_log[sub][i].clock - act;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Partition timing copies after rst_quarter_n
+  // TIMING0 is the last register written before the reset, with a tRCD of 160 DRAM clocks, so a
+  // copy that kept it would still hold every RD that long after its ACT.
+  localparam int LONG_TRCD = 160;
+
+  task automatic check_timing_reset();
+    longint gap;
+    $display("[%0d] tRCD of %0d DRAM clocks, then rst_quarter_n", now_cycle, LONG_TRCD);
+    reg_write(REG_TIMING0, {RESET_TIMING0[31:8], 8'(LONG_TRCD)});
+    wait_cycles(40);
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, address_of(sub[1:0], 5'(28 + sub), 16'h0600, 6'd0), '0);
+    end
+    wait_idle(3000, "reads with a long tRCD");
+    for (int sub = 0; sub < 4; sub++) begin
+      gap = act_to_read(sub, 28 + sub, 16'h0600);
+      if (gap < LONG_TRCD) begin
+        fail($sformatf("partition %0d: RD %0d DRAM clocks after its ACT with tRCD of %0d", sub, gap, LONG_TRCD));
+      end
+    end
+
+    quarter_reset(40);
+    expect_reg(REG_TIMING0, RESET_TIMING0, '1, "TIMING0 after rst_quarter_n");
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, address_of(sub[1:0], 5'(28 + sub), 16'h0601, 6'd1), '0);
+    end
+    wait_idle(3000, "reads after rst_quarter_n");
+    for (int sub = 0; sub < 4; sub++) begin
+      gap = act_to_read(sub, 28 + sub, 16'h0601);
+      if (gap < 0) begin
+        fail($sformatf("partition %0d: no ACT and RD for the read after rst_quarter_n", sub));
+      end
+      else if (gap >= LONG_TRCD) begin
+        fail($sformatf("partition %0d kept the tRCD written before rst_quarter_n: RD %0d DRAM clocks after its ACT",
+                       sub, gap));
+      end
+      else begin
+        pass_check();
+      end
+    end
+  endtask
+
   // ck_quarter reset in traffic
   task automatic test_reset_quarter();
     logic [31:0] value;
@@ -1667,6 +1936,7 @@ module okehampton_dmc_tb;
     stop_traffic("traffic after ck_quarter reset");
     wait_cycles(T_REFI_CORE + 600 - 1500);
     check_refresh_overdue();
+    check_timing_reset();
   endtask
 
   // Register map
@@ -1899,12 +2169,13 @@ module okehampton_dmc_tb;
     case (test_name)
       "idle": max_cycles = 15000;
       "workload": max_cycles = 16000;
-      "latency": max_cycles = 10000;
+      "latency": max_cycles = 12000;
       "errors": max_cycles = 40000;
-      "copy": max_cycles = 70000;
-      "repair": max_cycles = 30000;
-      "reset_core": max_cycles = 40000;
+      "copy": max_cycles = 85000;
+      "repair": max_cycles = 40000;
+      "reset_core": max_cycles = 56000;
       "div_sync": max_cycles = 20000;
+      "random": max_cycles = 20000;
       default: max_cycles = 15000;
     endcase
     $display("run %s, ck_core period %0.6f ns", test_name, period_ns);
