@@ -17,7 +17,10 @@ NETLIST_SIM_OPTIONS = -nospecify
 # The router's timer, for OpenROAD scripts that read netlists alone
 TIMING_EXE = laypnr -no_init -threads 2 -exit
 
-# The bench on the netlists listed in files.f, in the current folder, every register and memory from 0
+# The bench on the netlists of a file list given with -f, every register and memory from 0
 # Four states from X would leave the never-reset phase counters unknown.
-BENCH_NETLIST_SIM = poppy sim -f files.f --top idle_ratio --build-threads 2 --threads 2 -nospecify -initreg 0 --x-initial 0
+BENCH_NETLIST_SIM = poppy sim --top idle_ratio --build-threads 2 --threads 2 -nospecify -initreg 0 --x-initial 0
+
+# Power of a placed level from its activity
+POWER_EXE = laypnr -no_init -threads 2 -exit
 
