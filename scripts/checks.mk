@@ -142,41 +142,63 @@ $(eval $(call scan_rule,case,tests/cases/scan_tiny.json,tests/cases/scan_tiny.v,
 $(eval $(call scan_rule,case-nested,tests/cases/scan_nested.json,tests/cases/scan_nested.v,\
   --partition-chains tests/cases/scan_nested_part.json,scan_nested))
 
-# Idle ratio: the bench's idle and workload runs on the final netlists, with the activity of each run's own
-# window, and standard-cell power from the final layouts and their parasitics
-# For the partition the top runs from its RTL around the partition's final netlist, and the four copies are summed.
+# Idle ratio: the bench's idle and workload runs on the final netlists, with the toggles of every net counted
+# over each run's own window, and standard-cell power from the final layouts and their parasitics
+# For the partition the top runs from its RTL around the partition's final netlist. The top's check takes
+# both final netlists, and its power is the top's cells and the four partition copies together.
 IDLE_STAGE ?= 6_final
 IDLE_CORNER ?= SS
 IDLE_SCOPE = idle_ratio/u_bench/dut
+IDLE_MEMORY_KB ?= 16000000
 BENCH_FILES = tb/dmc_tb_pkg.sv tb/axil_master.sv tb/ddr5_device.sv tb/host_lane.sv tb/okehampton_dmc_tb.sv
-idle_netlist = $(call check_results,$(1))/$(IDLE_STAGE).v
+IDLE_FROM ?= layout
+idle_netlist = $(if $(filter synth,$(IDLE_FROM)),$(call check_netlist,$(1)),$(call check_results,$(1))/$(IDLE_STAGE).v)
+idle_spef = $(or $(IDLE_SPEF_$(1)),$(call check_results,$(1))/$(IDLE_STAGE).spef)
 idle_design_$(PARTITION) = $(filter-out rtl/$(PARTITION).sv,$(SHARED_RTL) $(PARTITION_RTL) $(TOP_RTL)) \
   $(call idle_netlist,$(PARTITION))
 idle_design_$(TOP) = $(call idle_netlist,$(TOP)) $(call idle_netlist,$(PARTITION))
+idle_watched_$(PARTITION) = $(PARTITION)
+idle_watched_$(TOP) = $(TOP) $(PARTITION)
 idle_scopes_$(PARTITION) = $(foreach copy,0 1 2 3,$(IDLE_SCOPE)/u_sub$(copy))
 idle_scopes_$(TOP) = $(IDLE_SCOPE)
+idle_clock_ports_$(PARTITION) = ck_core
+idle_clock_ports_$(TOP) = ck_core ck_scan
+idle_parts = $(foreach scope,$(idle_scopes_$(PARTITION)),$(scope)=$(call idle_netlist,$(PARTITION))) \
+  $(if $(filter $(TOP),$(1)),$(IDLE_SCOPE)=$(call idle_netlist,$(TOP)))
 
-# Run once for the window that the run prints, then again with the design's activity inside it dumped
+# Run once for the window that the run prints, then again with the toggle counters bound into the netlists
+# The counters' build takes several gigabytes, so the simulator's memory is capped to spare the layout runs.
 define idle_activity
-	@echo "idle_ratio: test=$(2) on $(call idle_netlist,$(1))"
-	@cd $(IDLE_DIR) && $(BENCH_NETLIST_SIM) +test=$(2) +period_ns=0.952381 > $(2).log 2>&1 || true
-	@grep "^FIGURE\|BENCH\|refresh-free" $(IDLE_DIR)/$(2).log || true
-	@window="$$(python3 -B scripts/idle_ratio.py window $(IDLE_DIR)/$(2).log)" || { echo "$$window"; exit 1; }; \
-	  set -e; set -- $$window; echo "idle_ratio: test=$(2) activity from $$1 to $$2 ns"; \
-	  cd $(IDLE_DIR) && $(BENCH_NETLIST_SIM) +test=$(2) +period_ns=0.952381 +activity_file=$(2).vcd \
-	    +activity_from_ns=$$1 +activity_to_ns=$$2 > $(2)_activity.log 2>&1; \
-	  grep "^idle_ratio" $(2)_activity.log; test -s $(2).vcd
+	@echo "idle_ratio: test=$(2) on $(call idle_design_$(1))" | sed 's/ rtl\/[^ ]*//g'
+	@mkdir -p $(IDLE_DIR)/$(2) && cd $(IDLE_DIR)/$(2) && $(BENCH_NETLIST_SIM) -f ../files.f +test=$(2) \
+	  +period_ns=0.952381 > run.log 2>&1 || true
+	@grep "^FIGURE\|BENCH\|refresh-free" $(IDLE_DIR)/$(2)/run.log || true
+	@window="$$(python3 -B scripts/idle_ratio.py window $(IDLE_DIR)/$(2)/run.log)" || { echo "$$window"; exit 1; }; \
+	  set -e; set -- $$window; echo "idle_ratio: test=$(2) counted from $$1 to $$2 ns"; echo "$$1 $$2" > $(IDLE_DIR)/$(2)/window; \
+	  cd $(IDLE_DIR)/$(2) && rm -f toggles.*.txt && (ulimit -v $(IDLE_MEMORY_KB); $(BENCH_NETLIST_SIM) -f ../files_watch.f \
+	    +test=$(2) +period_ns=0.952381 +activity_from_ns=$$1 +activity_to_ns=$$2) > activity.log 2>&1 || true; \
+	  grep "^idle_ratio" activity.log || { tail -5 activity.log; exit 1; }
+	@set -e; set -- $$(cat $(IDLE_DIR)/$(2)/window); \
+	  for part in $(call idle_parts,$(1)); do \
+	    scope=$${part%%=*}; netlist=$${part#*=}; \
+	    python3 -B scripts/idle_ratio.py saif --netlist $$netlist --scope $$scope \
+	      --toggles $(IDLE_DIR)/$(2)/toggles.$$(echo $$scope | tr / .).u_idle_toggles.u_count.txt \
+	      --out $(IDLE_DIR)/$(2)/$${scope##*/}.saif --expect-ps $$(( ($$2 - $$1) * 1000 )); \
+	  done
 endef
 
 define idle_power
-	@echo "idle_ratio: power of $(2) at $(IDLE_CORNER) from $(IDLE_STAGE).def and $(IDLE_STAGE).spef"
-	@POWER_LEVEL=$(2) POWER_DEF=$(call check_results,$(2))/$(IDLE_STAGE).def POWER_SDC=constraints/$(2).func.sdc \
-	  POWER_SPEF=$(call check_results,$(2))/$(IDLE_STAGE).spef POWER_LEFS='$(CHECK_LEFS) $(clock_lefs_$(2))' \
+	@echo "idle_ratio: power of $(2) at $(IDLE_CORNER) from $(if $(filter synth,$(IDLE_FROM)),$(call idle_netlist,$(2)) alone,$(IDLE_STAGE).def and $(call idle_spef,$(2)))"
+	@mkdir -p $(IDLE_DIR)/tables
+	@POWER_LEVEL=$(2) POWER_DEF=$(if $(filter synth,$(IDLE_FROM)),,$(call check_results,$(2))/$(IDLE_STAGE).def) \
+	  POWER_NETLIST=$(call idle_netlist,$(2)) POWER_SDC=constraints/$(2).func.sdc \
+	  POWER_SPEF=$(call idle_spef,$(2)) POWER_LEFS='$(CHECK_LEFS) $(clock_lefs_$(2))' \
 	  POWER_LIBS='$(call check_cell_libs,$(IDLE_CORNER)) $(CHECK_SRAM_LIBS) $(clock_libs_$(2))' \
-	  POWER_RUNS='idle=$(IDLE_DIR)/idle.vcd workload=$(IDLE_DIR)/workload.vcd' POWER_SCOPES='$(3)' \
-	  openroad -no_init -exit scripts/idle_ratio.tcl > $(IDLE_DIR)/power_$(2).log 2>&1 \
+	  POWER_RUNS='idle=$(IDLE_DIR)/idle/%SCOPE%.saif workload=$(IDLE_DIR)/workload/%SCOPE%.saif' \
+	  POWER_SCOPES='$(3)' POWER_TABLES=$(IDLE_DIR)/tables \
+	  $(POWER_EXE) scripts/idle_ratio.tcl > $(IDLE_DIR)/power_$(2).log 2>&1 \
 	  || (tail -20 $(IDLE_DIR)/power_$(2).log; false)
-	@grep "^idle_ratio" $(IDLE_DIR)/power_$(2).log
+	@grep "^idle_ratio: POWER\|^idle_ratio: FAIL\|^idle_ratio: DONE" $(IDLE_DIR)/power_$(2).log
 endef
 
 define idle_rule
@@ -185,10 +207,15 @@ check-idle-$(1): IDLE_DIR = $(CHECK_DIR)/idle/$(1)
 check-idle-$(1):
 	@mkdir -p $$(IDLE_DIR)
 	@python3 -B scripts/idle_ratio.py models --out $$(IDLE_DIR) --netlist $(idle_design_$(1)) --bench $(BENCH_FILES)
+	@cp $$(IDLE_DIR)/files.f $$(IDLE_DIR)/files_watch.f
+	@$$(foreach level,$(idle_watched_$(1)),python3 -B scripts/idle_ratio.py watch --netlist $$(call idle_netlist,$$(level)) \
+	  --out $$(abspath $$(IDLE_DIR))/watch_$$(level).sv && echo $$(abspath $$(IDLE_DIR))/watch_$$(level).sv >> $$(IDLE_DIR)/files_watch.f;)
 	$$(call idle_activity,$(1),idle)
 	$$(call idle_activity,$(1),workload)
 	$$(if $$(filter $(TOP),$(1)),$$(call idle_power,$(1),$(TOP),$(IDLE_SCOPE)))
 	$$(call idle_power,$(1),$(PARTITION),$(idle_scopes_$(PARTITION)))
+	@python3 -B scripts/idle_ratio.py breakdown --tables $$(IDLE_DIR)/tables $$(foreach part,$$(call idle_parts,$(1)),--part $$(part)) \
+	  $$(foreach port,$(idle_clock_ports_$(1)),--clock-port $$(port)) | tee $$(IDLE_DIR)/breakdown.txt
 	@python3 -B scripts/idle_ratio.py judge $$(if $$(filter $(TOP),$(1)),$$(IDLE_DIR)/power_$(TOP).log) \
 	  $$(IDLE_DIR)/power_$(PARTITION).log
 endef
@@ -219,3 +246,10 @@ check-slvt-case:
 .PHONY: check-idle-case
 check-idle-case:
 	@python3 -B scripts/idle_ratio.py judge tests/cases/idle_power_high.txt
+
+# The activity of a tiny netlist whose counts cover half the window, which must fail
+.PHONY: check-idle-activity-case
+check-idle-activity-case:
+	@mkdir -p $(CHECK_DIR)/idle/case
+	@python3 -B scripts/idle_ratio.py saif --netlist tests/cases/slvt_heavy.v --toggles tests/cases/idle_toggles_short.txt \
+	  --scope idle_ratio/u_bench/dut --out $(CHECK_DIR)/idle/case/short.saif --expect-ps 952381
