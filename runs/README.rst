@@ -56,7 +56,8 @@ misses hold by 8.2 ps on input ports. `partition-port-hold`_ pads the input port
 strengthens the SRAMs' clock leaves, and its row is that record's run 2. The last three rows are
 sign-off's figures on the routed layouts: the partition, and the top before and after
 `top-clock-balance`_, whose record holds the other runs of that change. `crossing-skew`_ holds the
-top's crossing-skew report, before and after the balance.
+top's crossing-skew report, before and after the balance. The idle power of the partition and of the
+whole block, with its breakdown by clock group and unit, is in `idle-power`_.
 
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
@@ -76,3 +77,4 @@ top's crossing-skew report, before and after the balance.
 .. _signoff-runs: signoff-runs.rst
 .. _crossing-skew: crossing-skew.rst
 .. _top-clock-balance: top-clock-balance.rst
+.. _idle-power: idle-power.rst

@@ -1,0 +1,217 @@
+Idle power of the partition and the whole block
+===============================================
+
+The specification's Power section allows idle standard-cell power (``test=idle``, refresh only) of at
+most 15% of full load (``test=workload``). These runs measured it on the final layouts of both levels
+built from commit ``baacb1c``, first on the four partition copies alone and then on the whole block,
+and broke it down by clock group and by unit. The ratio is 26.7% on the partitions and 31.0% on the
+whole block, so the target is missed at both levels.
+
+Method
+------
+
+``make check-idle-okehampton_dmc`` runs the bench on the final netlists of the top and the partition
+with the kit's cell models, in zero delay. Each test runs twice: once to print its window, and once
+with a toggle counter bound into each netlist module, which samples every net of the netlist a
+quarter period after each ``ck_core`` edge and counts its changes and its time at 1 inside the
+window. The counts are written as SAIF on the standard cells' pins, and the router's timer reads each
+level's ``6_final.def`` and ``6_final.spef`` with the SS libraries, annotates the pins and reports
+the power of every cell. The top's cells are taken with the top's layout and each partition copy
+with the partition's layout. SRAMs and the partition abstracts at the top are left out, as the limit
+is on standard cells.
+
+``make check-idle-dmc_subchannel`` does the same for the four partition copies with the top's RTL
+around them. Both read the layouts that ``build/flow`` holds, so they can be run again on any new
+layout, and both write the breakdown to ``build/checks/idle/LEVEL/breakdown.txt``. The simulator uses
+two threads and is held to 16 GB (``IDLE_MEMORY_KB``); the block's runs took 4.3 GB. With ``IDLE_FROM=synth`` either target runs on the synthesized netlists without wires or
+clock tree, which is how the flow changes below were compared before a rebuild.
+
+The check fails where a window's counts do not cover the window, where the activity reaches fewer
+than 95% of a scope's pins, or where a report is missing. ``make check-idle-case`` fails on the old
+power log with a 40% ratio, and ``make check-idle-activity-case`` fails on a tiny netlist whose
+counts cover half the window (``counted 476476 ps, the window is 952381 ps``).
+
+Windows
+-------
+
+=================  ==========================  ======  ==================================================
+Run                Window                      Cycles  Why
+=================  ==========================  ======  ==================================================
+``test=idle``      2,105 to 14,962 ns          13,500  From the cycle at which all four lanes are ready,
+                   (``idle_start_ns`` to               after the cold start, the ``div_sync`` restart and
+                   ``idle_end_ns``)                    the configuration writes, to three tREFI and 800
+                                                       cycles later. It holds three REFab per partition,
+                                                       so refresh is counted at its idle rate.
+``test=workload``  4,471 to 7,791 ns           3,486   The bench's refresh-free window, in which every
+                   (cycles 4,695 to 8,181)             partition returns 1,000 read lines per 1,000
+                                                       ``ck_half`` cycles. Leaving refresh out of full
+                                                       load can only raise the ratio.
+=================  ==========================  ======  ==================================================
+
+In the idle window 6,884 of the partition's 87,494 nets move, and 38,720 in the workload window.
+
+Results
+-------
+
+===  =====================================================  ==========  ===========  =====  =======
+Run  Scope (command)                                        Idle (mW)   Load (mW)    Ratio  Time
+===  =====================================================  ==========  ===========  =====  =======
+1    four partition copies, top as RTL                      34.262      128.117      26.7%  7.5 min
+     (``make check-idle-dmc_subchannel``)
+2    whole block (``make check-idle-okehampton_dmc``)       64.402      207.836      31.0%  17.5 min
+2    of which the top's cells                               30.248      79.729       37.9%
+2    of which the four partitions                           34.155      128.107      26.7%
+===  =====================================================  ==========  ===========  =====  =======
+
+The previous check read 3.6 and 5.6 GB of value dumps and took 55 minutes on the partition alone.
+It gave 24.4% (7.6 mW against 31.2 mW a copy) on the partition's previous layout (`own-checks`_).
+The activity files of run 2 are 17 MB a partition copy.
+
+Breakdown
+---------
+
+Run 2, from the same windows. Dynamic power is internal and switching power, and leakage is listed
+apart. The clock tree above the root gates is the ``ck_core`` tree from the port to the registers and
+gates that take ``ck_core`` itself.
+
+=========================================  ===============  ===============  ===============
+Group                                      Partitions,      Top,             Block,
+                                           idle / load      idle / load      idle / load
+                                           (mW)             (mW)             (mW)
+=========================================  ===============  ===============  ===============
+Clock tree above the root gates            5.11 / 5.11      6.17 / 6.17      11.28 / 11.28
+Root gates                                 0.02 / 0.02      0.00 / 0.00      0.02 / 0.03
+Clock tree of ``ck_half``                  1.67 / 1.67      1.73 / 1.73      3.40 / 3.40
+Clock tree of ``ck_quarter``               0.20 / 0.20      0.25 / 0.25      0.44 / 0.44
+Clock tree of ``ck_work``                  1.27 / 18.03     none             1.27 / 18.03
+Registers on ``ck_core``                   10.35 / 10.55    13.05 / 14.04    23.40 / 24.58
+Registers on ``ck_half``                   3.43 / 4.93      3.53 / 4.90      6.96 / 9.83
+Registers on ``ck_quarter``                0.35 / 0.35      0.34 / 0.34      0.69 / 0.69
+Registers on ``ck_work``                   3.57 / 49.16     none             3.57 / 49.16
+Combinational logic                        4.87 / 35.25     2.62 / 50.56     7.49 / 85.81
+Leakage                                    3.31 / 2.84      2.56 / 1.75      5.87 / 4.59
+of which SLVT cells                        2.27 / -         2.16 / -         4.43 / -
+Total                                      34.16 / 128.11   30.25 / 79.73    64.40 / 207.84
+=========================================  ===============  ===============  ===============
+
+The units that draw most in idle, from the same run:
+
+==========================================  =========  =========  =========
+Unit                                        Idle (mW)  Load (mW)  Idle/load
+==========================================  =========  =========  =========
+partitions, ``u_core.u_bank_timers``        8.67       10.08      86%
+partitions, clock network                   8.38       25.09      33%
+top, clock network                          8.18       8.18       100%
+partitions, ``u_dfi_data``                  4.71       8.27       57%
+partitions, ``u_return``                    2.83       22.55      13%
+top, ``u_egress0`` to ``u_egress3``         8.70       25.16      35%
+top, ``u_request_fifo0`` to ``3``           5.87       18.03      33%
+partitions, ``u_host_port``                 1.95       4.37       45%
+top, ``u_sparing``                          1.68       1.71       99%
+==========================================  =========  =========  =========
+
+A logic cell counts to the unit of the nearest register that it feeds, because the final netlist
+names only the registers by their place in the RTL.
+
+Cause
+-----
+
+Four things switch in idle where only refresh should.
+
+The registers on ungated clocks take every edge. Of each partition's 14,467 registers 2,457 take
+``ck_core`` directly, 1,986 of them in the bank timers, and 1,091 take ``ck_half`` (the host port's
+capture registers and the return scheduler's output registers). None of them has a gate that closes in idle,
+so their clock pins draw 98% and 70% of their full-load power. The top has no idle gate at all: its
+17,722 flops are on ``ck_core``, ``ck_half`` and ``ck_quarter``, and 16,605 of them load only with an
+enable (the egress and request FIFOs, the lanes and the register file). The registers on these
+clocks draw 31.1 mW of the block's 64.4 mW in idle, and the trees that serve them 15.1 mW.
+
+The partitions' ``ck_work`` gate opens for about 318 cycles at each REFab, 7.1% of the idle window.
+The refresh sequencer's busy term is ``hold || refresh_due`` with ``hold`` true in every state but
+idle, so it also covers the tRFC wait (``S_RFC``), while the specification and design review row R4
+hold the gate only until the REFab is issued. The gate's enable register shows it::
+
+    u_clocking.root_enable_q  QN toggles 6, low for 1,908 of 27,010 samples
+    u_core.u_bank_timers.running_q  QN toggles 0, high throughout (no timer runs in idle)
+
+The bench drives random data on ``dfi_rddata`` whenever ``dfi_rddata_valid`` is low
+(``tb/ddr5_device.sv``), 2.1 million changes on 312 bits of each partition in the idle window, and
+the eight SECDED decoders of ``u_dfi_data`` decode it combinationally: 1.02 mW a copy in idle, as much
+as under load. Run 5 repeated run 1 with a copy of the device model that holds the read data while it
+is not valid (not committed). Idle fell to 7.363 mW a copy and the ratio to 23.0%, while the load
+stayed at 32.03 mW, because the read stream keeps the bus valid in every beat.
+
+Leakage at SS is 5.9 mW of the block's idle power, and 4.4 mW of it is in SLVT cells, which are 8.4%
+of the partition's cells and 18.2% of the top's.
+
+Fixes tried
+-----------
+
+Both fixes in the flow were tried in synthesis only, since a layout takes them only when the levels
+are built again. Runs 3 and 4 are ``make check-idle-dmc_subchannel IDLE_FROM=synth`` on the
+synthesized partition, without wires or clock tree, which is why run 3 reads lower than run 1.
+
+===  ===============================================  ==========  ==========  =====
+Run  Synthesized partition                            Idle (mW)   Load (mW)   Ratio
+===  ===============================================  ==========  ==========  =====
+3    as the flow builds it                            17.336      83.760      20.7%
+4    with clock gates inferred by synthesis           14.351      58.272      24.6%
+===  ===============================================  ==========  ==========  =====
+
+Synthesis with ``set_clock_gating`` and ``ICGx2`` gave 663 gates for 6,797 bits in the partition
+(``no gate for 1500 bits in small sets and 468 with a late or untimed enable``). 639 of them sit
+behind ``ck_work``, in the request queue, the return scheduler and the DFI data path, and 24 on
+``ck_core``. The bank timers' 1,986 flops got none, and neither did the ``ck_half`` capture registers,
+which load at every edge. The gates take 30% off the load and 17% off idle, so the ratio rises, and
+the partition keeps its netlist without them. The same with a weight on power (``synthesize -power
+1``) gave 469 gates for 6,994 bits, again none in the bank timers, and was not measured.
+
+At the top the same setting gave only 22 gates for 256 bits (``22 clock gates for 256 bits, of which 0
+keep a multiplexer; no gate for 0 bits in small sets and 2376 with a late or untimed enable``), also
+with the partition's SS timing view read as a macro. The other 14,000 enabled flops were not taken
+as candidates, and the reason was not found. The change was not kept and not measured.
+
+No cell was moved from SLVT to a slower threshold voltage. The partition meets setup by 1.1 ps at
+sign-off, so every SLVT cell would have to be justified again by a layout and timing run.
+
+Changes that need the RTL
+-------------------------
+
+The RTL is frozen, so these are given with the saving that run 2's breakdown puts on them and are
+not made.
+
+=====  =======================================================================  ==================
+Item   Change                                                                   Idle saving (mW)
+=====  =======================================================================  ==================
+1      Put the top's enabled registers (FIFO entries, lane and register file    up to about 20
+       flops) behind clock gates, as the partitions have ``ck_work``. The
+       top's ``ck_core`` registers and their part of the tree draw 19.2 mW.
+2      Clock the bank timers from a gate that is open while any timer runs or   about 8
+       a command issues. The timers hold 0 in idle and the open, close and
+       row registers load only with a command.
+3      Leave ``S_RFC`` out of the refresh busy term, as design review row R4    about 4.5
+       and the specification say. The sequencer runs on ``ck_core`` and needs
+       no ``ck_work`` edge during tRFC.
+4      Hold the SECDED decoders' inputs while ``dfi_rddata_valid`` is low, or   4.8 (run 5, on the
+       have the bench hold ``dfi_rddata`` then.                                  partitions)
+=====  =======================================================================  ==================
+
+With all four the block would draw about 27 mW in idle against about 200 mW under load, near 14%,
+so the target needs every one of them. Apart from item 4 these savings are read off the breakdown and
+were not simulated.
+
+Not run or not checked
+----------------------
+
+- No layout was built with any of the changes above, and none of them is in the flow.
+- The parasitics are the flow's ``6_final.spef``. Sign-off's extraction can replace them with
+  ``IDLE_SPEF_dmc_subchannel`` and ``IDLE_SPEF_okehampton_dmc``.
+- Glitches are not counted, since the runs are in zero delay, and the counter sees at most one
+  change of a net between two samples. Only the clock nets change twice a cycle in such a run.
+- Of each partition's 364,435 pins 4,348 have no activity (the SRAMs' pins and unconnected outputs),
+  and of the top's 470,068, 16,482 (the SRAMs' and the partition abstracts' pins).
+- The top will be built again with its new register stages. The figures here are those of the layouts
+  of ``baacb1c``.
+- The check is not part of ``make ci``; ``make signoff`` runs it as ``check-idle``.
+
+.. _own-checks: own-checks.rst
