@@ -123,8 +123,11 @@ The registers on ungated clocks take every edge. Of each partition's 14,467 regi
 capture registers and the return scheduler's output registers). None of them has a gate that closes in idle,
 so their clock pins draw 98% and 70% of their full-load power. The top has no idle gate at all: its
 17,722 flops are on ``ck_core``, ``ck_half`` and ``ck_quarter``, and 16,605 of them load only with an
-enable (the egress and request FIFOs, the lanes and the register file). The registers on these
-clocks draw 31.1 mW of the block's 64.4 mW in idle, and the trees that serve them 15.1 mW.
+enable (the egress and request FIFOs, the lanes and the register file). The partition's ``ck_work``
+gate thus covers 10,698 of its 14,467 registers, and no gate covers any of the top's. The registers
+on the ungated clocks draw 31.1 mW of the block's 64.4 mW in idle, and the trees that serve them
+15.1 mW. The trunk from the clock mux to the four partition pins is 14 buffers that draw 0.21 mW, so
+nearly all of the top's 6.17 mW above the root gates is the tree to its own flops.
 
 The partitions' ``ck_work`` gate opens for about 318 cycles at each REFab, 7.1% of the idle window.
 The refresh sequencer's busy term is ``hold || refresh_due`` with ``hold`` true in every state but

@@ -121,6 +121,8 @@ def window(args):
             text = log.read()
     except OSError as error:
         raise CheckError(str(error))
+    if not re.search(r"^BENCH PASS", text, re.M):
+        raise CheckError(f"{args.log} does not end BENCH PASS, so its activity is not the test's")
     start = re.findall(r"^FIGURE idle_start_ns (\d+)$", text, re.M)
     end = re.findall(r"^FIGURE idle_end_ns (\d+)$", text, re.M)
 
