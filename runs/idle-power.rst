@@ -171,8 +171,13 @@ the partition keeps its netlist without them. The same with a weight on power (`
 
 At the top the same setting gave only 22 gates for 256 bits (``22 clock gates for 256 bits, of which 0
 keep a multiplexer; no gate for 0 bits in small sets and 2376 with a late or untimed enable``), also
-with the partition's SS timing view read as a macro. The other 14,000 enabled flops were not taken
-as candidates, and the reason was not found. The change was not kept and not measured.
+with the partition's SS timing view read as a macro. The top's 12,373 registers on ``ck_core`` all
+take the clock through the RTL's clock mux (``dmc_clock_mux``), and synthesis takes no enable behind
+such a mux. A small case shows it: a four-entry FIFO and a 64-bit register got 25 gates for 320 bits
+on a clock port, and ``no clock gates: no enable can be taken`` with the same mux in front. That
+leaves only the 5,354 registers behind the top's ``ck_half`` and ``ck_quarter`` gates as candidates.
+In the small case neither a generated clock on the mux output nor the mux kept as a module of its
+own changed that. The change was not kept and not measured.
 
 No cell was moved from SLVT to a slower threshold voltage. The partition meets setup by 1.1 ps at
 sign-off, so every SLVT cell would have to be justified again by a layout and timing run.
@@ -187,7 +192,8 @@ not made.
 Item   Change                                                                   Idle saving (mW)
 =====  =======================================================================  ==================
 1      Put the top's enabled registers (FIFO entries, lane and register file    up to about 20
-       flops) behind clock gates, as the partitions have ``ck_work``. The
+       flops) behind clock gates in the RTL, as the partitions have
+       ``ck_work``, since synthesis gates nothing behind the clock mux. The
        top's ``ck_core`` registers and their part of the tree draw 19.2 mW.
 2      Clock the bank timers from a gate that is open while any timer runs or   about 8
        a command issues. The timers hold 0 in idle and the open, close and
