@@ -61,7 +61,16 @@ Run  Scope (command)                                        Idle (mW)   Load (mW
 2    whole block (``make check-idle-okehampton_dmc``)       64.402      207.836      31.0%  17.5 min
 2    of which the top's cells                               30.248      79.729       37.9%
 2    of which the four partitions                           34.155      128.107      26.7%
+6    whole block on the later layouts                       66.463      217.537      30.6%  18 min
+6    of which the top's cells                               33.255      91.162       36.5%
+6    of which the four partitions                           33.208      126.375      26.3%
 ===  =====================================================  ==========  ===========  =====  =======
+
+Run 6 is the same command on the layouts that the flow folder held at 07:45 UTC: the partition's of
+06:30, whose synthesis inputs are those of commit ``e7a6135``, and the top's of 07:45, whose synthesis
+inputs are those of commit ``360d5ca``, before the top's register stages. The top has 158,260
+standard cells there against 129,448, and the breakdown keeps its shape (registers on ``ck_core``
+25.3 mW and the tree above the root gates 12.7 mW of 66.5 mW in idle).
 
 The previous check read 3.6 and 5.6 GB of value dumps and took 55 minutes on the partition alone.
 It gave 24.4% (7.6 mW against 31.2 mW a copy) on the partition's previous layout (`own-checks`_).
@@ -167,7 +176,11 @@ behind ``ck_work``, in the request queue, the return scheduler and the DFI data 
 ``ck_core``. The bank timers' 1,986 flops got none, and neither did the ``ck_half`` capture registers,
 which load at every edge. The gates take 30% off the load and 17% off idle, so the ratio rises, and
 the partition keeps its netlist without them. The same with a weight on power (``synthesize -power
-1``) gave 469 gates for 6,994 bits, again none in the bank timers, and was not measured.
+1``) gave 469 gates for 6,994 bits, again none in the bank timers, and was not measured. Gates
+allowed only on the units of the ungated clocks (the bank timers, table lookup, sparing port, repair
+and refresh sequencers, copy window rows, the return scheduler's output registers and the
+configuration) gave 17 gates for 157 bits. The bank timers' row registers and the return scheduler's
+512-bit output register, which load only with an enable, got none, and the report does not say why.
 
 At the top the same setting gave only 22 gates for 256 bits (``22 clock gates for 256 bits, of which 0
 keep a multiplexer; no gate for 0 bits in small sets and 2376 with a late or untimed enable``), also
@@ -219,8 +232,8 @@ Not run or not checked
   change of a net between two samples. Only the clock nets change twice a cycle in such a run.
 - Of each partition's 364,435 pins 4,348 have no activity (the SRAMs' pins and unconnected outputs),
   and of the top's 470,068, 16,482 (the SRAMs' and the partition abstracts' pins).
-- The top will be built again with its new register stages. The figures here are those of the layouts
-  of ``baacb1c``.
+- The top will be built again with its new register stages, and no run was made on that layout. The
+  figures here are those of the layouts of ``baacb1c`` and, in run 6, of the layouts before it.
 - The check is not part of ``make ci``; ``make signoff`` runs it as ``check-idle``.
 
 .. _own-checks: own-checks.rst
