@@ -23,8 +23,9 @@ is on standard cells.
 ``make check-idle-dmc_subchannel`` does the same for the four partition copies with the top's RTL
 around them. Both read the layouts that ``build/flow`` holds, so they can be run again on any new
 layout, and both write the breakdown to ``build/checks/idle/LEVEL/breakdown.txt``. The simulator uses
-two threads and is held to 16 GB (``IDLE_MEMORY_KB``); the block's runs took 4.3 GB. With ``IDLE_FROM=synth`` either target runs on the synthesized netlists without wires or
-clock tree, which is how the flow changes below were compared before a rebuild.
+two threads and is held to 16 GB (``IDLE_MEMORY_KB``), and the block's runs took 4.3 GB. With
+``IDLE_FROM=synth`` either target runs on the synthesized netlists without wires or clock tree, which
+is how the flow changes below were compared before a rebuild.
 
 The check fails where a window's counts do not cover the window, where the activity reaches fewer
 than 95% of a scope's pins, or where a report is missing. ``make check-idle-case`` fails on the old
@@ -61,7 +62,7 @@ Run  Scope (command)                                        Idle (mW)   Load (mW
 2    whole block (``make check-idle-okehampton_dmc``)       64.402      207.836      31.0%  17.5 min
 2    of which the top's cells                               30.248      79.729       37.9%
 2    of which the four partitions                           34.155      128.107      26.7%
-6    whole block on the later layouts                       66.463      217.537      30.6%  18 min
+6    whole block on the later layouts                       66.463      217.537      30.6%  20 min
 6    of which the top's cells                               33.255      91.162       36.5%
 6    of which the four partitions                           33.208      126.375      26.3%
 ===  =====================================================  ==========  ===========  =====  =======
@@ -125,18 +126,18 @@ names only the registers by their place in the RTL.
 Cause
 -----
 
-Four things switch in idle where only refresh should.
+Three things switch in idle where only refresh should, and leakage adds a fixed share.
 
 The registers on ungated clocks take every edge. Of each partition's 14,467 registers 2,457 take
 ``ck_core`` directly, 1,986 of them in the bank timers, and 1,091 take ``ck_half`` (the host port's
-capture registers and the return scheduler's output registers). None of them has a gate that closes in idle,
-so their clock pins draw 98% and 70% of their full-load power. The top has no idle gate at all: its
-17,722 flops are on ``ck_core``, ``ck_half`` and ``ck_quarter``, and 16,605 of them load only with an
-enable (the egress and request FIFOs, the lanes and the register file). The partition's ``ck_work``
-gate thus covers 10,698 of its 14,467 registers, and no gate covers any of the top's. The registers
-on the ungated clocks draw 31.1 mW of the block's 64.4 mW in idle, and the trees that serve them
-15.1 mW. The trunk from the clock mux to the four partition pins is 14 buffers that draw 0.21 mW, so
-nearly all of the top's 6.17 mW above the root gates is the tree to its own flops.
+capture registers and the return scheduler's output registers). None of them has a gate that closes in
+idle, so their clock pins draw 98% and 70% of their full-load power. The top has no idle gate at all:
+its 17,722 flops are on ``ck_core``, ``ck_half`` and ``ck_quarter``, and 16,605 of them load only with
+an enable (the egress and request FIFOs, the lanes and the register file). The partition's ``ck_work``
+gate thus covers 10,698 of its 14,467 registers, and no gate covers any of the top's. The registers on
+the ungated clocks draw 31.1 mW of the block's 64.4 mW in idle, and the trees that serve them 15.1 mW.
+The trunk from the clock mux to the four partition pins is 14 buffers that draw 0.21 mW, so nearly all
+of the top's 6.17 mW above the root gates is the tree to its own flops.
 
 The partitions' ``ck_work`` gate opens for about 318 cycles at each REFab, 7.1% of the idle window.
 The refresh sequencer's busy term is ``hold || refresh_due`` with ``hold`` true in every state but
@@ -159,9 +160,10 @@ of the partition's cells and 18.2% of the top's.
 Fixes tried
 -----------
 
-Both fixes in the flow were tried in synthesis only, since a layout takes them only when the levels
-are built again. Runs 3 and 4 are ``make check-idle-dmc_subchannel IDLE_FROM=synth`` on the
-synthesized partition, without wires or clock tree, which is why run 3 reads lower than run 1.
+Clock gates inferred by synthesis were tried at both levels, in synthesis only, since a layout takes
+them only when the levels are built again. Runs 3 and 4 are ``make check-idle-dmc_subchannel
+IDLE_FROM=synth`` on the synthesized partition, without wires or clock tree, which is why run 3 reads
+lower than run 1.
 
 ===  ===============================================  ==========  ==========  =====
 Run  Synthesized partition                            Idle (mW)   Load (mW)   Ratio
@@ -233,7 +235,8 @@ Not run or not checked
 - Of each partition's 364,435 pins 4,348 have no activity (the SRAMs' pins and unconnected outputs),
   and of the top's 470,068, 16,482 (the SRAMs' and the partition abstracts' pins).
 - The top will be built again with its new register stages, and no run was made on that layout. The
-  figures here are those of the layouts of ``baacb1c`` and, in run 6, of the layouts before it.
+  figures here are those of the layouts of ``baacb1c`` and, in run 6, of the later layouts named
+  under Results.
 - The check is not part of ``make ci``; ``make signoff`` runs it as ``check-idle``.
 
 .. _own-checks: own-checks.rst
