@@ -63,6 +63,8 @@ top's crossing-skew report, before and after the balance. `top-placed-paths`_ re
 for the paths that the placed top still missed after the register stages, with estimates from
 synthesizing each changed module alone, and has no row because no layout was built from it. The equivalence proofs of both levels,
 stage by stage and from the RTL to the final netlist, are recorded in `equivalence`_.
+The idle power of the partition and of the
+whole block, with its breakdown by clock group and unit, is in `idle-power`_.
 
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
@@ -86,3 +88,4 @@ stage by stage and from the RTL to the final netlist, are recorded in `equivalen
 .. _top-placed-paths: top-placed-paths.rst
 .. _strip-stages: strip-stages.rst
 .. _equivalence: equivalence.rst
+.. _idle-power: idle-power.rst
