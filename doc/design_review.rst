@@ -5,9 +5,10 @@ Each row is a fault found in the plan or the design, with the case that shows it
 severity, the fix taken into the design and the run or check that covers it. Rows R1 to R18 came from
 the review of the plan, and rows S1 to S6 from a second reading of the fixed plan. Rows I1 to I12 were
 found while the RTL, the models and the testbench were built, and each changes a rule of the plan.
-Row I13 came from the sign-off of the routed top, row I14 from the placed top after its fix, and
-row I15 from a probe of the command stages that I13 added. Rows U1 to U6 came from a review of
-the changed plan for the stages and the share.
+Row I13 came from the sign-off of the routed top, row I14 from the placed top after its fix, row I15
+from a probe of the command stages that I13 added, and row I16 from the routed top's clock
+insertion. Rows U1 to U6 came from a review of the changed plan for the stages and the share. The
+clock budget of I16 has not had such a review.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -385,3 +386,14 @@ No requirement was eased by any fix.
        registers against 70,514 and 17,725 for the frozen RTL. The top is 6,822 cells over its
        ceiling, which stays open.
      - top synthesis. The sign-off size check was not run on this netlist.
+   * - I16
+     - With the trunk of R13 built and routed, every register sat 776 to 843 ps behind the top's
+       clock pin. The trunk ran out to the middle of the row and back to pins at the partitions'
+       east ends, about 720 um, on minimum-width wires (476 to 498 ps), and the partition's tree
+       from the end of its north edge took 303 to 315 ps.
+     - high
+     - The partitions' clock pins moved to the middle of their south edges, the top's clock pins
+       and mux to the west edge level with the band under the partitions, and the trunk into that
+       band on 0.16 um wires. The budget is now 310 ps for the trunk and 300 ps for the
+       partition's tree, with 40 ps for routing and balance.
+     - crossing-skew report on the routed layouts (run record Clock insertion)

@@ -705,21 +705,27 @@ south. M8 and M9 carry power.
 Clock tree and timing budgets
 -----------------------------
 
-The top's clock root is in the west column. A trunk of hand-placed SLVT buffers runs from the clock
-mux along the strip's south rows, 3 um above the partitions, on M6 and M7. It splits at the middle of
-the row and again between each pair of partitions, and a buffer right above each partition's clock pin
-drives that pin, about 720 um from the mux to ``u_sub3``. Buffers stand at most 100 um apart. The
-trunk has no double-width, double-spacing rule, because with one the router found no straight run
-through the strip's south rows and the trunk took 793 ps at global route (run record Top clock tree
-and trunk). The top's own tree is delayed behind the mux until the mean clock arrival of its
-registers meets that of the partitions' registers, which sit 305.4 ps behind the partition pin. A
-trial trunk at the floorplan stage must show 270 ps or less to ``u_sub3``. The SRAM clock pins hang
-on the register tree.
+The top's clock pins sit on the west edge, level with the 6 um band under the partitions, and the
+clock mux stands beside them. A trunk of hand-placed SLVT buffers runs from the mux east along the
+middle of the band, on M6 and M7 wires 0.16 um wide with 0.072 um spacing. It splits at the middle of
+the row and again between each pair of partitions, and a buffer right under each partition's clock
+pin drives that pin, which sits at the middle of the partition's south edge. The band carries no
+signal wiring east to west, because the DFI wires cross it north to south, so the wide wires run
+straight. In the strip's south rows, where the trunk ran before, the lane bus and the request FIFOs
+left no straight run for wide wires, and the trunk took 476 to 498 ps to the pins (run record Top
+clock balance). Buffers stand at most 100 um apart. The top's own tree starts at the mux and is
+delayed, where needed, until the mean clock arrival of its registers meets that of the partitions'
+registers. The SRAM clock pins hang on the register tree.
 
-The trial trunk on the last placement of the top reaches ``u_sub3`` in 249.6 ps late and 214.8 ps
-early (run record Top placement). The routed partition's ``ck_core`` tree has an insertion delay of
-268.2 to 283.7 ps with 15.5 ps of skew, and the latest SRAM clock pin is at 306 ps (run record
-Partition route). Both are within the budgets below.
+The budget is derived from the longest route, from the mux to ``u_sub3``'s pin, 645 um, which the
+trunk follows without going back. It takes eight buffer steps of about 80 to 100 um. On
+minimum-width wires in the strip's south rows each step took about 49 ps at global route, 390 to
+400 ps for the trunk, and on the wide wires in the band about 38 ps, 305 to 307 ps (run record Clock
+insertion). The
+partition's tree, from the middle of the south edge, reaches its registers in 269 to 293 ps at SS,
+because no register lies more than 80 um across and 188 um up from the pin, where the east end of the
+north edge had left 160 um across. That leaves about 40 ps for the routed wires and the balance of
+the top's own tree.
 
 .. list-table::
    :header-rows: 1
@@ -730,11 +736,11 @@ Partition route). Both are within the budgets below.
    * - ``ck_core`` insertion delay, top pin to any register
      - 650 ps
    * - Top trunk to a partition pin, port buffer and clock mux included
-     - 270 ps
+     - 310 ps
    * - Partition tree, root gates included
-     - 350 ps
-   * - Left for balancing
-     - 30 ps
+     - 300 ps
+   * - Left for routing and balancing
+     - 40 ps
    * - ``ck_half`` and ``ck_quarter`` insertion delay
      - 765 ps at most, balanced to ``ck_core`` within the skew
    * - Skew within a partition, crossings between its clocks included
