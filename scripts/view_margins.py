@@ -84,11 +84,6 @@ def shift_table(table, template, templates, slews, margins, owner):
     return table[:values.start(1)] + ",\\\n ".join(shifted) + table[values.end(1):]
 
 
-def with_condition(block, condition):
-    """The timing group with a when condition, so that case analysis keeps it or drops it."""
-    return re.sub(r"timing\(\)\s*\{", f'timing() {{\n        when : "{condition}";\n        sdf_cond : "{condition}";', block, count=1)
-
-
 def shift_values(block, templates, slews, margins, owner):
     parts = []
     cursor = 0
@@ -105,8 +100,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("raw", help="view as the router wrote it")
     parser.add_argument("margins", help="lines of port and margin in ps")
-    parser.add_argument("--shift-condition", default="scan_en",
-                        help="input that is 1 in shift mode, where every register runs on one clock")
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
 
@@ -121,11 +114,9 @@ def main():
         raise CheckError(f"{args.margins} does not begin with its slews")
     slews = [float(value) for value in lines[0][1:]]
     margins = {}
-    kinds = {}
     for words in lines[1:]:
         if len(words) != len(slews) + 2 or words[1] not in ("clock", "bound"):
             raise CheckError(f"unreadable margin line: {' '.join(words)}")
-        kinds[words[0]] = words[1]
         margins[words[0]] = [float(value) for value in words[2:]]
     templates = read_templates(text)
     if re.search(r'time_unit\s*:\s*"1ps"', text) is None:
@@ -148,12 +139,7 @@ def main():
             stop = group_end(pin, timing.start())
             block = pin[timing.start():stop]
             if re.search(r"timing_type\s*:\s*setup_(rising|falling)\s*;", block):
-                shifted = shift_values(block, templates, slews, margins[name], f"pin {name}")
-                if kinds[name] == "bound":
-                    block = shifted
-                else:
-                    block = (with_condition(block, args.shift_condition) + "\n      "
-                             + with_condition(shifted, f"!{args.shift_condition}"))
+                block = shift_values(block, templates, slews, margins[name], f"pin {name}")
                 arcs += 1
             parts.append(pin[cursor:timing.start()] + block)
             cursor = stop
