@@ -317,10 +317,14 @@ pictures: $(FLOW_DIR)/$(PARTITION)/place.png $(FLOW_DIR)/$(TOP)/place.png $(FLOW
 include scripts/checks.mk
 include tools/equivalence.mk
 
+# Hand-off views of both levels and their checks
+include scripts/handoff.mk
+
 # Sign-off of every level from the RTL: both layouts to the GDS, the sign-off command at each level and the
 # project's own checks. Every step runs, and the target fails if any of them failed.
 OWN_CHECKS = $(foreach level,$(PARTITION) $(TOP),check-floorplan-$(level) check-route-$(level) check-scan-$(level) \
-  check-clocks-$(level) check-slvt-$(level) check-equivalence-$(level)) check-flat check-idle
+  check-clocks-$(level) check-slvt-$(level) check-equivalence-$(level) check-view-$(level) check-abstract-$(level)) \
+  check-flat check-boundary check-idle
 .PHONY: signoff
 signoff: all
 	@status=0; \

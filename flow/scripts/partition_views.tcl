@@ -85,6 +85,11 @@ set actual [slacks $data_inputs]
 foreach clock [all_clocks] {
     set_clock_uncertainty -setup 0.0 $clock
 }
+
+# Time the resets as clocked inputs first, because a level's own constraints may bound them already
+if {[llength $bounded_ports] > 0} {
+    unset_path_exceptions -setup -from [get_ports $bounded_ports]
+}
 set bare [slacks $data_inputs]
 set bound {}
 if {[llength $bounded_ports] > 0} {
