@@ -178,7 +178,10 @@ $(eval $(call gds_rule,$(PARTITION),))
 # The router writes the raw view and the setup margin of each input that its arcs leave out, which
 # scripts/view_margins.py then adds to the input's setup arcs.
 corner_cell_libs = $(subst _SS_,_$(1)_,$(SLOW_CELL_LIBS))
-VIEW_BOUNDED_INPUTS = rst_core_n rst_half_n rst_quarter_n
+# The top's own constraints already bound its resets from the ports, and the router writes its view's reset arcs
+# to that bound, so only the partition's resets get a margin for it.
+view_bounded_$(PARTITION) = rst_core_n rst_half_n rst_quarter_n
+view_bounded_$(TOP) =
 VIEW_SCRIPTS = flow/scripts/partition_views.tcl scripts/view_margins.py
 
 # $(call write_view,LEVEL,CORNER,FOLDER,ABSTRACT,LIBS)
@@ -186,7 +189,7 @@ define write_view
 	@mkdir -p $(3)
 	$(call layout_script,flow/scripts/partition_views.tcl,$(3)/views_$(2).log,\
 	  VIEW_DESIGN=$(1) VIEW_SDC=constraints/$(1).func.sdc VIEWS_DIR=$(3) FINAL_ODB=$(call results,$(1))/6_final.odb \
-	  VIEW_CORNER=$(2) VIEW_ABSTRACT=$(4) VIEW_BOUNDED_INPUTS='$(VIEW_BOUNDED_INPUTS)' VIEW_LIBS='$(5)')
+	  VIEW_CORNER=$(2) VIEW_ABSTRACT=$(4) VIEW_BOUNDED_INPUTS='$(view_bounded_$(1))' VIEW_LIBS='$(5)')
 	@python3 -B scripts/view_margins.py $(3)/$(1)_$(2).raw.lib $(3)/$(1)_$(2).margins -o $(3)/$(1)_$(2).lib
 endef
 

@@ -105,9 +105,11 @@ def main():
                 if shape.is_text():
                     labels.setdefault(shape.text_string, []).append((name, shape.text_pos))
 
-    def drawn_near(layer, area):
+    def drawn_near(layer, area, pins_only=False):
         region = db.Region()
         for index in drawn_layers[layer]:
+            if pins_only and layout.get_info(index).datatype != PIN_DATATYPE:
+                continue
             region.insert(cell.begin_shapes_rec_touching(index, area))
         return region
 
@@ -120,7 +122,8 @@ def main():
             if layer not in drawn_layers:
                 misses.append(f"pin {pin} on {layer}, which this check does not map")
                 continue
-            uncovered = db.Region(box(rect)) - drawn_near(layer, box(rect))
+            # A signal pin must be drawn as a pin shape, and a supply pin at least as metal
+            uncovered = db.Region(box(rect)) - drawn_near(layer, box(rect), pins_only=uses[pin] == "SIGNAL")
             if not uncovered.is_empty():
                 misses.append(f"pin {pin} at {rect} on {layer} is not drawn in the GDS")
         if uses[pin] == "SIGNAL":

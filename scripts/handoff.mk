@@ -69,8 +69,10 @@ handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 # Each view against what it stands for
 # Timing: every boundary port of a level, flat from its final netlist and parasitics, against the same port through the
-# level's raw view in a harness, at each corner in both modes. The raw view is compared, because the setup margins
-# stand for the consumer's clocks and bounds, which the top's own boundary timing checks (scripts/boundary_timing.tcl).
+# level's raw view in a harness, at each corner. The raw view is compared, because the setup margins stand for the
+# consumer's clocks and bounds, which the top's own boundary timing checks (scripts/boundary_timing.tcl). The resets
+# are left out here, because their arcs follow a bound, from the level's constraints at the top and from the margin
+# in the partition, and the harness times them clocked.
 VIEW_CHECK_DIR = $(CHECK_DIR)/views
 VIEW_LIMIT_PS = 10
 view_netlists_$(PARTITION) = $(call check_results,$(PARTITION))/6_final.v
@@ -92,7 +94,10 @@ $(VIEW_CHECK_DIR)/$(1)/$(2)_$(3)_$(4).log: $(call handoff_dir,$(1))/$(1)_$(4).li
 	@mv $$@.new $$@
 	@grep "^view_timing: DONE\|^view_timing: FAIL" $$@
 endef
-view_logs = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+# The top's views are written in functional mode, where ck_core is its clock, so they are compared in that mode only.
+view_modes_$(PARTITION) = func shift
+view_modes_$(TOP) = func
+view_logs = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(view_modes_$(1)),\
   $(VIEW_CHECK_DIR)/$(1)/flat_$(mode)_$(corner).log $(VIEW_CHECK_DIR)/$(1)/view_$(mode)_$(corner).log))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach source,flat view,$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_session_rule,$(level),$(source),$(mode),$(corner)))))))
@@ -105,7 +110,7 @@ endef
 define handoff_check_rule
 .PHONY: check-view-$(1) check-abstract-$(1) check-handoff-$(1)
 check-view-$(1): $(call view_logs,$(1))
-	@python3 -B scripts/view_timing.py --limit $(VIEW_LIMIT_PS) $$^
+	@python3 -B scripts/view_timing.py --limit $(VIEW_LIMIT_PS) --skip rst $(call view_logs,$(1))
 
 check-abstract-$(1): $(call handoff_dir,$(1))/$(1).lef $(call handoff_dir,$(1))/$(1).gds
 	$$(call abstract_check,$(1),$(call handoff_dir,$(1))/$(1).lef,$(call handoff_dir,$(1))/$(1).gds)
@@ -122,16 +127,22 @@ check-handoff:
 	@status=0; for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory check-handoff-$$level || status=1; done; \
 	  exit $$status
 
-# The view check on a slow flat session against the fast view, which must fail
+# The view check with the fast view in a slow session against the slow flat session, which must fail
 .PHONY: check-view-case
-check-view-case:
+check-view-case: $(VIEW_CHECK_DIR)/$(PARTITION)/flat_func_ss.log $(call handoff_dir,$(PARTITION))/$(PARTITION)_ff.lib
+	@mkdir -p $(VIEW_CHECK_DIR)/case
+	@VIEW_LEVEL=$(PARTITION) VIEW_PARTITION=$(PARTITION) VIEW_SOURCE=view VIEW_MODE=func VIEW_CORNER=ss \
+	  VIEW_LIBS='$(call check_cell_libs,SS) $(CHECK_SRAM_LIBS)' \
+	  VIEW_MODEL=$(call handoff_dir,$(PARTITION))/$(PARTITION)_ff.raw.lib \
+	  VIEW_HARNESS=$(VIEW_CHECK_DIR)/$(PARTITION)/$(PARTITION)_harness.v \
+	  $(TIMING_EXE) scripts/view_timing.tcl > $(VIEW_CHECK_DIR)/case/view_func_ss.log 2>&1
 	@python3 -B scripts/view_timing.py --limit $(VIEW_LIMIT_PS) $(VIEW_CHECK_DIR)/$(PARTITION)/flat_func_ss.log \
-	  $(VIEW_CHECK_DIR)/$(PARTITION)/view_func_ff.log
+	  $(VIEW_CHECK_DIR)/case/view_func_ss.log
 
 # The abstract check on a copy of the partition's abstract with one pin moved, which must fail
 .PHONY: check-abstract-case
 check-abstract-case:
 	@mkdir -p $(VIEW_CHECK_DIR)/case
-	@awk '/^  PIN req_valid/ { moving = 1 } moving && /RECT/ { $$2 = $$2 + 2; $$4 = $$4 + 2; moving = 0 } { print }' \
+	@awk '/^  PIN req_valid$$/ { moving = 1 } moving && $$1 == "RECT" { $$2 = $$2 + 2; $$4 = $$4 + 2; moving = 0 } { print }' \
 	  $(call handoff_dir,$(PARTITION))/$(PARTITION).lef > $(VIEW_CHECK_DIR)/case/$(PARTITION).lef
 	$(call abstract_check,$(PARTITION),$(VIEW_CHECK_DIR)/case/$(PARTITION).lef,$(call handoff_dir,$(PARTITION))/$(PARTITION).gds)

@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+", help="pairs of flat and view session logs")
     parser.add_argument("--limit", type=float, default=10.0, help="largest difference in ps")
+    parser.add_argument("--skip", action="append", default=[], help="a group left out of the verdict")
     args = parser.parse_args()
     if len(args.logs) % 2:
         raise CheckError("logs come in pairs, flat then view")
@@ -61,7 +62,8 @@ def main():
         # Worst slack of each group, and the largest difference at one port
         groups = {}
         for port in flat:
-            groups.setdefault(group_of(port), []).append(port)
+            if group_of(port) not in args.skip:
+                groups.setdefault(group_of(port), []).append(port)
         for group, ports in sorted(groups.items()):
             for index, kind in enumerate(("setup", "hold")):
                 flat_values = [flat[port][index] for port in ports if flat[port][index] is not None]
@@ -87,8 +89,9 @@ def main():
     print(f"view_timing: largest difference at one port {worst_port[0]:.1f} ps ({worst_port[1]})")
     for miss in misses:
         print(f"view_timing: miss: {miss}")
+    skipped = f", {' '.join(args.skip)} left out" if args.skip else ""
     print(f"view_timing: {'PASS' if not misses else 'FAIL'} {len(args.logs) // 2} cases, "
-          f"{len(misses)} groups beyond {args.limit:.0f} ps")
+          f"{len(misses)} groups beyond {args.limit:.0f} ps{skipped}")
     return 0 if not misses else 1
 
 
