@@ -93,7 +93,12 @@ set_false_path -setup -to $scan_outputs
 # at its clock pin, so where the partitions are blocks the paths get back the four ck_core periods of
 # ck_quarter, and hold stays at the launch edge. A flat netlist times them on each partition's own
 # ck_quarter and takes no exception.
-set blocks [get_cells -quiet -filter "ref_name == dmc_subchannel && is_hierarchical == false" u_sub*]
+set blocks {}
+foreach cell [get_cells -quiet -filter "ref_name == dmc_subchannel" u_sub*] {
+    if {![get_property $cell is_hierarchical]} {
+        lappend blocks $cell
+    }
+}
 if {[llength $blocks] > 0} {
     set config_pins {}
     set status_pins {}
