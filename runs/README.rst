@@ -58,6 +58,10 @@ sign-off's figures on the routed layouts: the partition, and the top before and 
 `top-clock-balance`_, whose record holds the other runs of that change. `crossing-skew`_ holds the
 top's crossing-skew report, before and after the balance.
 
+`handoff-views`_ measures the partition's timing views against flat timing on the layouts of commit
+``baacb1c``, records their fix, the first hand-off views of both levels and their checks, and the
+instance counts of that build.
+
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
 .. _top-placement: top-placement.rst
@@ -76,3 +80,4 @@ top's crossing-skew report, before and after the balance.
 .. _signoff-runs: signoff-runs.rst
 .. _crossing-skew: crossing-skew.rst
 .. _top-clock-balance: top-clock-balance.rst
+.. _handoff-views: handoff-views.rst
