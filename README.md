@@ -48,6 +48,18 @@ testbench of this state, which ends SIGNOFF OPEN (`runs/signoff-runs.rst`).
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan-LEVEL` |
 | Router violations | none | 0 | 0 | detailed router |
 
+## Instance counts
+
+Synthesized and placed counts come from the build of commit `baacb1c` (run record `runs/handoff-views.rst`).
+Placed counts are standard cells after placement with scan flops and repair buffers, without tap cells.
+
+| Level | Synthesized cells | Placed cells | SRAMs |
+|---|---|---|---|
+| `dmc_subchannel`, each of four | 70,198 | 78,504 | 8 |
+| `okehampton_dmc`, its own | 70,514 | 106,983 | 4 |
+| Whole block | 351,306 | 420,999 | 36 |
+| First plan | 320,000 instances | | 36 |
+
 ## What is closed and what is open
 
 Closed in this state: the specification, interface and review table; the reference model and
@@ -72,6 +84,10 @@ Open, each listed in `signoff/pending` with its figure:
   (`runs/top-clock-balance.rst`).
 - Flat timing across the hierarchy (`flat_okehampton_dmc`) misses setup by 242.6 ps at SS and
   shift-mode hold by 36.4 ps at FF.
+- The top's boundary paths on the partition views (`boundary_okehampton_dmc`) agree with flat timing
+  within 10 ps on every group in functional mode but one (`u_sub0`'s `div_sync`, 16.9 ps pessimistic),
+  and read 27 to 86 ps pessimistic in shift-mode setup, where the views keep the functional
+  divided clocks' margins (`runs/handoff-views.rst`).
 - Electrical limits: slew on ten pins of one net in the partition and on 124 pins at the top,
   most of them scan enable pins, and one top port (`host_req1_valid`) without a buffer.
 - Static IR drop: 1.62% in the partition, beside the repair table's SRAM, and 3.85% at the
@@ -100,6 +116,8 @@ The design is not signed off. `signoff/pending` lists each open sign-off item wi
 | `make` | both levels from the RTL to their GDS, with the partition's LEF and Liberty views |
 | `make signoff` | `make`, then the sign-off command at each level and every project check (`scripts/checks.mk`); fails if any of them fails |
 | `make pictures` | the layout pictures of both levels |
+| `make handoff` | `make`, then every hand-off view of both levels from their final layouts into `build/handoff` (`make handoff-views` without the layout run) |
+| `make check-handoff` | each hand-off view checked against what it stands for (`doc/integration.rst`) |
 | `make model` | the two Murphi models of the sparing protocol and the partition pipeline (needs the `rumur` package) |
 | `make model-variants` | the weaker rule variants, each of which must fail |
 | `signoff run signoff/NAME.toml` | the sign-off of one level (`dmc_subchannel` first, then `okehampton_dmc`) |
