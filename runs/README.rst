@@ -66,6 +66,10 @@ stage by stage and from the RTL to the final netlist, are recorded in `equivalen
 The idle power of the partition and of the
 whole block, with its breakdown by clock group and unit, is in `idle-power`_.
 
+`handoff-views`_ measures the partition's timing views against flat timing on the layouts of commit
+``baacb1c``, records their fix, the first hand-off views of both levels and their checks, and the
+instance counts of that build.
+
 .. _first-synthesis: first-synthesis.rst
 .. _partition-placement: partition-placement.rst
 .. _top-placement: top-placement.rst
@@ -89,3 +93,4 @@ whole block, with its breakdown by clock group and unit, is in `idle-power`_.
 .. _strip-stages: strip-stages.rst
 .. _equivalence: equivalence.rst
 .. _idle-power: idle-power.rst
+.. _handoff-views: handoff-views.rst
