@@ -244,7 +244,7 @@ $(CONGESTION_DIR)/summary.txt: $(FLOW_DIR)/$(TOP)/congestion.sha
 	$(call global_route_table,$(CONGESTION_DIR)/global_route.log)
 
 # Floorplan checks and pictures, by OpenROAD on the placed DEF
-PARTITION_SIDES = north req_* rsp_* spr_* cfg_* sts_* ck_core rst_* div_sync test_mode scan_en scan_in* scan_out*;south dfi_*
+PARTITION_SIDES = north req_* rsp_* spr_* cfg_* sts_* rst_* div_sync test_mode scan_en scan_in* scan_out*;south dfi_* ck_core
 TOP_SIDES = north host_*;south dfi*;west axil_* ck_core ck_scan rst_* div_sync test_mode scan_en scan_in* scan_out* ck_half_phase
 
 define check_rule
