@@ -56,7 +56,8 @@ outside it.
 Clocks
 ------
 
-Drive ``ck_core`` at 1.05 GHz (952.381 ps) from the PLL, on the west edge. The block's tree inserts
+Drive ``ck_core`` at 1.05 GHz (952.381 ps) from the PLL. Its pin sits on the west edge about 4 um above the
+south-west corner, level with the band that carries the clock trunk to the partitions. The block's tree inserts
 its own delay behind the pin, and the specification holds that to 650 ps for ``ck_core`` and 765 ps
 for the divided clocks. ``ck_scan`` runs at 100 MHz and clocks the block only in scan shift, when
 ``test_mode`` is 1. Hold ``ck_scan`` low in functional mode and ``ck_core`` low in shift.

@@ -609,7 +609,8 @@ scheduler, DFI paths and SEC-DED in the south third next to the DFI pins. The ho
 at the north pins and the DFI registers at the south pins, with no logic between a register and its
 pin.
 
-The north edge carries 1,268 pins and the south edge 712. On 160 um that is 7.9 and 4.5 pins per um.
+The clock pin ``ck_core`` sits at the middle of the south edge, where the top's trunk runs (see
+Clock tree and timing budgets). The north edge carries 1,268 pins and the south edge 712. On 160 um that is 7.9 and 4.5 pins per um.
 M5 has 20.8 tracks per um (0.048 um pitch), so the north pins take one track in 2.6 and the south pins
 one in 4.7.
 
