@@ -38,9 +38,22 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
                                                                                              none short
 `top-clock-balance`_      okehampton_dmc  final       70,506   -106.0    -117.7    -5.8      5,986 over margin,   0          731.1 x 307.5
                                                                                              none short
+`repeat-run`_             dmc_subchannel  final       70,198   -0.3      -0.0      n/a       40 over margin,      0          159.7 x 187.3
+                                                                                             none short
+`repeat-run`_             okehampton_dmc  final       70,514   +1.5      0.0       n/a       1,266 over margin,   3          731.1 x 307.5
+                                                                                             none short
+`clock-insertion`_        okehampton_dmc  final       74,822   0.0       0.0       +12.0     7,583 over margin,   0          731.1 x 310.5
+                                                                                             none short
+`closure-round`_          dmc_subchannel  final       70,190   passes    0.0       -1.5      17 over margin,      0          159.7 x 187.3
+                                                                                             none short
+`closure-round`_          okehampton_dmc  final       75,612   -892.6    -25.8     passes    17,222 over margin,  0          731.1 x 310.5
+                                                                                             none short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
+`repeat-run`_ and `clock-insertion`_ rows give the flow's own final figures (hold is the routed
+repair's); the `closure-round`_ rows give sign-off's, where the top's setup miss lies only on the
+``cfg_`` and ``sts_`` pins of the partition views and every other path has +30.0 ps. The
 trial clock trunk of the top is recorded with `top-placement`_: 249.6 ps late and 214.8 ps
 early to ``u_sub3``, against the 270 ps of the Okehampton-DMC architecture (Clock tree and
 timing budgets). On the taller strip of `top-strip`_ it takes 267.4 ps late and 230.8 ps early.
@@ -94,3 +107,6 @@ instance counts of that build.
 .. _equivalence: equivalence.rst
 .. _idle-power: idle-power.rst
 .. _handoff-views: handoff-views.rst
+.. _repeat-run: repeat-run.rst
+.. _clock-insertion: clock-insertion.rst
+.. _closure-round: closure-round.rst
