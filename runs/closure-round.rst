@@ -88,6 +88,22 @@ that setup repair put on ``scan_en`` after the clock tree. The flow holds ``scan
 analysis, so no later repair sees the slew of its nets. Leaves of at most 24 loads in the scan enable
 tree and 5% of the slew limit in hand in the routed repair did not reach them.
 
+Static drop
+-----------
+
+The top's drop is now 1.01% on VDD (7.09 mV) and 0.92% on VSS (6.43 mV), against 3.85% and 2.72%
+before, and the partition's 0.75% and 0.56%, against 1.62%, each within its 1.5% share. The grids
+that made it are derived in the specification (Power, Grid over the SRAMs). The maps below are the
+worst VDD drop in each bin, red at 1.5%, drawn by ``scripts/drop_map.py`` from sign-off's voltage
+tables (``python3 scripts/drop_map.py build/signoff/LEVEL/ir/VDD.voltage.csv --supply 0.7
+--limit-pct 1.5 --out PNG``), which fails on a table it can't read. The drop now peaks in the strip
+above ``u_sub1``, away from the west column's SRAMs. The maps of the layouts before were not drawn:
+their sign-off outputs were lost with the machine they ran on.
+
+.. image:: okehampton_dmc_ir_vdd.png
+
+.. image:: dmc_subchannel_ir_vdd.png
+
 The project's own checks
 ------------------------
 
@@ -124,6 +140,7 @@ Partition slew                         344 ps on 10 pins      322.9 ps on 17 pin
 Top slew                               348 ps on 124 pins     353.7 ps on 107 pins
 Ports without a buffer                 1                      0
 Partition static drop                  1.62%                  0.75%
+Top static drop                        3.85%                  1.01%
 Idle ratio, whole block                not measured           30.4%
 =====================================  =====================  ==========================
 
