@@ -97,7 +97,7 @@ that made it are derived in the specification (Power, Grid over the SRAMs). The 
 worst VDD drop in each bin, red at 1.5%, drawn by ``scripts/drop_map.py`` from sign-off's voltage
 tables (``python3 scripts/drop_map.py build/signoff/LEVEL/ir/VDD.voltage.csv --supply 0.7
 --limit-pct 1.5 --out PNG``), which fails on a table it can't read. The drop now peaks in the strip
-above ``u_sub1``, away from the west column's SRAMs. The maps of the layouts before were not drawn:
+above ``u_sub1`` and ``u_sub2``, away from the west column's SRAMs. The maps of the layouts before were not drawn:
 their sign-off outputs were lost with the machine they ran on.
 
 .. image:: okehampton_dmc_ir_vdd.png

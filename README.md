@@ -8,105 +8,108 @@ interleave, the sparing controller with its master remap log, and the registers.
 activates a read's row as soon as the read arrives, while its remap and post-package-repair
 tables are read, and it can copy a row into a spare row while traffic to that row goes on.
 
-![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (run top-clock-balance, run 10)](runs/okehampton_dmc_route.png)
+![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (layout of fda7fd2, runs/closure-round.rst)](runs/okehampton_dmc_route.png)
 
 The design is **not signed off**. The tables below say what is met, what is open and which run
 gave each figure.
 
 ## Targets and results
 
-The RTL is frozen at commit `d908dd9`. The partition's layout was built from the sources of commit
-`772b7f0`. Since then its placement hook (`flow/scripts/scan_stitch.tcl`) has gained the step that
-describes the partitions' chains at the top, which the partition level skips, so `make` will place
-the partition again; that rebuild was not run, and the partition's figures are those of the layout
-of `772b7f0`. The top's layout was built from the sources of commit `cdb9954`
-(`runs/top-clock-balance.rst`, run 10); later commits change only checks and documents. Timing is
-sign-off's, on the routed layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with
-the 5% derates and the specification's uncertainty, in the functional and shift modes. The top's
-figures come from a sign-off run of every check but DRC on that layout, and DRC passed in the
-whole run of the layout before it. The partition's come from its second whole run, with the
-testbench of this state, which ends SIGNOFF OPEN (`runs/signoff-runs.rst`).
+The RTL is frozen at commit `fda7fd2`, which holds the register stages across the strip and the
+fixes of the placed top's paths (`doc/specification.rst`, RTL freeze). Both layouts were built in
+this state: the partition at `f012658` (rebuilt unchanged at `360d5ca`), and the top at `fda7fd2`
+on that partition. Later commits up to `8b89709` change only the testbench, checks and documents,
+and the sign-off and own checks of the top ran from `8b89709` (`runs/closure-round.rst`). Commits
+after `8b89709` change the partition views' margins and the selection of the `cfg_` and `sts_`
+multicycle paths, so `make` builds the top again; that layout was not run. Timing is sign-off's,
+on the routed layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5%
+derates and the specification's uncertainty, in the functional and shift modes.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Clock | 952.38 ps | setup +1.1 ps, hold +1.9 ps | setup -106.0 ps at SS, hold -5.8 ps at FF (open) | sign-off slack |
+| Clock | 952.38 ps | setup passes; hold -1.5 ps at FF on 2 ends (open) | hold passes; setup -892.6 ps on 84 `cfg_`/`sts_` ends of the views, +30.0 ps elsewhere (open) | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | | setup +7.2 ps, hold +3.5 ps | `make check-flat` |
 | Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | 1,000 | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
-| Testbench | twelve runs pass | 12 of 12 | 12 of 12 | sign-off bench check |
+| Testbench | every run passes | 15 of 15 items | 16 of 16 items | sign-off bench check |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 | 24 of 24 | sign-off gatesim |
-| Insertion delay, `ck_core` | 650 ps | 314.9 ps mean inside the partition | top's registers 776 to 843 ps, partitions' registers 778 to 826 ps (open) | crossing-skew report |
-| Skew within a partition | 60 ps | 26.1 ps | | crossing-skew report |
-| Skew across the boundary | 120 ps | | 110.9 ps | crossing-skew report |
-| Idle power | at most 15% of full load | 24.4% (partition cells only, open) | not measured | `runs/own-checks.rst` |
-| SLVT share | at most 35% of cells | 8.4% routed | 18.2% routed | `scripts/slvt_share.py` |
-| Utilization at start | 62% | 62.1% | 61.9% (strip 112 um) | floorplan check |
+| Insertion delay, `ck_core` | 650 ps | 292.7 ps inside the partition | top's registers 618.9 ps, partitions' registers 601.1 ps | crossing-skew report |
+| Skew within a partition | 60 ps | 23.4 ps | | crossing-skew report |
+| Skew across the boundary | 120 ps | | 107.8 ps | crossing-skew report |
+| Idle power | at most 15% of full load | 26.7% (open) | 30.4% for the whole block (open) | `make check-idle-LEVEL` |
+| SLVT share | at most 35% of cells | 2.8% routed | 0.9% routed | `make check-slvt-LEVEL` |
+| Utilization at start | 62% | 62.1% | 61.9% (strip 114.8 um) | floorplan check |
 | Top channels | at most 12 um | | 10 um | floorplan check |
-| Static IR drop | 1.5% a level | 1.62% (open) | 3.85% (open) | sign-off ir |
-| Size | partition about 72,000 cells, top 34,000 planned and 68,000 locked | 70,190 at `QUEUE_DEPTH` 48 | 70,506 synthesized (sign-off size check passes) | synthesis, sign-off size |
-| RTL coverage | 90% of lines and branches | 98.4% and 94.2% | passes | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 70% and 65% (open) | 73% and 65% (open) | sign-off mutants |
-| Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan-LEVEL` |
+| Static IR drop | 1.5% a level | 0.75% VDD, 0.56% VSS | 1.01% VDD, 0.92% VSS | sign-off ir |
+| Slew | 320 ps | 322.9 ps on 17 pins (open) | 353.7 ps on 107 pins (open) | sign-off electrical |
+| Size | top ceiling 68,000 cells | 70,190 synthesized | 75,612 synthesized (sign-off size check passes) | synthesis, sign-off size |
+| RTL coverage | 90% of lines and branches | passes | passes | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 76.7% and 70% (all modules open) | 73.3% and 70% (all modules open) | sign-off mutants (`runs/mutant-survivors.rst`) |
+| Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
+| Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
+| DRC and LVS | clean | DRC and LVS pass | TOP_DRC | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
+
+The partition's figures come from its whole sign-off run on the layout of `f012658`, with its
+routing check and constraint audit run again alone, and its mutant figures from the testbench of
+`8b89709` (`runs/mutant-survivors.rst`). The repeat of the same inputs gives byte-identical
+databases at every stage of both levels (`runs/repeat-run.rst`).
 
 ## Instance counts
 
-Synthesized and placed counts come from the build of commit `baacb1c` (run record `runs/handoff-views.rst`).
-Placed counts are standard cells after placement with scan flops and repair buffers, without tap cells.
+Synthesized counts come from synthesis of the frozen RTL, and placed counts from the layouts of this
+state (partition `f012658`, top `fda7fd2`): standard cells after placement with scan flops and
+repair buffers, without tap cells (`runs/closure-round.rst`).
 
 | Level | Synthesized cells | Placed cells | SRAMs |
 |---|---|---|---|
-| `dmc_subchannel`, each of four | 70,198 | 78,504 | 8 |
-| `okehampton_dmc`, its own | 70,514 | 106,983 | 4 |
-| Whole block | 351,306 | 420,999 | 36 |
+| `dmc_subchannel`, each of four | 70,190 | 78,705 | 8 |
+| `okehampton_dmc`, its own | 75,612 | 109,839 | 4 |
+| Whole block | 356,372 | 424,659 | 36 |
 | First plan | 320,000 instances | | 36 |
 
 ## What is closed and what is open
 
 Closed in this state: the specification, interface and review table; the reference model and
-both Murphi models; the RTL of both levels at full size, frozen; the self-checking testbench, whose
-twelve runs pass on the RTL and on both netlists of each level from random starts; the constraints
-of both levels and modes; synthesis; the floorplan, power grid, pins, scan chains, clock trees and
-routing of both levels to their GDS; the partition's timing views; the top's clock balance across
-the boundary; the scan shift of all 40 chains; a whole sign-off run of each level; and CI through
+both Murphi models; the RTL of both levels at full size, frozen again with register stages on every
+top path that crossed more than about 450 um of the die and with the sparing controller's share of
+one lane-bus slot in 16 `ck_half` cycles; the self-checking testbench, whose runs pass on the RTL
+and on both netlists of each level; the constraints of both levels and modes; synthesis; the
+floorplan, power grid, pins, scan chains, clock trees and routing of both levels to their GDS;
+clock insertion and skew within their limits (`runs/clock-insertion.rst`); flat timing across the
+hierarchy; hold at the top; a buffer at every port; the static drop at both levels (partition 0.75%, top 1.01%, from 1.62% and 3.85%); equivalence of
+both levels from the RTL to the final netlist, stage by stage (`runs/equivalence.rst`); the scan
+shift of all 40 chains; repeatable layouts at a fixed thread count (`runs/repeat-run.rst`); the
+hand-off views and their checks (`make handoff`, `runs/handoff-views.rst`); and CI through
 detailed routing at both levels.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup (`okehampton_dmc:slack`). It misses by 106 ps at SS on paths that cross about 700 um of
-  the die in one `ck_core` cycle: the copy buffer's write data from `u_sub3` to the west column,
-  the sparing commands to `u_sub3`, and the responses of `u_sub0` to the east lanes. These need a
-  register stage that the frozen RTL lacks. Hold misses by 5.8 ps at FF into the partitions'
-  sparing ports.
+- Top setup (`okehampton_dmc:slack`). Sign-off misses on 84 ends, all on the partitions' `cfg_`
+  and `sts_` pins, which the partition's view ties to `ck_core` where the design runs them on
+  `ck_quarter`. The multicycle paths that restore the four periods matched nothing in the
+  sign-off timer on this layout; the corrected selection came later and was not run in sign-off.
+  Flat timing, which times those pins on each partition's own clock, passes.
+- The placed top misses 5% of the period: -128.0 ps at placement, -82.1 ps on `ck_core`, where the
+  arbiter's copies of its first-slot flag sit 500 um from request FIFO 3 (`runs/closure-round.rst`).
+  Repair after the tree closes it.
+- Partition hold (`dmc_subchannel:slack`): 1.5 ps short at FF on two ends behind the sparing port,
+  where setup leaves 3.6 to 4.3 ps and no pad fits.
+- Slew on the scan enable pins behind repair's rebuffers: 322.9 ps on 17 partition pins and
+  353.7 ps on 107 top pins, against 320 ps. The flow holds `scan_en` constant, so no repair sees
+  those nets.
+- Idle power: 26.7% of full load on the partitions and 30.4% on the whole block (15% allowed).
+  Registers on clocks that never gate, the refresh gate held open through tRFC and the bench's
+  random read data account for it, and each fix needs the RTL (`runs/idle-power.rst`).
+- Mutants: 23 of 30 (76.7%) at the partition and 22 of 30 (73.3%) at the top against 85%; control
+  logic passes at both (`runs/mutant-survivors.rst`).
 - The top's hierarchy check (`levels`) stays open while the partition is open at its own level.
-- Insertion delay (`clocks_okehampton_dmc`). With the top's tree balanced to the routed trunk,
-  every register sits about 780 to 840 ps behind the clock pin, against 650 ps, because the trunk
-  runs about 720 um from the clock mux at the west edge to the farthest partition pin
-  (`runs/top-clock-balance.rst`).
-- Flat timing across the hierarchy (`flat_okehampton_dmc`) misses setup by 242.6 ps at SS and
-  shift-mode hold by 36.4 ps at FF.
-- The top's boundary paths on the partition views (`boundary_okehampton_dmc`) agree with flat timing
-  within 10 ps on every group in functional mode but one (`u_sub0`'s `div_sync`, 16.9 ps pessimistic),
-  and read 27 to 86 ps pessimistic in shift-mode setup, where the views keep the functional
-  divided clocks' margins (`runs/handoff-views.rst`).
-- Electrical limits: slew on ten pins of one net in the partition and on 124 pins at the top,
-  most of them scan enable pins, and one top port (`host_req1_valid`) without a buffer.
-- Static IR drop: 1.62% in the partition, beside the repair table's SRAM, and 3.85% at the
-  top, on the west column's smallest SRAM and the rows above it, against 1.5% a level.
-- Equivalence of the final netlists with the RTL gets no answer within 1,500 s at either level. The
-  synthesized partition is proved equal to its RTL, and sign-off's own equivalence proves each
-  final netlist equal to its synthesized one.
-- Idle power: 24.4% of full load on the partition's cells (15% allowed), cause not yet found; not
-  run on the routed top.
-- The testbench catches 21 of 30 mutants (70%) at the partition and 22 of 30 (73%) at the top
-  against 85%, and 13 of 20 (65%) in control logic at each against 70%
-  (`runs/mutant-sharpening.rst`). The partition lost one catch when the testbench began holding
-  the design's assertions off during power-up.
-- The sparing controller has no guaranteed share of one lane-bus slot in 16 `ck_half` cycles under
-  full load (`doc/design_review.rst`, I12).
-- Not run: the idle ratio on the routed top, and DRC on the top's latest layout. The four-state
-  reset check passed on both levels' synthesized netlists (29 of 29 control outputs at the top).
+- The top's boundary timing on the views (`boundary_okehampton_dmc`): one group, `u_sub1`'s `sts_`
+  hold at SS, reads 16.1 ps more on the views than flat.
+- Not run: a whole sign-off of the partition on the testbench of this state (its function checks
+  ran on the testbench of `f012658`), `make handoff` on these layouts, and the release.
 
-The design is not signed off. `signoff/pending` lists each open sign-off item with its cause.
+The design is not signed off.
 
 ## Using the repository
 
