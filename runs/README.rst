@@ -53,7 +53,8 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
 `repeat-run`_ and `clock-insertion`_ rows give the flow's own final figures (hold is the routed
 repair's); the `closure-round`_ rows give sign-off's, where the top's setup miss lies only on the
-``cfg_`` and ``sts_`` pins of the partition views and every other path has +30.0 ps. The
+``cfg_`` and ``sts_`` pins of the partition views; with the views and constraints of ``fda64b7``
+the same layout passes setup by 7.1 ps and hold by 9.0 ps. The
 trial clock trunk of the top is recorded with `top-placement`_: 249.6 ps late and 214.8 ps
 early to ``u_sub3``, against the 270 ps of the Okehampton-DMC architecture (Clock tree and
 timing budgets). On the taller strip of `top-strip`_ it takes 267.4 ps late and 230.8 ps early.

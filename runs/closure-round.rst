@@ -75,8 +75,13 @@ on its own ``ck_quarter``. On the partition's timing view these pins are related
 they get one ``ck_core`` period where the design has four. The multicycle paths that give the views
 those four periods matched no pin in the sign-off timer at this commit, because its filter took the
 partitions by two terms; commit ``74d81af`` picks them one property at a time, and OpenSTA then
-gives ``u_sub3/cfg_valid`` 3,155 ps of setup. That commit came after this layout and was not run in
-sign-off. Flat timing of both netlists with their parasitics passes on the same layout, where these
+gives ``u_sub3/cfg_valid`` 3,155 ps of setup. That commit came after this layout. Sign-off's slack check was
+then run alone on this same layout with the views and constraints of commit ``fda64b7`` (the
+partition's views rebuilt with the margins of ``6e447b7``), and passes::
+
+    figures: period_ns=0.95238 setup_slack_ns=0.007129 hold_slack_ns=0.00895
+
+A layout of the top built on those views was not run. Flat timing of both netlists with their parasitics passes on the same layout, where these
 pins are timed on each partition's own ``ck_quarter``. The worst other setup path, from the response
 bus stage to lane 1's egress register, has +30.0 ps.
 
@@ -128,9 +133,10 @@ Before and after
 =====================================  =====================  ==========================
 Figure                                 Before (``70968c0``)   This round
 =====================================  =====================  ==========================
-Top setup at SS, sign-off              -106.0 ps, 3,134 ends  -892.6 ps on 84 ``cfg_`` and
-                                                              ``sts_`` ends of the views;
-                                                              +30.0 ps elsewhere
+Top setup at SS, sign-off              -106.0 ps, 3,134 ends  +7.1 ps with the views of
+                                                              ``fda64b7`` (-892.6 ps on 84
+                                                              ``cfg_`` and ``sts_`` ends with
+                                                              those of ``8b89709``)
 Top hold at FF, sign-off               -5.8 ps                passes
 Flat timing, setup and hold            -242.6 ps, -36.4 ps    +7.2 ps, +3.5 ps
 Insertion delay, top and partitions    694 and 828 ps         619 and 601 ps
@@ -147,5 +153,6 @@ Idle ratio, whole block                not measured           30.4%
 Not run
 -------
 
-``make handoff`` on these layouts, and a sign-off run of the top with the multicycle selection of
-``74d81af`` and the views' margins of ``6e447b7``, which both came after the layout.
+``make handoff`` on these layouts, and a layout of the top built on the views and constraints of
+``fda64b7``. The top's whole run had not finished its DRC, routing, constraint audit and mutant
+checks when these records were written.

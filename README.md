@@ -21,13 +21,15 @@ this state: the partition at `f012658` (rebuilt unchanged at `360d5ca`), and the
 on that partition. Later commits up to `8b89709` change only the testbench, checks and documents,
 and the sign-off and own checks of the top ran from `8b89709` (`runs/closure-round.rst`). Commits
 after `8b89709` change the partition views' margins and the selection of the `cfg_` and `sts_`
-multicycle paths, so `make` builds the top again; that layout was not run. Timing is sign-off's,
+multicycle paths. With those views and constraints (commit `fda64b7`), sign-off's slack check
+passes on the same top layout; `make` would build the top again on them, and that layout was not
+run. Timing is sign-off's,
 on the routed layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5%
 derates and the specification's uncertainty, in the functional and shift modes.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Clock | 952.38 ps | setup passes; hold -1.5 ps at FF on 2 ends (open) | hold passes; setup -892.6 ps on 84 `cfg_`/`sts_` ends of the views, +30.0 ps elsewhere (open) | sign-off slack |
+| Clock | 952.38 ps | setup passes; hold -1.5 ps at FF on 2 ends (open) | setup +7.1 ps, hold +9.0 ps (views and constraints of `fda64b7`); -892.6 ps on 84 `cfg_`/`sts_` ends with those of `8b89709` | sign-off slack |
 | Flat timing across the hierarchy | no negative slack | | setup +7.2 ps, hold +3.5 ps | `make check-flat` |
 | Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | 1,000 | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
@@ -47,7 +49,7 @@ derates and the specification's uncertainty, in the functional and shift modes.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 76.7% and 70% (all modules open) | 73.3% and 70% (all modules open) | sign-off mutants (`runs/mutant-survivors.rst`) |
 | Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
-| DRC and LVS | clean | DRC and LVS pass | TOP_DRC | sign-off drc, lvs |
+| DRC and LVS | clean | DRC and LVS pass | LVS passes; DRC not finished at landing | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
 
 The partition's figures come from its whole sign-off run on the layout of `f012658`, with its
@@ -77,7 +79,7 @@ one lane-bus slot in 16 `ck_half` cycles; the self-checking testbench, whose run
 and on both netlists of each level; the constraints of both levels and modes; synthesis; the
 floorplan, power grid, pins, scan chains, clock trees and routing of both levels to their GDS;
 clock insertion and skew within their limits (`runs/clock-insertion.rst`); flat timing across the
-hierarchy; hold at the top; a buffer at every port; the static drop at both levels (partition 0.75%, top 1.01%, from 1.62% and 3.85%); equivalence of
+hierarchy; the top's setup and hold at sign-off; a buffer at every port; the static drop at both levels (partition 0.75%, top 1.01%, from 1.62% and 3.85%); equivalence of
 both levels from the RTL to the final netlist, stage by stage (`runs/equivalence.rst`); the scan
 shift of all 40 chains; repeatable layouts at a fixed thread count (`runs/repeat-run.rst`); the
 hand-off views and their checks (`make handoff`, `runs/handoff-views.rst`); and CI through
@@ -85,11 +87,6 @@ detailed routing at both levels.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup (`okehampton_dmc:slack`). Sign-off misses on 84 ends, all on the partitions' `cfg_`
-  and `sts_` pins, which the partition's view ties to `ck_core` where the design runs them on
-  `ck_quarter`. The multicycle paths that restore the four periods matched nothing in the
-  sign-off timer on this layout; the corrected selection came later and was not run in sign-off.
-  Flat timing, which times those pins on each partition's own clock, passes.
 - The placed top misses 5% of the period: -128.0 ps at placement, -82.1 ps on `ck_core`, where the
   arbiter's copies of its first-slot flag sit 500 um from request FIFO 3 (`runs/closure-round.rst`).
   Repair after the tree closes it.
@@ -106,8 +103,12 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - The top's hierarchy check (`levels`) stays open while the partition is open at its own level.
 - The top's boundary timing on the views (`boundary_okehampton_dmc`): one group, `u_sub1`'s `sts_`
   hold at SS, reads 16.1 ps more on the views than flat.
-- Not run: a whole sign-off of the partition on the testbench of this state (its function checks
-  ran on the testbench of `f012658`), `make handoff` on these layouts, and the release.
+- Not finished or not run: the top's whole sign-off run had passed every check it had finished at
+  landing (lock, size, structure, design, placement, crossings, bench, equiv, coverage, grid,
+  parasitics, power, corners, rtl, gatesim, lvs, macros and ir, with slack and electrical open as
+  above), and its DRC, routing, constraint audit and mutant checks had not ended; a whole sign-off
+  of the partition on the testbench of this state (its function checks ran on the testbench of
+  `f012658`); `make handoff` on these layouts; the release; and CI's run time in this state.
 
 The design is not signed off.
 
