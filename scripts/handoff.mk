@@ -46,7 +46,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_dir,$(level))/$(level).lef: $(call handoff_dir,$(level))/$(level)_ss.lib ;))
 
 # Constraints of each mode, as the timer reads them on the final layout at SS
-# The written file holds the port budgets as numbers against a reference register, so it needs no helper script.
+# The written file holds the port budgets as numbers against a reference register, so it needs no sourced procedures.
 define handoff_sdc_rule
 $(call handoff_dir,$(1))/$(1).$(2).sdc: $(call handoff_dir,$(1))/final.sha $(if $(filter $(TOP),$(1)),$(call handoff_dir,$(PARTITION))/$(PARTITION)_ss.lib)
 	$$(call layout_script,scripts/handoff_sdc.tcl,$(call handoff_dir,$(1))/sdc_$(2).log,\

@@ -12,6 +12,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Write the constraints with every helper and search resolved
+# Write the constraints with every sourced procedure and search resolved
 write_sdc $::env(SDC_OUT)
 puts "handoff_sdc: $level $mode constraints in $::env(SDC_OUT)"
