@@ -49,7 +49,12 @@ set_output_delay {*}$core -min 0.0 $host_outputs
 # Sparing port
 # The sparing controller sits in the top's west column, up to 600 um away, so the partition keeps 200 ps.
 set_input_delay {*}$core -max 723.810 $sparing_inputs
-set_input_delay {*}$core -min 0.0 $sparing_inputs
+
+# Let the sparing commands change 20 ps after the mean clock arrival at the earliest
+# Every spr_cmd_ pin is driven by the top's command stage register beside the partition, and flat timing of
+# both levels put the earliest of them 38.5 ps after the mean arrival at FF. From 0 ps, two ends missed hold
+# by 1.5 ps with under 5 ps of setup, which no pad fits.
+set_input_delay {*}$core -min 20.0 $sparing_inputs
 set_output_delay {*}$core -max 723.810 $sparing_outputs
 set_output_delay {*}$core -min 0.0 $sparing_outputs
 

@@ -30,5 +30,9 @@ set functional_inputs [concat $host_inputs $sparing_inputs $config_inputs $dfi_i
 set functional_outputs [concat $host_outputs $sparing_outputs $status_outputs $dfi_outputs]
 set_input_delay {*}$scan -max 2500.0 $functional_inputs
 set_input_delay {*}$scan -min 0.0 $functional_inputs
+
+# Let the sparing commands change 20 ps after the mean clock arrival at the earliest
+# They come from the top's command stage registers in this mode too, as in the functional constraints.
+set_input_delay {*}$scan -min 20.0 $sparing_inputs
 set_output_delay {*}$scan -max 2500.0 $functional_outputs
 set_output_delay {*}$scan -min 0.0 $functional_outputs

@@ -26,8 +26,13 @@ output_ns = [0.0, 0.6738]
 [[timing.port]]
 name = "spr_*"
 modes = ["func"]
-input_ns = [0.0, 0.7238]
+input_ns = [0.02, 0.7238]
 output_ns = [0.0, 0.7238]
+
+[[timing.port]]
+name = "spr_cmd_*"
+modes = ["shift"]
+input_ns = [0.02, 2.5]
 
 [[timing.port]]
 name = "cfg_*"

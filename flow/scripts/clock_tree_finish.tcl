@@ -18,6 +18,10 @@ report_clock_skew -hold -digits 1 >> $report
 # Repair setup and hold at both corners
 repair_timing_helper
 
+# Repair slew on the test control nets that setup repair rebuffered
+source [file join [file dirname [info script]] test_control_slew.tcl]
+repair_test_control_slew 0
+
 # Buffer the input ports that the repair left bare, then legalize
 # Setup repair takes a port's buffer off where that gains, and the port buffering at placement passes by the
 # inputs under case analysis (test_mode). Every port needs a cell of its own at the boundary.
