@@ -1,6 +1,9 @@
 include = "signoff/dmc_subchannel.limits.toml"
 design = "designs/dmc_subchannel.json"
 
+# The timing audit of the partition took two hours in a run of its own, past the standard time-out
+patience = 6
+
 # The layout stage that a run reads; CI reads an earlier one with -D stage=NAME
 [vars]
 stage = "6_final"
