@@ -70,10 +70,11 @@ floorplan_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FLOORPLA
 place_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
   POST_DETAIL_PLACE_TCL)
 cts_files = $(call level_files,$(1)) $(wildcard flow/scripts/*clock_tree*.tcl) flow/scripts/port_hold_pads.tcl \
-  tools/clock_tree_repair.tcl
+  flow/scripts/port_buffers.tcl flow/scripts/test_control_slew.tcl tools/clock_tree_repair.tcl
 grt_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL) \
   flow/scripts/port_hold_pads.tcl
-route_files = $(call level_files,$(1)) $(call hook_scripts,$(1),POST_DETAIL_ROUTE_TCL POST_FILLCELL_TCL)
+route_files = $(call level_files,$(1)) $(call hook_scripts,$(1),POST_DETAIL_ROUTE_TCL POST_FILLCELL_TCL) \
+  flow/scripts/port_buffers.tcl flow/scripts/test_control_slew.tcl
 final_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FINAL_REPORT_TCL)
 
 # Synthesis
