@@ -48,6 +48,8 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
                                                                                              none short
 `closure-round`_          okehampton_dmc  final       75,612   -892.6    -25.8     passes    17,222 over margin,  0          731.1 x 310.5
                                                                                              none short
+`test-control-slew`_      dmc_subchannel  final       70,190   +5.2      0.0       +2.5      not read             0          159.7 x 187.3
+`test-control-slew`_      okehampton_dmc  final       75,612   +8.5      0.0       +7.0      not read             0          731.1 x 310.5
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -111,3 +113,4 @@ instance counts of that build.
 .. _repeat-run: repeat-run.rst
 .. _clock-insertion: clock-insertion.rst
 .. _closure-round: closure-round.rst
+.. _test-control-slew: test-control-slew.rst
