@@ -2,6 +2,7 @@
 
 module dmc_bank_timers (
   input logic clk,
+  input logic clk_work,
   input logic rst,
 
   input logic [7:0] t_rcd,
@@ -127,8 +128,13 @@ module dmc_bank_timers (
   assign wr_to_rd = 10'(t_cwl) + 10'd8 + 10'(t_wtr_s) + 10'(wr_phase);
   assign wr_to_rd_group = 10'(t_cwl) + 10'd8 + 10'(t_wtr_l) + 10'(wr_phase);
 
+  // Timers and bank state run on the idle gate
+  // They change only with a command, a lookup that closes a row or a timer still counting, and the
+  // gate's enable covers each of them a cycle ahead. The refresh flags and the summaries that raise
+  // that enable stay on the ungated clock.
+
   // Open rows follow the issue at once
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_work) begin
     for (int b = 0; b < 32; b++) begin
       if (rst) begin
         open_q[b] <= 1'b0;
@@ -165,7 +171,7 @@ module dmc_bank_timers (
   assign late_rd = late_valid && late_type == dmc_cmd_pkg::CMD_RD;
   assign late_wr = late_valid && late_type == dmc_cmd_pkg::CMD_WR;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_work) begin
     for (int b = 0; b < 32; b++) begin
       if (rst) begin
         act_left_q[b] <= 10'd0;
@@ -198,7 +204,7 @@ module dmc_bank_timers (
   end
 
   // Bank-group timers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_work) begin
     for (int g = 0; g < 8; g++) begin
       if (rst) begin
         group_act_left_q[g] <= 10'd0;
@@ -225,7 +231,7 @@ module dmc_bank_timers (
   end
 
   // Rank timers and the four-activate window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_work) begin
     if (rst) begin
       rank_act_left_q <= 10'd0;
       rank_rd_left_q <= 10'd0;

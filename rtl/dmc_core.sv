@@ -399,6 +399,7 @@ module dmc_core #(
   // Banks
   dmc_bank_timers u_bank_timers (
     .clk(ck_core),
+    .clk_work(ck_work),
     .rst(rst_core),
     .t_rcd(t_rcd),
     .t_rp(t_rp),

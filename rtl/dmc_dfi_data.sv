@@ -119,9 +119,12 @@ module dmc_dfi_data (
   assign dfi_wrdata = wrdata_q;
   assign dfi_wrdata_en = wrdata_en_q;
 
-  // Capture read data at the pins
-  always_ff @(posedge ck_work) begin
-    rddata_q <= dfi_rddata;
+  // Capture read data at the pins, zero while its phase is not valid
+  // The bus is undefined between bursts, and these beats feed the decoders directly.
+  for (genvar phase = 0; phase < 4; phase++) begin : g_capture
+    always_ff @(posedge ck_work) begin
+      rddata_q[80 * phase +: 80] <= dfi_rddata[80 * phase +: 80] & {80{dfi_rddata_valid[phase]}};
+    end
   end
 
   // Take data only while a read is outstanding

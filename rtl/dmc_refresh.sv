@@ -172,7 +172,10 @@ module dmc_refresh (
   assign request_valid = state_q == S_START_PRE || state_q == S_PRE || state_q == S_REF;
   assign request_type = (state_q == S_REF) ? dmc_cmd_pkg::CMD_REF : dmc_cmd_pkg::CMD_PREAB;
   assign hold = state_q != S_IDLE;
-  assign busy = hold || refresh_due;
+
+  // Release the idle gate once the REFab is issued
+  // The tRFC wait runs on ck_core, and no ck_work register changes until the state returns to idle.
+  assign busy = (hold && state_q != S_RFC) || refresh_due;
   assign starting = state_q == S_START || state_q == S_QUIET || state_q == S_START_PRE || state_q == S_START_RP;
   assign refresh_count = refresh_count_q;
 

@@ -80,6 +80,7 @@ module dmc_subchannel #(
   logic rst_quarter;
   logic core_busy;
   logic data_busy;
+  logic status_busy;
 
   // Host side
   logic host_valid;
@@ -456,6 +457,10 @@ module dmc_subchannel #(
     .cfg_control(cfg_control)
   );
 
+  // Report the partition busy through tRFC, which the idle gate leaves out
+  // Status bits 1 and 2 together are the refresh sequencer's hold, which covers tRFC.
+  assign status_busy = core_busy || data_busy || status_state[1] || status_state[2];
+
   dmc_status u_status (
     .ck_quarter(ck_quarter),
     .rst_quarter(rst_quarter),
@@ -465,7 +470,7 @@ module dmc_subchannel #(
     .occupancy(status_occupancy),
     .refresh_count(status_refresh_count),
     .state(status_state),
-    .idle(!(core_busy || data_busy)),
+    .idle(!status_busy),
     .ready(req_ready),
     .sts_data(sts_data),
     .sts_summary(sts_summary)
