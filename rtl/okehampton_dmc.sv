@@ -136,6 +136,7 @@ module okehampton_dmc
   logic [3:0] candidate_valid;
   logic [1:0] candidate_partition [4];
   logic [3:0] lane_grant;
+  logic [3:0] partition_granted;
   request_t lane_request [4];
   logic [3:0] lane_destination [4];
   egress_t egress_head [4];
@@ -150,6 +151,7 @@ module okehampton_dmc
   logic [3:0] bus_b_destination;
   response_t response_bus_a;
   response_t response_bus_b;
+  logic [3:0] response_lanes;
 
   request_t fifo_head [4];
   logic [3:0] fifo_head_valid;
@@ -280,6 +282,7 @@ module okehampton_dmc
   ) u_lane0 (
     .ck_root(ck_root),
     .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(lane_reset),
     .host_enable(host_enable),
     .transfer_edge_ahead(transfer_edge_ahead),
@@ -312,11 +315,13 @@ module okehampton_dmc
     .DEPTH(EGRESS_FIFO_DEPTH)
   ) u_egress0 (
     .ck_root(ck_root),
+    .scan_en(scan_en),
     .reset(rst_core),
     .room_reset(room_reset),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
+    .take_ahead(response_lanes[0]),
     .launching(launching[0]),
     .wanted(wanted[0]),
     .moved(egress_moved[0]),
@@ -332,6 +337,7 @@ module okehampton_dmc
   ) u_lane1 (
     .ck_root(ck_root),
     .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(lane_reset),
     .host_enable(host_enable),
     .transfer_edge_ahead(transfer_edge_ahead),
@@ -364,11 +370,13 @@ module okehampton_dmc
     .DEPTH(EGRESS_FIFO_DEPTH)
   ) u_egress1 (
     .ck_root(ck_root),
+    .scan_en(scan_en),
     .reset(rst_core),
     .room_reset(room_reset),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
+    .take_ahead(response_lanes[1]),
     .launching(launching[1]),
     .wanted(wanted[1]),
     .moved(egress_moved[1]),
@@ -384,6 +392,7 @@ module okehampton_dmc
   ) u_lane2 (
     .ck_root(ck_root),
     .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(lane_reset),
     .host_enable(host_enable),
     .transfer_edge_ahead(transfer_edge_ahead),
@@ -416,11 +425,13 @@ module okehampton_dmc
     .DEPTH(EGRESS_FIFO_DEPTH)
   ) u_egress2 (
     .ck_root(ck_root),
+    .scan_en(scan_en),
     .reset(rst_core),
     .room_reset(room_reset),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
+    .take_ahead(response_lanes[2]),
     .launching(launching[2]),
     .wanted(wanted[2]),
     .moved(egress_moved[2]),
@@ -436,6 +447,7 @@ module okehampton_dmc
   ) u_lane3 (
     .ck_root(ck_root),
     .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(lane_reset),
     .host_enable(host_enable),
     .transfer_edge_ahead(transfer_edge_ahead),
@@ -468,11 +480,13 @@ module okehampton_dmc
     .DEPTH(EGRESS_FIFO_DEPTH)
   ) u_egress3 (
     .ck_root(ck_root),
+    .scan_en(scan_en),
     .reset(rst_core),
     .room_reset(room_reset),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(response_bus_a),
     .bus_b(response_bus_b),
+    .take_ahead(response_lanes[3]),
     .launching(launching[3]),
     .wanted(wanted[3]),
     .moved(egress_moved[3]),
@@ -560,6 +574,7 @@ module okehampton_dmc
     .candidate_valid(candidate_valid),
     .candidate_partition(candidate_partition),
     .lane_grant(lane_grant),
+    .partition_granted(partition_granted),
     .control_valid(offer_valid),
     .control_partition(offer_partition),
     .control_slot_first(control_slot_first),
@@ -589,7 +604,8 @@ module okehampton_dmc
     .bus_b(bus_b),
     .bus_b_destination(bus_b_destination),
     .response_bus_a(response_bus_a),
-    .response_bus_b(response_bus_b)
+    .response_bus_b(response_bus_b),
+    .response_lanes(response_lanes)
   );
 
   // Partition 0 request FIFO, configuration and command stages, and room
@@ -598,12 +614,15 @@ module okehampton_dmc
     .DEPTH(REQUEST_FIFO_DEPTH)
   ) u_request_fifo0 (
     .ck_root(ck_root),
+    .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(rst_core),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(bus_a),
     .load_a(bus_a_destination[0]),
     .bus_b(bus_b),
     .load_b(bus_b_destination[0]),
+    .granted(partition_granted[0]),
     .req_ready(req_ready[0]),
     .head(fifo_head[0]),
     .head_valid(fifo_head_valid[0]),
@@ -656,12 +675,15 @@ module okehampton_dmc
     .DEPTH(REQUEST_FIFO_DEPTH)
   ) u_request_fifo1 (
     .ck_root(ck_root),
+    .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(rst_core),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(bus_a),
     .load_a(bus_a_destination[1]),
     .bus_b(bus_b),
     .load_b(bus_b_destination[1]),
+    .granted(partition_granted[1]),
     .req_ready(req_ready[1]),
     .head(fifo_head[1]),
     .head_valid(fifo_head_valid[1]),
@@ -714,12 +736,15 @@ module okehampton_dmc
     .DEPTH(REQUEST_FIFO_DEPTH)
   ) u_request_fifo2 (
     .ck_root(ck_root),
+    .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(rst_core),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(bus_a),
     .load_a(bus_a_destination[2]),
     .bus_b(bus_b),
     .load_b(bus_b_destination[2]),
+    .granted(partition_granted[2]),
     .req_ready(req_ready[2]),
     .head(fifo_head[2]),
     .head_valid(fifo_head_valid[2]),
@@ -772,12 +797,15 @@ module okehampton_dmc
     .DEPTH(REQUEST_FIFO_DEPTH)
   ) u_request_fifo3 (
     .ck_root(ck_root),
+    .ck_half(ck_half),
+    .scan_en(scan_en),
     .reset(rst_core),
     .half_edge_ahead(half_edge_ahead),
     .bus_a(bus_a),
     .load_a(bus_a_destination[3]),
     .bus_b(bus_b),
     .load_b(bus_b_destination[3]),
+    .granted(partition_granted[3]),
     .req_ready(req_ready[3]),
     .head(fifo_head[3]),
     .head_valid(fifo_head_valid[3]),
@@ -1151,6 +1179,7 @@ module okehampton_dmc
 
   okh_registers u_registers (
     .ck_quarter(ck_quarter),
+    .scan_en(scan_en),
     .reset(rst_quarter),
     .write_valid(write_valid),
     .write_address(write_address),

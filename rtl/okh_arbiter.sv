@@ -13,6 +13,7 @@ module okh_arbiter #(
   input logic [3:0] candidate_valid,
   input logic [1:0] candidate_partition [4],
   output logic [3:0] lane_grant,
+  output logic [3:0] partition_granted,
 
   input logic control_valid,
   input logic [1:0] control_partition,
@@ -135,6 +136,15 @@ module okh_arbiter #(
       second_slot_next[partition] = 2'(lane_grant[1] && candidate_partition[1] == 2'(partition))
         + 2'(lane_grant[3] && candidate_partition[3] == 2'(partition))
         + 2'(control_grant && !control_first && control_partition == 2'(partition));
+    end
+  end
+
+  // Flag the partitions whose request FIFO loads in the next two slots
+  // A controller grant flags every partition, because the bus steers it with its own copy of the
+  // partition.
+  always_comb begin
+    for (int partition = 0; partition < 4; partition++) begin
+      partition_granted[partition] = lanes_granted[partition] != 0 || control_grant;
     end
   end
 

@@ -7,11 +7,13 @@ module okh_egress_fifo
   parameter int DEPTH = 3
 ) (
   input logic ck_root,
+  input logic scan_en,
   input logic reset,
   input logic room_reset,
   input logic half_edge_ahead,
   input response_t bus_a,
   input response_t bus_b,
+  input logic take_ahead,
   input logic [3:0] launching,
   input logic [3:0] wanted,
   input logic moved,
@@ -50,6 +52,7 @@ module okh_egress_fifo
   logic held_next;
   logic drain_next;
   logic drain_q;
+  logic ck_entry;
 
   // Thermometer count of four bits, bit k set for at least k of them
   function automatic logic [4:0] at_least(input logic [3:0] bits);
@@ -140,7 +143,17 @@ module okh_egress_fifo
     end
   end
 
-  always_ff @(posedge ck_root) begin
+  // Clock the entries only in cycles that take a response
+  // take_ahead is registered with the bus stages from the same slot bits, so it is up exactly when
+  // a stage holds a response for this lane, and through a reset.
+  dmc_clock_gate u_entry_gate (
+    .clk(ck_root),
+    .enable(take_ahead),
+    .test_enable(scan_en),
+    .gclk(ck_entry)
+  );
+
+  always_ff @(posedge ck_entry) begin
     if (take_a) begin
       entry_q[write_a] <= '{tag: bus_a.tag, write: bus_a.write, poison: bus_a.poison, data: bus_a.data};
     end
@@ -164,6 +177,8 @@ module okh_egress_fifo
       end
       assert (!(take_a && occupied_q[write_a] && !(pop && read_q == write_a)))
         else $error("egress FIFO %0d: entry overwritten", LANE);
+      assert (!((take_a || take_b) && !take_ahead))
+        else $error("egress FIFO %0d: response taken with the entry gate closed", LANE);
       assert (!(take_b && occupied_q[write_b] && !(pop && read_q == write_b)))
         else $error("egress FIFO %0d: entry overwritten", LANE);
     end

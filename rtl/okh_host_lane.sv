@@ -7,6 +7,7 @@ module okh_host_lane
 ) (
   input logic ck_root,
   input logic ck_half,
+  input logic scan_en,
   input logic reset,
   input logic host_enable,
   input logic transfer_edge_ahead,
@@ -59,6 +60,8 @@ module okh_host_lane
   logic moved_q;
   logic load_out;
   logic take;
+  logic ck_ingress;
+  logic ck_egress;
 
   // Keep the lane's own copies of the phase and restart flags
   always_ff @(posedge ck_root) begin
@@ -94,6 +97,23 @@ module okh_host_lane
 
   assign valid_next = waiting || from_pins;
 
+  // Clock the held request only at a transfer
+  // The enable takes host_req_valid straight from the pin, because the host raises it in the
+  // ck_half cycle that ends at the transfer.
+  dmc_clock_gate u_ingress_gate (
+    .clk(ck_half),
+    .enable(from_pins || reset),
+    .test_enable(scan_en),
+    .gclk(ck_ingress)
+  );
+
+  always_ff @(posedge ck_ingress) begin
+    if (!reset && from_pins) begin
+      request_q <= decoded;
+      partition_q <= host_req_addr[1:0];
+    end
+  end
+
   // Ingress register
   always_ff @(posedge ck_half) begin
     if (reset) begin
@@ -101,10 +121,6 @@ module okh_host_lane
       destination_q <= 4'd0;
       ready_q <= 1'b0;
     end else begin
-      if (from_pins) begin
-        request_q <= decoded;
-        partition_q <= host_req_addr[1:0];
-      end
       valid_q <= valid_next;
       destination_q <= 4'd0;
       if (grant) begin
@@ -130,11 +146,25 @@ module okh_host_lane
       moved_q <= load_out && egress_head_valid;
       if (load_out) begin
         out_valid_q <= egress_head_valid;
-        out_tag_q <= egress_head.tag;
-        out_write_q <= egress_head.write;
-        out_poison_q <= egress_head.poison;
-        out_data_q <= egress_head.data;
       end
+    end
+  end
+
+  // Clock the response fields only while a response is held or waiting
+  // With neither, the fields would only take an invalid head, so they keep the last response.
+  dmc_clock_gate u_egress_gate (
+    .clk(ck_half),
+    .enable(out_valid_q || egress_head_valid || reset),
+    .test_enable(scan_en),
+    .gclk(ck_egress)
+  );
+
+  always_ff @(posedge ck_egress) begin
+    if (!reset && load_out) begin
+      out_tag_q <= egress_head.tag;
+      out_write_q <= egress_head.write;
+      out_poison_q <= egress_head.poison;
+      out_data_q <= egress_head.data;
     end
   end
 

@@ -21,7 +21,8 @@ module okh_lane_bus
   output request_t bus_b,
   output logic [3:0] bus_b_destination,
   output response_t response_bus_a,
-  output response_t response_bus_b
+  output response_t response_bus_b,
+  output logic [3:0] response_lanes
 );
 
   localparam int SLICES = 4;
@@ -48,6 +49,7 @@ module okh_lane_bus
   response_t response_a_q;
   response_t response_b_q;
   logic [3:0] control_destination;
+  logic [3:0] response_lanes_q;
 
   // Copy the slot flags per bus and per slice
   // One shared flag drove the selects of both buses across the whole strip. Each copy now
@@ -134,6 +136,18 @@ module okh_lane_bus
 
   assign response_bus_a = response_a_q;
   assign response_bus_b = response_b_q;
+
+  // Flag each lane that a stage will hold a response for, as the egress FIFOs' gate enables
+  // The flags are held up through a reset so that the gates stay open.
+  always_ff @(posedge ck_root) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      response_lanes_q[lane] <= reset
+        || (response_a_slot.valid && !response_a_slot.ctl && response_a_slot.lane == 2'(lane))
+        || (response_b_slot.valid && !response_b_slot.ctl && response_b_slot.lane == 2'(lane));
+    end
+  end
+
+  assign response_lanes = response_lanes_q;
 
   // Steer the destinations
   assign control_destination = 4'b0001 << control_partition;

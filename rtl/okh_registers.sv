@@ -2,6 +2,7 @@
 
 module okh_registers (
   input logic ck_quarter,
+  input logic scan_en,
   input logic reset,
 
   input logic write_valid,
@@ -52,6 +53,8 @@ module okh_registers (
   logic [31:0] job_data_q;
   logic [31:0] merged;
   logic [3:0] ready_summary;
+  logic ck_write;
+  logic ck_poll;
 
   // Merge the write into the old value by byte strobe
   function automatic logic [31:0] strobed(input logic [31:0] old_value);
@@ -76,8 +79,17 @@ module okh_registers (
     endcase
   end
 
+  // Clock the writable registers for a write, the cycle after it and a reset
+  // The cycle after a write clears the forwarding pulses.
+  dmc_clock_gate u_write_gate (
+    .clk(ck_quarter),
+    .enable(write_valid || cfg_valid_q || job_valid_q || reset),
+    .test_enable(scan_en),
+    .gclk(ck_write)
+  );
+
   // Register writes, each forwarded to the partitions where they hold a copy
-  always_ff @(posedge ck_quarter) begin
+  always_ff @(posedge ck_write) begin
     if (reset) begin
       control_q <= 32'h0000_0006;
       timing_q[0] <= RESET_TIMING0;
@@ -136,12 +148,26 @@ module okh_registers (
   always_ff @(posedge ck_quarter) begin
     if (reset) begin
       poll_q <= 4'd0;
+    end else begin
+      poll_q <= poll_q + 4'd1;
+    end
+  end
+
+  // Clock the polled copies only in the cycle that takes a word
+  dmc_clock_gate u_poll_gate (
+    .clk(ck_quarter),
+    .enable(poll_q[2:0] == 3'd7 || reset),
+    .test_enable(scan_en),
+    .gclk(ck_poll)
+  );
+
+  always_ff @(posedge ck_poll) begin
+    if (reset) begin
       for (int partition = 0; partition < 4; partition++) begin
         errors_q[partition] <= 32'd0;
         pstatus_q[partition] <= 32'd0;
       end
     end else begin
-      poll_q <= poll_q + 4'd1;
       if (poll_q[2:0] == 3'd7) begin
         for (int partition = 0; partition < 4; partition++) begin
           if (poll_q[3]) begin
