@@ -141,6 +141,7 @@ module okehampton_dmc
   logic [3:0] lane_destination [4];
   egress_t egress_head [4];
   logic [3:0] egress_head_valid;
+  logic [3:0] egress_head_pending;
   logic [3:0] egress_moved;
   logic [3:0] egress_room [4];
   logic [3:0] launching [4];
@@ -307,6 +308,7 @@ module okehampton_dmc
     .lane_destination(lane_destination[0]),
     .egress_head(egress_head[0]),
     .egress_head_valid(egress_head_valid[0]),
+    .egress_head_pending(egress_head_pending[0]),
     .egress_moved(egress_moved[0])
   );
 
@@ -328,6 +330,7 @@ module okehampton_dmc
     .out_valid(host_rsp0_valid),
     .head(egress_head[0]),
     .head_valid(egress_head_valid[0]),
+    .head_pending(egress_head_pending[0]),
     .room(egress_room[0])
   );
 
@@ -362,6 +365,7 @@ module okehampton_dmc
     .lane_destination(lane_destination[1]),
     .egress_head(egress_head[1]),
     .egress_head_valid(egress_head_valid[1]),
+    .egress_head_pending(egress_head_pending[1]),
     .egress_moved(egress_moved[1])
   );
 
@@ -383,6 +387,7 @@ module okehampton_dmc
     .out_valid(host_rsp1_valid),
     .head(egress_head[1]),
     .head_valid(egress_head_valid[1]),
+    .head_pending(egress_head_pending[1]),
     .room(egress_room[1])
   );
 
@@ -417,6 +422,7 @@ module okehampton_dmc
     .lane_destination(lane_destination[2]),
     .egress_head(egress_head[2]),
     .egress_head_valid(egress_head_valid[2]),
+    .egress_head_pending(egress_head_pending[2]),
     .egress_moved(egress_moved[2])
   );
 
@@ -438,6 +444,7 @@ module okehampton_dmc
     .out_valid(host_rsp2_valid),
     .head(egress_head[2]),
     .head_valid(egress_head_valid[2]),
+    .head_pending(egress_head_pending[2]),
     .room(egress_room[2])
   );
 
@@ -472,6 +479,7 @@ module okehampton_dmc
     .lane_destination(lane_destination[3]),
     .egress_head(egress_head[3]),
     .egress_head_valid(egress_head_valid[3]),
+    .egress_head_pending(egress_head_pending[3]),
     .egress_moved(egress_moved[3])
   );
 
@@ -493,6 +501,7 @@ module okehampton_dmc
     .out_valid(host_rsp3_valid),
     .head(egress_head[3]),
     .head_valid(egress_head_valid[3]),
+    .head_pending(egress_head_pending[3]),
     .room(egress_room[3])
   );
 

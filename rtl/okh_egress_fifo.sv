@@ -20,6 +20,7 @@ module okh_egress_fifo
   input logic out_valid,
   output egress_t head,
   output logic head_valid,
+  output logic head_pending,
   output logic [3:0] room
 );
 
@@ -200,6 +201,9 @@ module okh_egress_fifo
   end
 
   assign head_valid = count_q != '0 || take_a || take_b;
+
+  // Same from registers alone, for the egress register's gate
+  assign head_pending = count_q != '0 || take_ahead;
 
   // Count the head that an empty egress register takes at the next edge
   // At that edge the FIFO holds at least what is left after this cycle, and the stages then hold the

@@ -36,6 +36,7 @@ module okh_host_lane
 
   input egress_t egress_head,
   input logic egress_head_valid,
+  input logic egress_head_pending,
   output logic egress_moved
 );
 
@@ -154,7 +155,7 @@ module okh_host_lane
   // With neither, the fields would only take an invalid head, so they keep the last response.
   dmc_clock_gate u_egress_gate (
     .clk(ck_half),
-    .enable(out_valid_q || egress_head_valid || reset),
+    .enable(out_valid_q || egress_head_pending || reset),
     .test_enable(scan_en),
     .gclk(ck_egress)
   );
@@ -165,6 +166,14 @@ module okh_host_lane
       out_write_q <= egress_head.write;
       out_poison_q <= egress_head.poison;
       out_data_q <= egress_head.data;
+    end
+  end
+
+  // Check that a valid head always finds the gate open
+  always_ff @(posedge ck_half) begin
+    if (!reset) begin
+      assert (!(egress_head_valid && !egress_head_pending))
+        else $error("lane %0d: response at the egress head with the field gate closed", LANE);
     end
   end
 
