@@ -30,18 +30,18 @@ Levels and sizes
      - ``dmc_subchannel``
      - ``u_sub0`` to ``u_sub3``
      - 70,200 each
-     - 70,198 each
+     - 70,228 each
      - four ``fakeram7_64x256``, two ``fakeram7_256x32``, two ``fakeram7_64x28``
    * - Top
      - ``okehampton_dmc``
      - one
      - 70,500 of its own
-     - 75,612 of its own
+     - 76,442 of its own
      - one ``fakeram7_2048x39``, one ``fakeram7_64x28``, two ``fakeram7_64x256``
 
 The planned sizes are now those of synthesis (commit ``baacb1c``, run record Hand-off views). The
 first plan gave the partition 72,000 cells and the top 34,000, 320,000 instances in all, and it left
-out the top's storage. The block has about 351,000 synthesized cells and 36 SRAMs, and the README
+out the top's storage. The block has about 357,000 synthesized cells and 36 SRAMs, and the README
 gives the placed counts. ``QUEUE_DEPTH`` (16 to 48) moves the partition size most, and it stays at its default of 48, which the
 top does not override. The partition's first synthesis gave 69,551 cells (run record First
 synthesis), 3.4% under the first plan.
@@ -55,6 +55,8 @@ broadcast signals and a register stage on the sparing controller's 555-bit offer
 70,514. The register stages across the strip (run record Register stages across the strip) and the
 fixes of the placed top's paths (run record Placed paths of the top) bring it to 75,612 cells and
 19,623 registers at commit ``fda7fd2``, which is 7,612 cells over the locked ceiling of 68,000.
+The local clock gates for idle power and their enable flags (run record Idle power, RTL change) bring
+it to 76,442 cells and 19,635 registers at commit ``d2dbca4``, 8,442 over the ceiling.
 A further egress entry would cost about 8,000 cells over four lanes.
 
 Clocks and modes
@@ -89,7 +91,52 @@ Each level makes its own divided clocks. A two-bit phase counter on ``ck_core`` 
 two clock gates at the root of the level's tree, so ``ck_half`` and ``ck_quarter`` are gated copies of
 ``ck_core``. ``ck_half`` rises where the counter goes to 0 or 2 and ``ck_quarter`` where it goes to 0.
 Both are declared as generated clocks on the gate outputs. A third root gate in each partition gives
-``ck_work``, which stops the queue, scheduler, line buffers and data paths when the partition is idle.
+``ck_work``, which stops the queue, scheduler, line buffers, data paths, bank timers and bank state
+when the partition is idle.
+
+The top has no idle root gate, because its clock mux stands before every register and synthesis takes
+no enable behind it. Its registers that load only with an enable therefore sit behind local gates in
+the RTL, each placed beside the registers it clocks and listed below. Every gate is the
+``dmc_clock_gate`` wrapper, with its test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 30 32
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+   * - ``u_request_fifoN.u_entry_gate``
+     - ``ck_core``
+     - head and stored entry of request FIFO ``N``
+     - a ``ck_half`` flag set at the edge that grants partition ``N``, or a ``ck_core`` flag for a
+       stored entry
+   * - ``u_egressN.u_entry_gate``
+     - ``ck_core``
+     - the three entries of egress FIFO ``N``
+     - a flag registered with the response bus stages, up when a stage holds a response for lane ``N``
+   * - ``u_laneN.u_ingress_gate``
+     - ``ck_half``
+     - the lane's held request and its partition
+     - a transfer at the lane's pins
+   * - ``u_laneN.u_egress_gate``
+     - ``ck_half``
+     - the ``host_rspN_`` fields
+     - a response held, an entry in the egress FIFO or a response stage flagged for the lane
+   * - ``u_registers.u_write_gate``
+     - ``ck_quarter``
+     - writable registers and the forwarded configuration
+     - a write, or its forwarding pulse
+   * - ``u_registers.u_poll_gate``
+     - ``ck_quarter``
+     - polled status copies
+     - the poll cycle
+
+Each enable is up in every cycle that ends at a load, and in every reset of the gate's domain, so the
+reset state reaches every register. An assertion in each FIFO and lane fails when a load or a valid
+head finds its gate closed. Because the lane's egress gate keeps the last response, ``host_rspN_tag``, ``_write``, ``_poison`` and
+``_data`` can differ from earlier builds while ``host_rspN_valid`` is low, and only then.
 
 ``div_sync`` restarts the phase counters of all levels on one ``ck_core`` edge. The top retimes it through three
 ``ck_core`` stages to each partition and delays the top's counter by the same three stages. A restart
@@ -221,8 +268,8 @@ reset cannot leave a line marked moved whose burst was cut short.
 Refresh and idle
 ~~~~~~~~~~~~~~~~
 
-Refresh timers count tREFI on ``ck_quarter`` (1,024 cycles for 3.9 us) and feed the bank timers on
-``ck_core``. The refresh-due flags are registered once per bank group near the bank timers to carry
+Refresh timers count tREFI on ``ck_quarter`` (1,024 cycles for 3.9 us) and feed the bank timers.
+The refresh-due flags are registered on ``ck_core`` once per bank group near the bank timers to carry
 that fanout. Timing parameters are register fields in DRAM clocks.
 
 The ``ck_work`` gate is closed when no request, copy or repair is pending, no refresh is due, no bank
@@ -231,6 +278,15 @@ due refresh holds it until the precharge-all and REFab are issued. The enable co
 register placed beside the gate and clocked at the balanced leaf level, with the enable logic one
 cycle earlier, because a root gate's enable has the least time of any path. The enable is forced high
 while any reset is asserted, so the reset reaches the gated flops.
+
+The refresh sequencer counts tRFC on ``ck_core``, so the gate closes during tRFC unless other work
+keeps it open. The partition's idle status bit still counts tRFC as busy. The bank timers and the
+open, close and row registers of each bank run on ``ck_work``, because they change only with a
+command, with a lookup that closes a speculative row or while a timer counts, and the enable covers
+each of these. The refresh-due flags, the registered legality flags of the issue stage and the
+summaries that raise the enable stay on ``ck_core``. The read beats are zeroed at the DFI capture
+register while their phase is not valid, so that the bus between bursts does not toggle the SEC-DED
+decoders.
 
 Top
 ---
@@ -841,6 +897,11 @@ partition's root (about 300 ps). The enable then has 952.38 + 300 - 620 - 28.57 
 500 ps after clock-to-output and the gate's setup. A register on the ungated root branch would be
 about 360 ps early against the leaf registers that feed it, six times the 60 ps skew limit.
 
+The top's local gates sit beside their registers, below the root of the top's tree, and their enables
+come from registers of their own unit through a few gates or, for a lane's ingress gate, from the
+lane's host pins. Their slack on the synthesized netlist is given in the run record Idle power,
+section RTL change.
+
 Power
 -----
 
@@ -884,8 +945,9 @@ because the drops of the two levels add. At the nominal 0.7 V that is 10.5 mV fo
 
 The SRAMs draw 81 mW in the whole block. Standard-cell power is to be set from the first synthesis
 with the activity of the ``test=workload`` run. Idle standard-cell power (refresh only) must stay at or
-below 15% of full load. The root gates, a clock tree with few buffers before them and a small share of
-SLVT cells serve that. SLVT is used only where timing needs it, at most 35% of cells.
+below 15% of full load. The root gates, the top's local gates, a clock tree with few buffers before
+them and a small share of SLVT cells serve that. SLVT is used only where timing needs it, at most 35%
+of cells.
 
 Grid over the SRAMs
 ~~~~~~~~~~~~~~~~~~~
@@ -987,5 +1049,8 @@ strip and the controller's slot share are such a change, for the top's setup mis
 for design review I12, I13, I15, U1 and U2, and they changed only the top's RTL. The log stage, the
 arbiter's credit timing, the slot flag copies and the room decision are another such change, for
 the paths that the placed top still missed (design review I14), and they also change only the
-top's RTL. The freeze moves to commit ``fda7fd2``, which holds both. Coverage of the RTL's lines
-and branches by the testbench runs in CI from the freeze on.
+top's RTL. The freeze moved to commit ``fda7fd2``, which holds both. The clock gates for idle power
+are a further change, for the idle ratio that the layouts of that commit missed (run record Idle
+power), and they change both levels' RTL but no output while it is valid. The freeze moves to commit
+``d2dbca4``, which holds them. Coverage of the RTL's lines and branches by the testbench runs in CI
+from the freeze on.
