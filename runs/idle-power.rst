@@ -200,8 +200,8 @@ sign-off, so every SLVT cell would have to be justified again by a layout and ti
 Changes that need the RTL
 -------------------------
 
-The RTL is frozen, so these are given with the saving that run 2's breakdown puts on them and are
-not made.
+These are given with the saving that run 2's breakdown puts on them. All four were then made in one
+change of the RTL (RTL change, below).
 
 =====  =======================================================================  ==================
 Item   Change                                                                   Idle saving (mW)
@@ -223,6 +223,179 @@ Item   Change                                                                   
 With all four the block would draw about 27 mW in idle against about 200 mW under load, near 14%,
 so the target needs every one of them. Apart from item 4 these savings are read off the breakdown and
 were not simulated.
+
+RTL change
+----------
+
+The four items above are in the RTL of commit ``d2dbca4`` (the partition's in ``d673e9f``, the top's in
+``2bfd84e`` and ``d2dbca4``). The specification's Clocks and modes and Refresh and idle sections
+describe the gates, and the synthesized netlists of both levels give the ratios below.
+
+In the partition, the bank timers and the open, close and row registers of each bank now run on
+``ck_work``. Its enable already rises a cycle ahead of every command (the pick, early activate and
+maintenance requests are all terms of it), of every lookup that closes a speculative row (the entry
+is in the queue) and of every timer still counting (``timers_running``), so a gate of their own would
+carry nearly the same enable. The refresh-due flags, the issue stage's registered legality flags and
+the summaries, 138 of the 1,986 flops, stay on ``ck_core``. The refresh sequencer's busy term leaves
+out ``S_RFC``. Nothing on ``ck_work`` needs an edge during tRFC. The sequencer and its counters run on
+``ck_core``, and the scheduler reads ``hold`` only in per-entry terms, which change only while an entry
+is queued and the queue keeps the gate open by itself. The partition's idle status bit still counts
+tRFC as busy, so ``sts_summary`` does not change. The DFI capture register zeroes each phase's 80 bits
+while that phase's ``dfi_rddata_valid`` bit is low. The bench's device model is unchanged.
+
+At the top, 15,557 of the 19,635 registers now sit behind 20 local gates, each a ``dmc_clock_gate``
+with its test enable on ``scan_en``.
+
+=============================  ==============  =====  ============================================
+Gates                          Clock           Flops  Enable
+=============================  ==============  =====  ============================================
+``u_request_fifo0`` to ``3``,  ``ck_core``     1,106  ``granted_q`` (``ck_half``, set at the edge
+``u_entry_gate``                               each   that grants the partition, held through both
+                                                      slots) or ``entry_hold_q`` (a stored entry,
+                                                      or reset)
+``u_egress0`` to ``3``,        ``ck_core``     1,566  ``response_lanes_q`` of the lane bus,
+``u_entry_gate``                               each   registered with the bus stages (a stage
+                                                      holds a response for the lane, or reset)
+``u_lane0`` to ``3``,          ``ck_half``     555    a transfer at the lane's pins, or reset
+``u_ingress_gate``                             each
+``u_lane0`` to ``3``,          ``ck_half``     522    a response held, an egress FIFO entry or a
+``u_egress_gate``                              each   flagged bus stage, or reset
+``u_registers.u_write_gate``   ``ck_quarter``  305    a write, its forwarding pulse, or reset
+``u_registers.u_poll_gate``    ``ck_quarter``  256    the poll cycle, or reset
+=============================  ==============  =====  ============================================
+
+The flop counts are those of the synthesized netlist, counted on each gate's output net. The request
+and egress FIFOs and the lane fields each have an assertion that fails when a load or a valid head
+finds its gate closed. Each was seen to fail on a copy with its enable cut (``granted_q`` left out,
+``take_ahead`` held low, ``take_ahead`` left out of the lane's enable), and none fires in the twelve
+runs.
+
+Function
+~~~~~~~~
+
+Every output of both levels was traced at every ``ck_core`` edge in all twelve bench runs in the
+simulator, on ``7be6591`` and on ``d2dbca4``. The traces are identical, but for ``host_rspN_tag``,
+``_write``, ``_poison`` and ``_data`` while ``host_rspN_valid`` is low, which the lane now leaves at the
+last response instead of the invalid FIFO head (10 cycles of 8,885 in ``test=workload``). The
+partitions' outputs, ``sts_summary`` included, were traced unmasked. The sign-off bench check passes at
+both levels (15 of 15 items at the partition, 16 of 16 at the top), run as ``signoff run
+signoff/LEVEL.toml --only lock,design,bench`` with an output folder of its own. Its figures equal those
+of ``7be6591``, whose run left out ``lock`` because it ran on a copy outside the repository.
+
+==============================================  ===========  ===========
+Figure                                          ``7be6591``  ``d2dbca4``
+==============================================  ===========  ===========
+``bench_read_lines_per_kcycle``                 1000         1000
+``bench_act_latency_cycles``                    4            4
+``bench_random_lines_per_kcycle``               292          292
+``bench_full_load_job_half_cycles``             3454         3454
+``bench_full_load_job_no_refresh_half_cycles``  3169         3169
+``bench_idle_start_ns``                         2105         2105
+``bench_idle_end_ns``                           14962        14962
+==============================================  ===========  ===========
+
+``make check-reset-dmc_subchannel`` and ``make check-reset-okehampton_dmc`` pass on the RTL (11 of 11
+and 29 of 29 control outputs known throughout).
+
+Idle ratio
+~~~~~~~~~~
+
+Runs 7 and 8 are ``make check-idle-dmc_subchannel IDLE_FROM=synth`` and ``make
+check-idle-okehampton_dmc IDLE_FROM=synth``, each on both levels synthesized from the commit named,
+with the SS libraries and without wires or clock tree. Run 7 on ``7be6591`` repeats run 3.
+
+===  =================================  ================  ================  ======  =====
+Run  Scope                              ``7be6591``       ``d2dbca4``       Ratio   Ratio
+                                        idle / load (mW)  idle / load (mW)  before  after
+===  =================================  ================  ================  ======  =====
+7    four partition copies, top as RTL  17.34 / 83.76     5.94 / 85.62      20.7%   6.9%
+8    whole block                        36.22 / 116.71    11.75 / 117.36    31.0%   10.0%
+8    of which the top's cells           18.90 / 32.95     5.82 / 31.74      57.4%   18.3%
+8    of which the four partitions       17.32 / 83.76     5.93 / 85.62      20.7%   6.9%
+===  =================================  ================  ================  ======  =====
+
+Run 8 by group follows. The check counts the top's local gates and their registers in its groups for
+gates other than the root gates, which it names after synthesis gates.
+
+=================================  ================  ================
+Group                              ``7be6591``       ``d2dbca4``
+                                   idle / load (mW)  idle / load (mW)
+=================================  ================  ================
+Clock tree above the root gates    2.71 / 2.71       0.72 / 0.72
+Root gates                         0.93 / 8.50       0.33 / 9.83
+Clock tree behind the local gates  none              0.01 / 1.83
+Registers on ``ck_core``           24.53 / 26.32     6.25 / 7.48
+Registers on ``ck_half``           1.28 / 3.91       1.14 / 2.43
+Registers on ``ck_quarter``        0.60 / 0.60       0.45 / 0.45
+Registers on ``ck_work``           3.35 / 46.46      0.10 / 54.10
+Registers behind the local gates   none              0.01 / 11.93
+Combinational logic                0.99 / 26.64      0.82 / 26.97
+Leakage                            1.83 / 1.58       1.91 / 1.63
+Total                              36.22 / 116.71    11.75 / 117.36
+=================================  ================  ================
+
+And by unit, summed over the copies:
+
+======================================  ================  ================
+Unit                                    ``7be6591``       ``d2dbca4``
+                                        idle / load (mW)  idle / load (mW)
+======================================  ================  ================
+partitions, ``u_core.u_bank_timers``    8.29 / 9.16       0.81 / 9.11
+partitions, ``u_return``                1.66 / 20.28      0.72 / 20.20
+partitions, ``u_core.u_request_queue``  1.43 / 16.72      0.39 / 16.82
+partitions, clock network               0.83 / 8.39       0.27 / 9.77
+partitions, ``u_dfi_data``              0.69 / 6.24       0.06 / 6.58
+top, ``u_egress0`` to ``3``             6.64 / 9.53       0.31 / 6.74
+top, ``u_request_fifo0`` to ``3``       4.86 / 8.85       0.40 / 8.87
+top, clock network                      2.81 / 2.81       0.79 / 2.61
+top, ``u_sparing``                      2.09 / 2.55       2.10 / 2.51
+top, ``u_lane_bus``                     1.45 / 2.41       1.45 / 2.51
+top, ``u_lane0`` to ``3``               0.38 / 5.71       0.13 / 7.45
+top, ``u_registers``                    0.18 / 0.18       0.02 / 0.02
+======================================  ================  ================
+
+The whole block falls from 31.0% to 10.0% on the synthesized netlists. Load rises by 0.6 mW, because
+the bank timers' clock now passes the ``ck_work`` gate and the lanes' gates add enables of their own,
+while the egress FIFOs' entries take fewer edges. What is left in idle is mostly the sparing
+controller, the lane bus's response stages, which take the bus in every cycle, the partitions'
+ungated control and leakage.
+
+Gate enables
+~~~~~~~~~~~~
+
+The slack of every gate's enable was read with OpenSTA on the synthesized top of ``d2dbca4`` with
+``constraints/okehampton_dmc.func.sdc``, ideal clocks and the SS libraries.
+
+==========================  ==========  =========  =========================================
+Gates                       Setup (ps)  Hold (ps)  Latest start
+==========================  ==========  =========  =========================================
+root gates, for comparison  778.8       77.8       ``u_clocking.root_enable_q``
+request FIFO entries        765.8       83.6       ``entry_hold_q``
+egress FIFO entries         773.1       84.6       ``u_lane_bus.response_lanes_q``
+lane response fields        619.5       96.4       ``u_egress0.count_q``
+lane request                669.0       45.2       ``host_req2_valid``, input delay 1,050 ps
+register file, writes       1,479.5     98.8       ``u_axil.b_valid_q``
+register file, poll         3,330.0     159.6      ``u_clocking.u_quarter_reset``
+==========================  ==========  =========  =========================================
+
+With ideal clocks a gate and its registers are clocked together. In the layout a local gate is
+clocked ahead of its registers by the depth of its own subtree, and each egress FIFO's enable flag
+starts beside the response stages and crosses the strip to the gate beside its lane, so the placed
+slack will be lower. The partition's only gates are its three root gates, whose enables did not
+change (778.8 ps on its synthesized netlist).
+
+Not run
+~~~~~~~
+
+- No layout was built from ``d2dbca4``, so there is no ratio with wires and clock tree, no clock
+  insertion and no placed slack of the new gates. Run 2's layouts put 6.17 mW above the top's root
+  gates against 2.71 mW here, so the layout's ratio will be higher than 10.0%.
+- The flow finds the root gates' enable registers by name and hangs them on a leaf net. The top's new
+  enable flags are ordinary sinks to it, and scan stitching sees a clock net for every local gate.
+- No whole sign-off, gate-level simulation, coverage or mutant run and no equivalence check was made
+  on ``d2dbca4``.
+- The top's 76,442 synthesized cells (19,635 registers) are 830 more than at ``7be6591`` and still over
+  the 68,000 ceiling. The partition has 70,228, 30 more.
 
 Not run or not checked
 ----------------------
