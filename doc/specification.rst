@@ -133,8 +133,8 @@ the RTL, each placed beside the registers it clocks and listed below. Every gate
      - polled status copies
      - the poll cycle
 
-Each enable is up in every cycle that ends at a load, and in every reset of the gate's domain, so the
-reset state reaches every register. An assertion in each FIFO and lane fails when a load or a valid
+Each enable is up in every cycle that ends at a load, but for a lane's loads of an invalid head, which
+the lane skips, and in every reset of the gate's domain, so the reset state reaches every register. An assertion in each FIFO and lane fails when a load or a valid
 head finds its gate closed. Because the lane's egress gate keeps the last response, ``host_rspN_tag``, ``_write``, ``_poison`` and
 ``_data`` can differ from earlier builds while ``host_rspN_valid`` is low, and only then.
 
