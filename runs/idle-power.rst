@@ -241,7 +241,10 @@ out ``S_RFC``. Nothing on ``ck_work`` needs an edge during tRFC. The sequencer a
 ``ck_core``, and the scheduler reads ``hold`` only in per-entry terms, which change only while an entry
 is queued and the queue keeps the gate open by itself. The partition's idle status bit still counts
 tRFC as busy, so ``sts_summary`` does not change. The DFI capture register zeroes each phase's 80 bits
-while that phase's ``dfi_rddata_valid`` bit is low. The bench's device model is unchanged.
+while that phase's ``dfi_rddata_valid`` bit is low. The bench's device model is unchanged. In run 7's
+idle window ``ck_work`` now opens for about 9 cycles at each REFab instead of 318
+(``u_clocking.root_enable_q`` low on ``QN`` for 25.7 ns of the window, against 908.2 ns on
+``7be6591``).
 
 At the top, 15,557 of the 19,635 registers now sit behind 20 local gates, each a ``dmc_clock_gate``
 with its test enable on ``scan_en``.
@@ -296,6 +299,11 @@ Figure                                          ``7be6591``  ``d2dbca4``
 
 ``make check-reset-dmc_subchannel`` and ``make check-reset-okehampton_dmc`` pass on the RTL (11 of 11
 and 29 of 29 control outputs known throughout).
+
+Sign-off's coverage check (``--only coverage``) passes on ``d2dbca4``, with 98.1% of lines and 94.6% of
+branches at the top and 98.4% and 94.7% at the partition. One new branch stays uncovered. The polled
+copies in ``okh_registers`` keep their load condition behind ``u_poll_gate``, so the branch in which
+that condition is false is never taken in the functional mode.
 
 Idle ratio
 ~~~~~~~~~~
@@ -392,8 +400,10 @@ Not run
   gates against 2.71 mW here, so the layout's ratio will be higher than 10.0%.
 - The flow finds the root gates' enable registers by name and hangs them on a leaf net. The top's new
   enable flags are ordinary sinks to it, and scan stitching sees a clock net for every local gate.
-- No whole sign-off, gate-level simulation, coverage or mutant run and no equivalence check was made
-  on ``d2dbca4``.
+- No whole sign-off, gate-level simulation or mutant run and no equivalence check was made on
+  ``d2dbca4``. The traces compare one random stream a run, because ``+seed`` does not change the
+  lanes' streams in the simulator. The sign-off bench's own streams give the same figures before and
+  after.
 - The top's 76,442 synthesized cells (19,635 registers) are 830 more than at ``7be6591`` and still over
   the 68,000 ceiling. The partition has 70,228, 30 more.
 
