@@ -13,6 +13,7 @@ module dmc_clocking
   output logic ck_half,
   output logic ck_quarter,
   output logic ck_work,
+  output logic work_enable,
   output logic [1:0] phase,
   output logic half_edge,
   output logic restart,
@@ -102,6 +103,7 @@ module dmc_clocking
   assign phase = phase_q;
   assign half_edge = half_edge_q;
   assign restart = restart_q;
+  assign work_enable = root_enable_q;
 
   // Check divided clock spacing
   // The checks compare with 1 exactly so that an unknown state before the first div_sync

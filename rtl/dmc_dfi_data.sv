@@ -127,6 +127,17 @@ module dmc_dfi_data (
     end
   end
 
+  // Check that an invalid phase reaches the decoders as zero
+  for (genvar phase = 0; phase < 4; phase++) begin : g_capture_check
+    property invalid_phase_zero;
+      @(posedge ck_work) disable iff (rst_core)
+        !$past(dfi_rddata_valid[phase]) |-> rddata_q[80 * phase +: 80] == 80'd0;
+    endproperty
+
+    assert property (invalid_phase_zero)
+      else $error("dfi data: read beats of phase %0d not zero while invalid", phase);
+  end
+
   // Take data only while a read is outstanding
   // A burst from before a ck_core reset can still arrive after the reset ends, and it must
   // not land in a free line.

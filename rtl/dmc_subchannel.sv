@@ -72,6 +72,7 @@ module dmc_subchannel #(
   logic ck_half;
   logic ck_quarter;
   logic ck_work;
+  logic work_enable;
   logic [1:0] phase;
   logic half_edge;
   logic restart;
@@ -181,6 +182,7 @@ module dmc_subchannel #(
     .ck_half(ck_half),
     .ck_quarter(ck_quarter),
     .ck_work(ck_work),
+    .work_enable(work_enable),
     .phase(phase),
     .half_edge(half_edge),
     .restart(restart),
@@ -484,6 +486,25 @@ module dmc_subchannel #(
         else $error("subchannel: write data with no free buffer line");
     end
   end
+
+  // Check the host side of the buffers and the DFI against the work gate
+  // The enable sampled at a ck_core edge decides whether that edge passes, so a host-side access
+  // must find it high, and the DFI registers must rest at deselect through every cycle the gate held.
+  property host_access_open;
+    @(posedge ck_core) disable iff (rst_core || scan_en)
+      (wbuf_host_access != 2'b00 || wbuf_allocate || rbuf_host_access != 2'b00) |-> work_enable;
+  endproperty
+
+  property dfi_quiet_closed;
+    @(posedge ck_core) disable iff (rst_core || scan_en)
+      !$past(work_enable) |-> dfi_cs_n == 4'b1111 && dfi_wrdata_en == 4'b0000 && dfi_rddata_en == 4'b0000;
+  endproperty
+
+  assert property (host_access_open)
+    else $error("subchannel: host-side buffer access with ck_work closed");
+
+  assert property (dfi_quiet_closed)
+    else $error("subchannel: DFI command or data enable held with ck_work closed");
 
   // Tie off scan until the chains are stitched after placement
   assign scan_out = 8'd0;
