@@ -404,6 +404,7 @@ package dmc_tb_pkg;
   longint writes_done [4] = '{default: 0};
   longint poisoned_reads = 0;
   longint response_cycles [4][$];
+  longint responses_taken [4] = '{default: 0};
   bit record_responses = 0;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -599,6 +600,7 @@ package dmc_tb_pkg;
     place_t place;
     int found;
     bit dropped;
+    responses_taken[lane]++;
     if (!outstanding[lane][tag].valid) begin
       fail($sformatf("lane %0d response with tag %0d that has no request", lane, tag));
       return;

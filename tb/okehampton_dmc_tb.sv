@@ -393,6 +393,34 @@ module okehampton_dmc_tb;
     end
   endtask
 
+  // Responses on one lane since a count taken earlier
+  function automatic void check_responses(int lane, longint earlier, int expected, string what);
+    if (responses_taken[lane] - earlier == expected) begin
+      pass_check();
+    end
+    else begin
+      fail($sformatf("%s: lane %0d gave %0d responses, expected %0d", what, lane, responses_taken[lane] - earlier,
+                     expected));
+    end
+  endfunction
+
+  // Wait until a partition is clear of its last REFab and of the next one
+  task automatic wait_refresh_clear(int sub);
+    while (now_cycle - last_ref_clock[sub] / 4 < 400 || now_cycle - last_ref_clock[sub] / 4 > T_REFI_CORE - 600) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  // Present one request on a lane and wait until the lane has handed it over
+  task automatic send_one(int lane, bit write, logic [28:0] address, logic [511:0] data);
+    longint previous;
+    previous = last_accept_cycle[lane];
+    queue_request(lane, write, address, data);
+    while (last_accept_cycle[lane] == previous) begin
+      wait_cycles(1);
+    end
+  endtask
+
   // Registers
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
     u_axil.write(address, data);
@@ -1002,6 +1030,7 @@ module okehampton_dmc_tb;
     longint act;
     int ingress;
     bit refreshed;
+    longint earlier;
     start_up();
     worst = 0;
     measured = 0;
@@ -1012,6 +1041,7 @@ module okehampton_dmc_tb;
       bank = (k / 4 + 5 * (k % 4)) % 32;
       row = 16'h0400 + 16'(k);
       address = address_of(sub[1:0], bank[4:0], row, 6'(lane));
+      earlier = responses_taken[lane];
       queue_request(lane, 0, address, '0);
       wait_idle(2000, "latency read");
 
@@ -1045,6 +1075,7 @@ module okehampton_dmc_tb;
         end
       end
       wait_cycles(20 + k % 3);
+      check_responses(lane, earlier, 1, $sformatf("latency read of %h", address));
     end
     $display("%0d reads measured, %0d skipped near a refresh", measured, skipped);
     if (measured < 32) begin
@@ -1055,6 +1086,30 @@ module okehampton_dmc_tb;
     end
     $display("FIGURE act_latency_cycles %0d", worst);
     check_age_order();
+    check_idle_writes();
+  endtask
+
+  // Writes into a partition whose work clock has stopped
+  // Each lane, so each bus and slot, writes one line into partition 2 after 40 idle cycles, and
+  // reads it back after another 40. A write that loses part of its line returns stale data.
+  task automatic check_idle_writes();
+    logic [28:0] address;
+    longint earlier;
+    for (int lane = 0; lane < 4; lane++) begin
+      address = owned_address(lane, 2, 11 + lane, 16'h0520 + 16'(lane), 1);
+      wait_refresh_clear(2);
+      wait_cycles(40);
+      earlier = responses_taken[lane];
+      $display("[%0d] lane %0d writes %h into idle partition 2", now_cycle, lane, address);
+      send_one(lane, 1, address, random_line());
+      wait_idle(2000, "write into an idle partition");
+      wait_refresh_clear(2);
+      wait_cycles(40);
+      send_one(lane, 0, address, '0);
+      wait_idle(2000, "read-back from an idle partition");
+      wait_cycles(20);
+      check_responses(lane, earlier, 2, "write and read-back in an idle partition");
+    end
   endtask
 
   // Refresh only
@@ -1825,6 +1880,68 @@ module okehampton_dmc_tb;
       end
     end
     check_reset_at_refresh();
+    check_idle_reset();
+  endtask
+
+  // Warm reset of an idle partition with no refresh due
+  // The reset comes 20 cycles after partition 0's REFab, so no refresh falls due before the first
+  // read after the rebuild. The PREab must follow the post-reset wait at once, and the read must
+  // still see its ACT within 6 cycles.
+  task automatic check_idle_reset();
+    longint seen;
+    longint start;
+    longint release_cycle;
+    longint preab;
+    longint accepted;
+    longint act;
+    logic [28:0] address;
+    wait_idle(5000, "traffic before the idle reset");
+    seen = ref_count[0];
+    start = now_cycle;
+    while (ref_count[0] == seen && now_cycle - start < T_REFI_CORE + REFRESH_LATE_CYCLES) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    core_reset(40);
+    release_cycle = now_cycle;
+    wait_cycles(RESET_QUIET_CYCLES + 40);
+    preab = -1;
+    foreach (dram_log[0][i]) begin
+      if (preab < 0 && dram_log[0][i].clock / 4 >= release_cycle) begin
+        preab = (dram_log[0][i].kind == CMD_PREAB) ? dram_log[0][i].clock / 4 : 0;
+      end
+    end
+    if (preab <= 0 || preab - release_cycle > RESET_QUIET_CYCLES + 12) begin
+      fail($sformatf("no PREab within %0d cycles of the release of an idle warm reset (first command at %0d, release %0d)",
+                     RESET_QUIET_CYCLES + 12, preab, release_cycle));
+    end
+    else begin
+      $display("[%0d] PREab %0d cycles after the release of an idle warm reset", now_cycle, preab - release_cycle);
+      pass_check();
+    end
+    wait_ready(READY_LIMIT, "idle warm reset");
+    wait_cycles(40);
+    address = owned_address(0, 0, 13, 16'h0630, 3);
+    send_one(0, 0, address, '0);
+    accepted = last_accept_cycle[0];
+    wait_idle(2000, "first read after an idle warm reset");
+    act = -1;
+    foreach (dram_log[0][i]) begin
+      if (act < 0 && dram_log[0][i].clock / 4 >= accepted && row_is(dram_log[0][i], CMD_ACT, 13, 16'h0630)) begin
+        act = dram_log[0][i].clock / 4;
+      end
+      if (dram_log[0][i].clock / 4 >= accepted && dram_log[0][i].kind == CMD_REF) begin
+        fail("REFab before the first read after an idle warm reset");
+      end
+    end
+    if (act < 0 || act - accepted - 2 > 6) begin
+      fail($sformatf("first read after an idle warm reset: ACT %0d cycles after the req_ pins", act - accepted - 2));
+    end
+    else begin
+      $display("[%0d] first read after an idle warm reset: ACT %0d cycles after the req_ pins", now_cycle,
+               act - accepted - 2);
+      pass_check();
+    end
   endtask
 
   // ck_half reset in traffic
@@ -1855,6 +1972,37 @@ module okehampton_dmc_tb;
     wait_idle(5000, "ck_half reset drain");
     read_touched();
     wait_idle(20000, "read-back");
+    check_held_heads_half_reset();
+  endtask
+
+  // Lone slot-1 reads held at partition 1 through rst_half
+  // A read may be lost only in a ck_half register, and never comes back twice.
+  task automatic check_held_heads_half_reset();
+    logic [28:0] address;
+    longint earlier;
+    int lost;
+    lost = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      address = owned_address(1, 1, 10, 16'h0620 + 16'(offset), 2);
+      wait_cycles(40);
+      earlier = responses_taken[1];
+      send_one(1, 0, address, '0);
+      wait_cycles(offset);
+      half_reset(40);
+      wait_cycles(600);
+      if (responses_taken[1] - earlier > 1) begin
+        fail($sformatf("read held through rst_half, offset %0d: %0d responses", offset, responses_taken[1] - earlier));
+      end
+      else begin
+        pass_check();
+      end
+      if (responses_taken[1] == earlier) begin
+        lost++;
+      end
+      void'(settle_lost());
+      wait_idle(2000, "read held through rst_half");
+    end
+    $display("[%0d] %0d of 4 reads held through rst_half were lost", now_cycle, lost);
   endtask
 
   // DRAM clocks from a row's last ACT to its first RD after it
@@ -2113,6 +2261,28 @@ module okehampton_dmc_tb;
     read_touched();
     wait_idle(20000, "read-back");
     $display("restart lengths in cycles from div_sync: %p", restart_lengths);
+    check_held_heads_restart();
+  endtask
+
+  // Lone slot-1 reads held at partition 1 through a restart
+  // The restart starts 0 to 5 cycles after the lane hands the read over, so in some of them the
+  // request waits at the req_ pins for the whole restart. Each tag must come back exactly once.
+  task automatic check_held_heads_restart();
+    logic [28:0] address;
+    longint earlier;
+    for (int offset = 0; offset < 6; offset++) begin
+      address = owned_address(1, 1, 9, 16'h0610 + 16'(offset), 2);
+      wait_cycles(40);
+      earlier = responses_taken[1];
+      send_one(1, 0, address, '0);
+      wait_cycles(offset);
+      $display("[%0d] div_sync pulse %0d cycles after a lone slot-1 read", now_cycle, offset);
+      pulse_div_sync();
+      wait_restart(200);
+      wait_idle(2000, "read held through a restart");
+      wait_cycles(40);
+      check_responses(1, earlier, 1, $sformatf("read held through a restart, offset %0d", offset));
+    end
   endtask
 
   // SEC-DED against the check masks of the code
