@@ -134,8 +134,10 @@ the RTL, each placed beside the registers it clocks and listed below. Every gate
      - the poll cycle
 
 Each enable is up in every cycle that ends at a load, but for a lane's loads of an invalid head, which
-the lane skips, and in every reset of the gate's domain, so the reset state reaches every register. An assertion in each FIFO and lane fails when a load or a valid
-head finds its gate closed. Because the lane's egress gate keeps the last response, ``host_rspN_tag``, ``_write``, ``_poison`` and
+the lane skips, and in every reset of the gate's domain, so the reset state reaches every register. An assertion in each FIFO and lane fails when a load, or in a lane a valid
+head, finds its gate closed. The request FIFO's valid bits, pointers and counts stay on ``ck_root``,
+so a head that waits at the ``req_`` pins through a restart or ``rst_half`` needs no enable and is
+taken exactly once. Because the lane's egress gate keeps the last response, ``host_rspN_tag``, ``_write``, ``_poison`` and
 ``_data`` can differ from earlier builds while ``host_rspN_valid`` is low, and only then.
 
 ``div_sync`` restarts the phase counters of all levels on one ``ck_core`` edge. The top retimes it through three
@@ -274,7 +276,12 @@ that fanout. Timing parameters are register fields in DRAM clocks.
 
 The ``ck_work`` gate is closed when no request, copy or repair is pending, no refresh is due, no bank
 timer runs and no buffer line or burst is in use. Each term raises the enable one cycle ahead, and a
-due refresh holds it until the precharge-all and REFab are issued. The enable comes straight from a
+due refresh holds it until the precharge-all and REFab are issued. The command stages from selection
+to the DFI register count as work, so the edge that returns the DFI to deselect after a REFab is
+always passed. The refresh sequencer's start-up states also count, so the gate stays open from a
+reset through the post-reset wait, the PREab and its tRP. A captured request raises the enable in the
+cycle after its ck_half edge. The gearbox loads on ungated ``ck_core`` in that cycle, and its own valid
+flags keep the gate open for the two host-side writes of the write-data buffer that follow. The enable comes straight from a
 register placed beside the gate and clocked at the balanced leaf level, with the enable logic one
 cycle earlier, because a root gate's enable has the least time of any path. The enable is forced high
 while any reset is asserted, so the reset reaches the gated flops.
@@ -663,7 +670,7 @@ two against the west and east edges, 93.6 um high and 33.25 um wide, mirrored so
 the data path in the middle. The host port, gearbox, tables and queue sit in the north third, and the
 scheduler, DFI paths and SEC-DED in the south third next to the DFI pins. The host-side registers sit
 at the north pins and the DFI registers at the south pins, with no logic between a register and its
-pin.
+pin but the AND gate that zeroes each read data bit ahead of its capture register.
 
 The clock pin ``ck_core`` sits at the middle of the south edge, where the top's trunk runs (see
 Clock tree and timing budgets). The north edge carries 1,268 pins and the south edge 712. On 160 um that is 7.9 and 4.5 pins per um.
@@ -813,7 +820,8 @@ the top's own tree.
 
 Three ratio crossings are timed at ``ck_core``: the partition's gearbox, the path between the top's
 request FIFOs or response buses and the partition's ``ck_half`` host ports, and the ``ck_quarter``
-refresh flags into the bank timers. All three are register to register with no logic between.
+refresh flags into the bank timers. All three are register to register with no logic between. The
+top's local gates add two crossings with logic, which are budgeted with those gates below.
 
 The host-port crossing is the tightest. The budget below counts the clock paths after the clock mux
 as unshared, about 550 ps on each side.
@@ -871,7 +879,10 @@ Three paths still start at a partition pin and pass logic in the top before a re
 
 The DFI budget outside the block is 380 ps, counted from the mean clock arrival at the registers. A
 DFI output therefore has 952.38 - 28.57 - 380 = 543.81 ps inside the block. Because the budget is
-counted from the mean arrival, the clock derate cancels except on the register's offset.
+counted from the mean arrival, the clock derate cancels except on the register's offset. Read data
+has 400 ps from the DFI pin to its capture register in the partition, and the rest of the period
+covers the top's port buffer and south band. That path passes one AND gate, which zeroes the beats of
+a phase that is not valid.
 
 .. list-table::
    :header-rows: 1
@@ -895,12 +906,46 @@ counted from the mean arrival, the clock derate cancels except on the register's
 A root gate's enable register is clocked at the leaf level (about 620 ps) and the gate at the
 partition's root (about 300 ps). The enable then has 952.38 + 300 - 620 - 28.57 = 603.81 ps, and about
 500 ps after clock-to-output and the gate's setup. A register on the ungated root branch would be
-about 360 ps early against the leaf registers that feed it, six times the 60 ps skew limit.
+about 320 ps early against the leaf registers that feed it (620 - 300 ps), 5.3 times the 60 ps skew
+limit.
 
 The top's local gates sit beside their registers, below the root of the top's tree, and their enables
 come from registers of their own unit through a few gates or, for a lane's ingress gate, from the
 lane's host pins. Their slack on the synthesized netlist is given in the run record Idle power,
-section RTL change.
+section RTL change. That netlist has ideal clocks and no wires, so the budget below takes the gate's
+own arrival instead. A local gate is clocked ahead of its registers by the depth of its own subtree.
+The egress FIFO's gate clocks three entries of about 522 flops each, which at a fanout near 20 takes
+two buffer levels after the gate. At the 38 to 49 ps per step measured for the trunk, and with the
+gate itself, that is about 100 ps. The enable's launching register sits at the leaf level of the
+same tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Local gate enable at ``ck_core``
+     - ps
+   * - Period
+     - 952.38
+   * - Gate clocked ahead of the leaf registers by its own subtree
+     - -100.00
+   * - Setup uncertainty
+     - -28.57
+   * - 5% derate on 100 ps of unshared clock
+     - -5.00
+   * - Left for clock to output, enable logic, wire and the gate's setup
+     - 818.81
+
+The same budget holds for a lane's ``ck_half`` gates, whose enables are launched on ``ck_core`` one
+cycle before a ck_half edge. Two enables cross between clocks of the ratio and pass logic on the way.
+The request FIFO's gate on ``ck_core`` takes a ``ck_half`` grant flag, and a lane's egress gate on
+``ck_half`` takes the response stages' lane flags and the egress FIFO's count, which are launched on
+``ck_core``. Both are timed at ``ck_core`` like the three crossings above and belong in the
+crossing-skew report. An egress FIFO's flag is registered with the response stages, which stand beside
+partitions 0 and 1 for bus A, so its leg to a far lane's gate is as long as the 480 um route of the stage table. That
+leg must end at a flop beside the gate, or its wire must fit in the 818.81 ps above. The slack of
+every ``u_*_gate`` enable is read on the placed top after clock tree synthesis, at SS with 5% OCV and
+at FF, and only that run can settle this budget.
 
 Power
 -----
