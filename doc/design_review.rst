@@ -8,7 +8,9 @@ found while the RTL, the models and the testbench were built, and each changes a
 Row I13 came from the sign-off of the routed top, row I14 from the placed top after its fix, row I15
 from a probe of the command stages that I13 added, and row I16 from the routed top's clock
 insertion. Rows U1 to U6 came from a review of the changed plan for the stages and the share. The
-clock budget of I16 has not had such a review.
+clock budget of I16 has not had such a review. Rows V1 to V7 came from an independent review of the
+idle clock gates, made from the requirements and the specification alone. Each case was worked in the
+bench on the RTL, and where the case passes the row gives the reason.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -123,8 +125,8 @@ No requirement was eased by any fix.
      - At most 420 ps from register clock to DFI pin, with the DFI registers at the south pins.
      - sign-off timing at SS, flat timing
    * - R15
-     - A root-gate enable register on the ungated root branch is about 360 ps early against the leaf
-       registers that feed it, six times the 60 ps skew limit.
+     - A root-gate enable register on the ungated root branch is about 320 ps early against the leaf
+       registers that feed it (620 - 300 ps), 5.3 times the 60 ps skew limit.
      - high
      - The enable register is clocked at the leaf level and placed beside the gate, with no logic
        between.
@@ -397,3 +399,71 @@ No requirement was eased by any fix.
        band on 0.16 um wires. The budget is now 310 ps for the trunk and 300 ps for the
        partition's tree, with 40 ps for routing and balance.
      - crossing-skew report on the routed layouts (run record Clock insertion)
+   * - V1
+     - A write reaches a partition whose ``ck_work`` gate has been closed. If the gearbox and the
+       write-data buffer's first host write fell on the edge after the capture, that write would
+       miss the gate and half the line would be stale with valid check bits.
+     - high
+     - None in the design. The gearbox loads on ungated ``ck_core`` one cycle after the capture
+       edge, and the buffer's two host writes fall on the next two edges, which the captured
+       request and the gearbox's valid flags open. The specification now gives that timing.
+     - test=latency writes on all four lanes, so on both slots of both buses, into an idle
+       partition and reads each line back. Assertion that every host-side line buffer access finds
+       the gate enabled.
+   * - V2
+     - A lone slot-1 request becomes the request FIFO head after the grant flag has dropped. If the
+       head's valid bit were behind the entry gate, the partition would take the head again and
+       return two responses with one tag. A head held through a restart or ``rst_half`` waits the
+       same way.
+     - medium
+     - None in the design. The valid bits, pointers and counts stay on ungated ``ck_root``, and the
+       FIFO's assertion covers loads only. The specification now says so.
+     - Each lone read of test=latency answered exactly once. Lone slot-1 reads held through a
+       restart (test=div_sync) and through ``rst_half`` (test=reset_half), each answered at most
+       once and, through a restart, exactly once.
+   * - V3
+     - After a warm reset of an idle partition with no refresh due, nothing would hold the gate
+       open for the PREab that ends the post-reset wait. The PREab and its tRP would then wait for
+       the first read after ``REBUILD_DONE``, and that read would miss the 6-cycle ACT latency.
+     - medium
+     - None in the design. The refresh sequencer's start-up states count as work, so the gate stays
+       open from the reset through the wait, the PREab and its tRP. The specification now says so.
+     - test=reset_core, a warm reset 20 cycles after a REFab, checks the PREab within 12 cycles of
+       the wait's end and the ACT latency of the first read after ``REBUILD_DONE``.
+   * - V4
+     - If the refresh term fell when command select took the REFab, the DFI command register would
+       miss the edge that returns ``dfi_cs_n`` high, and the REFab would stay on the DFI through
+       tRFC.
+     - low
+     - None in the design. The command stages from selection to the DFI register count as work, so
+       the deselect edge is always passed. The specification now says so.
+     - Assertion that ``dfi_cs_n`` is all high and both data enables are low while ``ck_work`` is
+       closed, in all twelve runs. The device model's tRFC rule in test=idle.
+   * - V5
+     - The top's local gate enables had no timing budget, and their slack came from a synthesized
+       netlist with ideal clocks and no wires. A gate is clocked about 100 ps ahead of its
+       registers, an egress flag crosses the strip, and two new ratio crossings pass logic.
+     - medium
+     - A budget for each local gate enable from the gate's own arrival, and the two crossings with
+       logic, in the specification's Clock tree and timing budgets section.
+     - Open. Setup and hold of every ``u_*_gate`` enable on the placed top after clock tree
+       synthesis, at SS with 5% OCV and at FF, and the crossing-skew report with the new
+       crossings.
+   * - V6
+     - The idle target is claimed for the gated design without a derivation. About 4,300 of the
+       top's registers, the 1,849 stage registers among them, and each partition's ``ck_half``
+       capture and response registers still clock in idle.
+     - low
+     - None yet. The ratio is measured on the layouts built from the gated RTL, and the response
+       stages and host-port registers are gated only if it misses 15%.
+     - Open. The idle-ratio check on those layouts.
+   * - V7
+     - The partition grew by only 30 cells, too few for the AND gates that zero the read beats, and
+       the floorplan text allowed no logic between a DFI register and its pin.
+     - low
+     - None in the RTL. The synthesized partition of ``d2dbca4`` has an AND2 at the D input of
+       each of its 312 capture registers (bit 39 of each 40-bit beat is swept). The 30 cells are
+       therefore a net growth, which was not broken down. The floorplan text and the DFI input
+       budget now name the AND stage.
+     - Assertion that a phase captured while invalid is zero, with random data on the bus between
+       bursts in every run.
