@@ -407,6 +407,61 @@ Not run
 - The top's 76,442 synthesized cells (19,635 registers) are 830 more than at ``7be6591`` and still over
   the 68,000 ceiling. The partition has 70,228, 30 more.
 
+Hazards of the gated RTL
+------------------------
+
+Seven cases that the gated design could fail were worked in the bench and in the RTL's assertions
+(design review rows V1 to V7). None of them fails on the RTL, so the RTL is unchanged but for the
+three assertions, and the specification now states the timing that each case depends on. Each new
+check was run once on a scratch copy of the RTL with the fault put in, and failed.
+
+====  ==================================================  ==================================================
+Row   Check                                               Fault put in and how the check failed
+====  ==================================================  ==================================================
+V1    ``test=latency``, one write on each lane into       Write requests left out of the ``ck_work`` enable,
+      partition 2 after 40 idle cycles, read back and     so a write opens the gate a cycle late. The
+      compared. Assertion that every host-side buffer     assertion fired, the first write was never
+      access finds the gate enabled                       answered, and its read-back returned stale data
+                                                          at cycle 10,919.
+V2    Each lone ``test=latency`` read answered exactly    The head's valid bit moved behind the entry gate.
+      once. Lone slot-1 reads held through six            The lane 1 read of ``test=latency`` came back 4
+      restarts (``test=div_sync``) and four ``rst_half``  times at cycle 2,602, and the read held through
+      (``test=reset_half``)                               the first restart 7 times.
+V3    ``test=reset_core``, warm reset 20 cycles after a   The start-up states left out of the refresh
+      REFab, PREab at most 12 cycles after the            sequencer's work term. No PREab followed the
+      310-cycle wait, ACT latency of the first read       wait, and the first command was the read's ACT.
+      after ``REBUILD_DONE``
+V4    Assertion that the DFI is at deselect with both     The refresh work term dropped in the cycle that
+      data enables low while ``ck_work`` is closed        command select takes the REFab. The assertion
+                                                          fired in ``test=idle``, and the device model saw a
+                                                          second REFab 4 clocks after the first.
+V7    Assertion that a phase captured while invalid       The AND stage removed. The assertion fired on all
+      is zero                                             four phases in ``test=latency``.
+====  ==================================================  ==================================================
+
+The restart and ``rst_half`` cases of V2 and the case of V3 were also run with the bench's test cut
+down to the new check alone, because the full runs stop at 40 errors before reaching it. In the
+``rst_half`` case the bench's tag check failed on every repeat of the held read, and the run stopped
+before the count check, so that count was not itself seen to fail. With the RTL as it is, the PREab
+came 316 cycles after release, the first read's ACT 3 cycles after the ``req_`` pins, and none of the
+four reads held through ``rst_half`` was lost.
+
+The sign-off bench check passes at both levels, 15 of 15 items at the partition and 16 of 16 at the
+top (``signoff run signoff/LEVEL.toml --only lock,design,bench -j 4``, runs ``rev-bench-part`` and
+``rev-bench-top``). Its figures equal those of ``d2dbca4`` in the table under Function. The new cases
+add about 9,200 ``ck_core`` cycles over the twelve runs, most of it in ``test=reset_core`` (about
+4,300) and ``test=reset_half`` (about 2,800). The twelve runs took 42.8 s of Verilator CPU time in
+the partition's run and 37.7 s in the top's, on a machine loaded by other jobs, so the 40 s of the
+specification is at its edge and needs a run on a quiet machine. ``make check-reset-dmc_subchannel``
+and ``make check-reset-okehampton_dmc`` pass on the RTL (11 of 11 and 29 of 29 control outputs known
+throughout).
+
+Rows V5 and V6 are left to the layouts built from the gated RTL. The specification now budgets each
+local gate enable from the gate's own arrival and names the two crossings that pass logic, and the
+placed slack and the idle ratio on those layouts settle both. The cell count of V7 was read from the
+synthesized partition of ``d2dbca4``, which has an AND2 at each of its 312 capture registers. No
+synthesis, equivalence check, coverage or mutant run was made after the assertions were added.
+
 Not run or not checked
 ----------------------
 
