@@ -30,18 +30,18 @@ Levels and sizes
      - ``dmc_subchannel``
      - ``u_sub0`` to ``u_sub3``
      - 70,200 each
-     - 70,198 each
+     - 70,228 each
      - four ``fakeram7_64x256``, two ``fakeram7_256x32``, two ``fakeram7_64x28``
    * - Top
      - ``okehampton_dmc``
      - one
      - 70,500 of its own
-     - 75,612 of its own
+     - 76,442 of its own
      - one ``fakeram7_2048x39``, one ``fakeram7_64x28``, two ``fakeram7_64x256``
 
 The planned sizes are now those of synthesis (commit ``baacb1c``, run record Hand-off views). The
 first plan gave the partition 72,000 cells and the top 34,000, 320,000 instances in all, and it left
-out the top's storage. The block has about 351,000 synthesized cells and 36 SRAMs, and the README
+out the top's storage. The block has about 357,000 synthesized cells and 36 SRAMs, and the README
 gives the placed counts. ``QUEUE_DEPTH`` (16 to 48) moves the partition size most, and it stays at its default of 48, which the
 top does not override. The partition's first synthesis gave 69,551 cells (run record First
 synthesis), 3.4% under the first plan.
@@ -55,6 +55,8 @@ broadcast signals and a register stage on the sparing controller's 555-bit offer
 70,514. The register stages across the strip (run record Register stages across the strip) and the
 fixes of the placed top's paths (run record Placed paths of the top) bring it to 75,612 cells and
 19,623 registers at commit ``fda7fd2``, which is 7,612 cells over the locked ceiling of 68,000.
+The local clock gates for idle power and their enable flags (run record Idle power, RTL change) bring
+it to 76,442 cells and 19,635 registers at commit ``d2dbca4``, 8,442 over the ceiling.
 A further egress entry would cost about 8,000 cells over four lanes.
 
 Clocks and modes
@@ -89,7 +91,54 @@ Each level makes its own divided clocks. A two-bit phase counter on ``ck_core`` 
 two clock gates at the root of the level's tree, so ``ck_half`` and ``ck_quarter`` are gated copies of
 ``ck_core``. ``ck_half`` rises where the counter goes to 0 or 2 and ``ck_quarter`` where it goes to 0.
 Both are declared as generated clocks on the gate outputs. A third root gate in each partition gives
-``ck_work``, which stops the queue, scheduler, line buffers and data paths when the partition is idle.
+``ck_work``, which stops the queue, scheduler, line buffers, data paths, bank timers and bank state
+when the partition is idle.
+
+The top has no idle root gate, because its clock mux stands before every register and synthesis takes
+no enable behind it. Its registers that load only with an enable therefore sit behind local gates in
+the RTL, each placed beside the registers it clocks and listed below. Every gate is the
+``dmc_clock_gate`` wrapper, with its test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 30 32
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+   * - ``u_request_fifoN.u_entry_gate``
+     - ``ck_core``
+     - head and stored entry of request FIFO ``N``
+     - a ``ck_half`` flag set at the edge that grants partition ``N``, or a ``ck_core`` flag for a
+       stored entry
+   * - ``u_egressN.u_entry_gate``
+     - ``ck_core``
+     - the three entries of egress FIFO ``N``
+     - a flag registered with the response bus stages, up when a stage holds a response for lane ``N``
+   * - ``u_laneN.u_ingress_gate``
+     - ``ck_half``
+     - the lane's held request and its partition
+     - a transfer at the lane's pins
+   * - ``u_laneN.u_egress_gate``
+     - ``ck_half``
+     - the ``host_rspN_`` fields
+     - a response held, an entry in the egress FIFO or a response stage flagged for the lane
+   * - ``u_registers.u_write_gate``
+     - ``ck_quarter``
+     - writable registers and the forwarded configuration
+     - a write, or its forwarding pulse
+   * - ``u_registers.u_poll_gate``
+     - ``ck_quarter``
+     - polled status copies
+     - the poll cycle
+
+Each enable is up in every cycle that ends at a load, but for a lane's loads of an invalid head, which
+the lane skips, and in every reset of the gate's domain, so the reset state reaches every register. An assertion in each FIFO and lane fails when a load, or in a lane a valid
+head, finds its gate closed. The request FIFO's valid bits, pointers and counts stay on ``ck_root``,
+so a head that waits at the ``req_`` pins through a restart or ``rst_half`` needs no enable and is
+taken exactly once. Because the lane's egress gate keeps the last response, ``host_rspN_tag``, ``_write``, ``_poison`` and
+``_data`` can differ from earlier builds while ``host_rspN_valid`` is low, and only then.
 
 ``div_sync`` restarts the phase counters of all levels on one ``ck_core`` edge. The top retimes it through three
 ``ck_core`` stages to each partition and delays the top's counter by the same three stages. A restart
@@ -221,16 +270,30 @@ reset cannot leave a line marked moved whose burst was cut short.
 Refresh and idle
 ~~~~~~~~~~~~~~~~
 
-Refresh timers count tREFI on ``ck_quarter`` (1,024 cycles for 3.9 us) and feed the bank timers on
-``ck_core``. The refresh-due flags are registered once per bank group near the bank timers to carry
+Refresh timers count tREFI on ``ck_quarter`` (1,024 cycles for 3.9 us) and feed the bank timers.
+The refresh-due flags are registered on ``ck_core`` once per bank group near the bank timers to carry
 that fanout. Timing parameters are register fields in DRAM clocks.
 
 The ``ck_work`` gate is closed when no request, copy or repair is pending, no refresh is due, no bank
 timer runs and no buffer line or burst is in use. Each term raises the enable one cycle ahead, and a
-due refresh holds it until the precharge-all and REFab are issued. The enable comes straight from a
+due refresh holds it until the precharge-all and REFab are issued. The command stages from selection
+to the DFI register count as work, so the edge that returns the DFI to deselect after a REFab is
+always passed. The refresh sequencer's start-up states also count, so the gate stays open from a
+reset through the post-reset wait, the PREab and its tRP. A captured request raises the enable in the
+cycle after its ck_half edge. The gearbox loads on ungated ``ck_core`` in that cycle, and its own valid
+flags keep the gate open for the two host-side writes of the write-data buffer that follow. The enable comes straight from a
 register placed beside the gate and clocked at the balanced leaf level, with the enable logic one
 cycle earlier, because a root gate's enable has the least time of any path. The enable is forced high
 while any reset is asserted, so the reset reaches the gated flops.
+
+The refresh sequencer counts tRFC on ``ck_core``, so the gate closes during tRFC unless other work
+keeps it open. The partition's idle status bit still counts tRFC as busy. The bank timers and the
+open, close and row registers of each bank run on ``ck_work``, because they change only with a
+command, with a lookup that closes a speculative row or while a timer counts, and the enable covers
+each of these. The refresh-due flags, the registered legality flags of the issue stage and the
+summaries that raise the enable stay on ``ck_core``. The read beats are zeroed at the DFI capture
+register while their phase is not valid, so that the bus between bursts does not toggle the SEC-DED
+decoders.
 
 Top
 ---
@@ -607,7 +670,7 @@ two against the west and east edges, 93.6 um high and 33.25 um wide, mirrored so
 the data path in the middle. The host port, gearbox, tables and queue sit in the north third, and the
 scheduler, DFI paths and SEC-DED in the south third next to the DFI pins. The host-side registers sit
 at the north pins and the DFI registers at the south pins, with no logic between a register and its
-pin.
+pin but the AND gate that zeroes each read data bit ahead of its capture register.
 
 The clock pin ``ck_core`` sits at the middle of the south edge, where the top's trunk runs (see
 Clock tree and timing budgets). The north edge carries 1,268 pins and the south edge 712. On 160 um that is 7.9 and 4.5 pins per um.
@@ -757,7 +820,8 @@ the top's own tree.
 
 Three ratio crossings are timed at ``ck_core``: the partition's gearbox, the path between the top's
 request FIFOs or response buses and the partition's ``ck_half`` host ports, and the ``ck_quarter``
-refresh flags into the bank timers. All three are register to register with no logic between.
+refresh flags into the bank timers. All three are register to register with no logic between. The
+top's local gates add two crossings with logic, which are budgeted with those gates below.
 
 The host-port crossing is the tightest. The budget below counts the clock paths after the clock mux
 as unshared, about 550 ps on each side.
@@ -815,7 +879,10 @@ Three paths still start at a partition pin and pass logic in the top before a re
 
 The DFI budget outside the block is 380 ps, counted from the mean clock arrival at the registers. A
 DFI output therefore has 952.38 - 28.57 - 380 = 543.81 ps inside the block. Because the budget is
-counted from the mean arrival, the clock derate cancels except on the register's offset.
+counted from the mean arrival, the clock derate cancels except on the register's offset. Read data
+has 400 ps from the DFI pin to its capture register in the partition, and the rest of the period
+covers the top's port buffer and south band. That path passes one AND gate, which zeroes the beats of
+a phase that is not valid.
 
 .. list-table::
    :header-rows: 1
@@ -839,7 +906,46 @@ counted from the mean arrival, the clock derate cancels except on the register's
 A root gate's enable register is clocked at the leaf level (about 620 ps) and the gate at the
 partition's root (about 300 ps). The enable then has 952.38 + 300 - 620 - 28.57 = 603.81 ps, and about
 500 ps after clock-to-output and the gate's setup. A register on the ungated root branch would be
-about 360 ps early against the leaf registers that feed it, six times the 60 ps skew limit.
+about 320 ps early against the leaf registers that feed it (620 - 300 ps), 5.3 times the 60 ps skew
+limit.
+
+The top's local gates sit beside their registers, below the root of the top's tree, and their enables
+come from registers of their own unit through a few gates or, for a lane's ingress gate, from the
+lane's host pins. Their slack on the synthesized netlist is given in the run record Idle power,
+section RTL change. That netlist has ideal clocks and no wires, so the budget below takes the gate's
+own arrival instead. A local gate is clocked ahead of its registers by the depth of its own subtree.
+The egress FIFO's gate clocks three entries of about 522 flops each, which at a fanout near 20 takes
+two buffer levels after the gate. At the 38 to 49 ps per step measured for the trunk, and with the
+gate itself, that is about 100 ps. The enable's launching register sits at the leaf level of the
+same tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Local gate enable at ``ck_core``
+     - ps
+   * - Period
+     - 952.38
+   * - Gate clocked ahead of the leaf registers by its own subtree
+     - -100.00
+   * - Setup uncertainty
+     - -28.57
+   * - 5% derate on 100 ps of unshared clock
+     - -5.00
+   * - Left for clock to output, enable logic, wire and the gate's setup
+     - 818.81
+
+The same budget holds for a lane's ``ck_half`` gates, whose enables are launched on ``ck_core`` one
+cycle before a ck_half edge. Two enables cross between clocks of the ratio and pass logic on the way.
+The request FIFO's gate on ``ck_core`` takes a ``ck_half`` grant flag, and a lane's egress gate on
+``ck_half`` takes the response stages' lane flags and the egress FIFO's count, which are launched on
+``ck_core``. Both are timed at ``ck_core`` like the three crossings above and belong in the
+crossing-skew report. An egress FIFO's flag is registered with the response stages, which stand beside
+partitions 0 and 1 for bus A, so its leg to a far lane's gate is as long as the 480 um route of the stage table. That
+leg must end at a flop beside the gate, or its wire must fit in the 818.81 ps above. The slack of
+every ``u_*_gate`` enable is read on the placed top after clock tree synthesis, at SS with 5% OCV and
+at FF, and only that run can settle this budget.
 
 Power
 -----
@@ -884,8 +990,9 @@ because the drops of the two levels add. At the nominal 0.7 V that is 10.5 mV fo
 
 The SRAMs draw 81 mW in the whole block. Standard-cell power is to be set from the first synthesis
 with the activity of the ``test=workload`` run. Idle standard-cell power (refresh only) must stay at or
-below 15% of full load. The root gates, a clock tree with few buffers before them and a small share of
-SLVT cells serve that. SLVT is used only where timing needs it, at most 35% of cells.
+below 15% of full load. The root gates, the top's local gates, a clock tree with few buffers before
+them and a small share of SLVT cells serve that. SLVT is used only where timing needs it, at most 35%
+of cells.
 
 Grid over the SRAMs
 ~~~~~~~~~~~~~~~~~~~
@@ -987,5 +1094,8 @@ strip and the controller's slot share are such a change, for the top's setup mis
 for design review I12, I13, I15, U1 and U2, and they changed only the top's RTL. The log stage, the
 arbiter's credit timing, the slot flag copies and the room decision are another such change, for
 the paths that the placed top still missed (design review I14), and they also change only the
-top's RTL. The freeze moves to commit ``fda7fd2``, which holds both. Coverage of the RTL's lines
-and branches by the testbench runs in CI from the freeze on.
+top's RTL. The freeze moved to commit ``fda7fd2``, which holds both. The clock gates for idle power
+are a further change, for the idle ratio that the layouts of that commit missed (run record Idle
+power), and they change both levels' RTL but no output while it is valid. The freeze moves to commit
+``d2dbca4``, which holds them. Coverage of the RTL's lines and branches by the testbench runs in CI
+from the freeze on.
