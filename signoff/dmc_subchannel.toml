@@ -133,10 +133,5 @@ reason = "bit 39 of each 40-bit read beat is spare: a beat carries 32 data bits 
 
 [[allow]]
 what = "unread_input"
-names = ["dfi_rddata_valid[1]", "dfi_rddata_valid[2]", "dfi_rddata_valid[3]"]
-reason = "the four valid bits are equal in every cycle, so the partition takes phase 0's; an assertion in the read data path checks that they are equal"
-
-[[allow]]
-what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gates pass the clock through scan_en, and the clock mux that test_mode selects stands at the top; the pin keeps the partition's port list the same as the top's mode pins"
