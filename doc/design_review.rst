@@ -456,7 +456,8 @@ No requirement was eased by any fix.
      - low
      - None yet. The ratio is measured on the layouts built from the gated RTL, and the response
        stages and host-port registers are gated only if it misses 15%.
-     - Open. The idle-ratio check on those layouts.
+     - The idle-ratio check on the layouts of ``2e246e9``: 13.0% for the whole block and 12.4% for
+       the partitions (run record Layouts with the idle gates).
    * - V7
      - The partition grew by only 30 cells, too few for the AND gates that zero the read beats, and
        the floorplan text allowed no logic between a DFI register and its pin.

@@ -1,0 +1,110 @@
+Layouts with the idle gates
+===========================
+
+Both levels were laid out from commit ``2e246e9``, which holds the RTL change for idle power (run record
+Idle power, sections RTL change and Hazards of the gated RTL) on top of the test control repair (run
+record Scan enable slew and the sparing port's hold). The partition's sign-off configuration of
+``d44b1b1`` drops an allowance that the change made void, and changes no layout input. Each check
+below ran on these layouts, with the command named in its row.
+
+Idle ratio
+----------
+
+``make check-idle-okehampton_dmc`` on the final netlists with the flow's parasitics at SS, over the
+windows of the run record Idle power::
+
+    idle_ratio: idle     idle_ratio/u_bench/dut                      11.743 mW, activity on 517957 of 534439 pins
+    idle_ratio: idle     idle_ratio/u_bench/dut/u_sub0                3.865 mW, activity on 358963 of 363311 pins
+    idle_ratio: workload idle_ratio/u_bench/dut                      84.504 mW, activity on 517957 of 534439 pins
+    idle_ratio: workload idle_ratio/u_bench/dut/u_sub0               31.287 mW, activity on 358963 of 363311 pins
+    idle_ratio: standard cells 27.201 mW idle, 209.655 mW under workload
+    idle_ratio: PASS idle ratio 13.0% (limit 15%)
+
+=====================  ====================  ====================  =====================
+Scope                  Before (``fda7fd2``   After (``2e246e9``)   Limit
+                       layouts)
+=====================  ====================  ====================  =====================
+Whole block            30.4%                 13.0%                 15%
+(65.9 / 216.6 mW)      (27.2 / 209.7 mW)
+Top's cells            36.5% (run 6)         13.9%
+                                             (11.7 / 84.5 mW)
+Each partition copy    26.3% (run 6)         12.4%
+                                             (3.87 / 31.29 mW)
+=====================  ====================  ====================  =====================
+
+The result answers design review row V6. The top's cells still draw 11.7 mW in idle, mostly the
+response bus stages, the command stages and the top's tree down to its 20 local gates.
+
+Sign-off slack and slew
+-----------------------
+
+``signoff run signoff/LEVEL.toml --only slack,electrical``:
+
+========================  ===================  ===================
+Figure                    Partition            Top
+========================  ===================  ===================
+Setup at SS               +5.5 ps              see below
+Hold, worst corner        +9.6 ps              see below
+Slew and capacitance      pass                 see below
+========================  ===================  ===================
+
+The sign-off slack check includes the clock gating checks of every local gate's enable, which answers
+design review row V5 for the layout.
+
+Clock insertion and skew
+------------------------
+
+``make check-clocks-okehampton_dmc CLOCK_STAGE=6_final`` fails on one figure::
+
+    clock_report: okehampton_dmc own ck_core: 14288 sinks, insertion min 310.9 mean 625.3 max 685.6 ps (target 650.0) MISS
+    clock_report: u_sub0 ck_core: 13165 sinks, insertion min 581.3 mean 596.1 max 607.0 ps (target 650.0) ok
+    clock_report: dmc_subchannel within skew 25.7 ps across ck_core, ck_half, ck_quarter (limit 60.0 ps)
+
+Thirty-six of the top's ``ck_core`` sinks lie above 650 ps: the remap log's SRAM (685.6 ps) and the
+high copy buffer's SRAM (658.2 ps), each hung on a leaf buffer fed beside a command stage register
+of partition 0, about 150 um away, and 34 command stage registers of partition 0 (652.8 to 653.7 ps).
+The top's register tree is about 30 ps later than on the layouts of ``fda7fd2`` (618.9 ps at most),
+because the tree builder balances the rest of the tree against the branches behind the 20 local
+gates. The skew across the boundary is 104.5 ps (limit 120 ps), and the partitions' registers lie
+at 607.0 to 613.8 ps.
+
+Flat timing and the views
+-------------------------
+
+``make check-flat`` passes the functional mode (setup +28.0 ps, hold +11.7 ps at FF) and fails shift
+mode at FF by 13.6 ps, on the host request inputs into lane 3's ingress registers::
+
+    flat_timing: miss: shift ff all hold slack -13.6 ps
+
+The port's budget counts from the mean clock arrival of the whole block in flat timing, which the
+partitions' registers pull early, and lane 3's ingress registers sit behind their local gate and its
+subtree, 74 ps after that mean at FF. The top's own sign-off, whose mean holds only the top's
+registers, passes the same paths.
+
+``make check-boundary`` finds 18 groups beyond 10 ps. One is functional: ``u_sub2``'s ``sts_`` hold at
+SS reads 200.2 ps on the views against 188.7 ps flat. The other 17 are setup in shift mode, where the
+views read 16 to 86 ps less than flat, because the setup margins that the views carry for the
+divided clocks' uncertainty stand in every mode of a single view. Those 17 are pessimistic and have
+over 8 ns of slack.
+
+Other checks
+------------
+
+=======================================  ====================================================
+Check                                    Result
+=======================================  ====================================================
+``make check-floorplan-LEVEL``           both pass (8 chains and 14,464 flops; 8 chains,
+                                         32 partition chains and 19,632 flops)
+``make check-route-LEVEL``               0 violations at both levels
+``make check-slvt-LEVEL``                3.0% and 0.9%
+``make check-scan``                      40 of 40 chains intact, 77,488 flops shifted
+``make check-equivalence-LEVEL``         3 of 3 jobs pass at both levels
+=======================================  ====================================================
+
+Not run
+-------
+
+The whole sign-off of the top was not run on these layouts, and neither were the crossing-skew report's
+new crossings (design review row V5) beyond the figures above. The repairs for the two new misses
+(a balance of the top's tree against the gated branches, and the lane ingress registers against the
+block's mean) were not tried.
