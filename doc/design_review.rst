@@ -446,9 +446,9 @@ No requirement was eased by any fix.
      - medium
      - A budget for each local gate enable from the gate's own arrival, and the two crossings with
        logic, in the specification's Clock tree and timing budgets section.
-     - Open. Setup and hold of every ``u_*_gate`` enable on the placed top after clock tree
-       synthesis, at SS with 5% OCV and at FF, and the crossing-skew report with the new
-       crossings.
+     - Sign-off's slack check on the routed top of ``2e246e9`` at SS and FF with 5% OCV, which
+       takes in the clock gating checks: no local gate's enable misses (run record Layouts with
+       the idle gates). The crossing-skew report's new crossings are not run.
    * - V6
      - The idle target is claimed for the gated design without a derivation. About 4,300 of the
        top's registers, the 1,849 stage registers among them, and each partition's ``ck_half``

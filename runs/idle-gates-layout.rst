@@ -43,13 +43,28 @@ Sign-off slack and slew
 ========================  ===================  ===================
 Figure                    Partition            Top
 ========================  ===================  ===================
-Setup at SS               +5.5 ps              see below
-Hold, worst corner        +9.6 ps              see below
-Slew and capacitance      pass                 see below
+Setup at SS               +5.5 ps              -14.2 ps, 8 ends
+Hold, worst corner        +9.6 ps              +5.6 ps
+Worst slew at SS          294.4 ps             458.4 ps, 31 pins
+                                               over
 ========================  ===================  ===================
 
-The sign-off slack check includes the clock gating checks of every local gate's enable, which answers
-design review row V5 for the layout.
+The top's misses are functional, not on the test control nets::
+
+    fail setup/func/SS: -0.014157 ns (at least 0), dfi3_rddata[66] to u_sub3/dfi_rddata[66]; 8 of 43846 endpoints miss, by 0.06194 ns in all
+    fail slew/func/SS: 31 pins over; worst load_slew78414/A 0.4584 ns (at most 0.32), _095216_/A1 0.4352 ns (at most 0.32)
+
+The routed repair of this top ended short of its target::
+
+    [INFO RCX-0970] The rounds end short of the target (setup, limits), since round 3 was undone and all were made. -rounds gives more.
+    [WARNING RCX-0952] 39 pin(s) are past their library's limit of slew or load (39 when the repair began), the worst by 44 %: load_slew78414/A.
+
+Its incremental routes met heavy overflow in the strip (14,420 and 8,461 tracks before rerouting), so
+its third round was taken back. The top of ``994eef8``, before the gates, passed both checks (run
+record Scan enable slew and the sparing port's hold).
+
+Sign-off's slack check takes in the clock gating checks, and no local gate's enable is among the ends
+that miss, which answers design review row V5 for the layout.
 
 Clock insertion and skew
 ------------------------
