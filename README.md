@@ -18,8 +18,10 @@ gave each figure.
 The RTL is frozen at commit `d2dbca4`, which adds clock gates for idle power to the register stages
 and placed-path fixes of `fda7fd2` (`doc/specification.rst`, RTL freeze). Both levels were laid out
 from commit `2e246e9`, which holds that RTL, the test control slew repair and the sparing inputs'
-earliest change (`runs/test-control-slew.rst`); later commits up to this one change only the
-sign-off configuration, records and documents. Timing is sign-off's, on the routed layouts with
+earliest change (`runs/test-control-slew.rst`). Commit `5fb1e9b` adds a slew repair after routing
+on the nets that the routed repair leaves past their limit; it leaves the partition's layout
+unchanged and changes the top's routed stage, whose layout is not yet in this table. Other later
+commits change only the sign-off configuration, records and documents. Timing is sign-off's, on the routed layouts with
 extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the specification's
 uncertainty, in the functional and shift modes (`signoff run ... --only slack,electrical`); the other
 figures come from the project's checks on the same layouts (`runs/idle-gates-layout.rst`).
