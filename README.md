@@ -33,6 +33,7 @@ figures come from the project's checks on the same layouts (`runs/idle-gates-lay
 | Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | 1,000 | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
 | Testbench | every run passes | 15 of 15 items | 16 of 16 items | sign-off bench check |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 | not run on these layouts | sign-off gatesim |
 | Insertion delay, `ck_core` | 650 ps | 296.1 ps inside the partition | partitions' registers 607.0 to 613.8 ps; top's 685.6 ps on 36 sinks (open) | crossing-skew report |
 | Skew within a partition | 60 ps | 25.7 ps | | crossing-skew report |
 | Skew across the boundary | 120 ps | | 104.5 ps | crossing-skew report |
@@ -40,18 +41,21 @@ figures come from the project's checks on the same layouts (`runs/idle-gates-lay
 | SLVT share | at most 35% of cells | 3.0% | 0.9% | `make check-slvt-LEVEL` |
 | Utilization at start | 62% | 62.1% | 61.9% (strip 114.8 um) | floorplan check |
 | Top channels | at most 12 um | | 10 um | floorplan check |
-| Static IR drop | 1.5% a level | 0.75% VDD, 0.56% VSS (layout of `f012658`) | 1.01% VDD, 0.92% VSS (layout of `fda7fd2`) | sign-off ir |
+| Static IR drop | 1.5% a level | 0.50% VDD, 0.53% VSS | 1.01% VDD, 0.92% VSS (layout of `fda7fd2`) | sign-off ir |
 | Slew | 320 ps | 294.4 ps | 458.4 ps on 31 functional pins (open) | sign-off electrical |
 | Size | top ceiling 68,000 cells | 70,228 synthesized | 76,442 synthesized (sign-off size check passes) | synthesis, sign-off size |
 | RTL coverage | 90% of lines and branches | 98.4% and 94.7% | 98.1% and 94.6% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 76.7% and 70% on `fda7fd2` (all modules open) | 73.3% and 70% on `fda7fd2` (all modules open) | sign-off mutants (`runs/mutant-survivors.rst`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 73.3% and 70% (all modules open) | 73.3% and 70% on `fda7fd2` (all modules open) | sign-off mutants (`runs/mutant-survivors.rst`) |
 | Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
-| DRC and LVS | clean | LVS passes; DRC passes on `f012658` | LVS passes on `fda7fd2`; DRC not run | sign-off drc, lvs |
+| DRC and LVS | clean | DRC and LVS pass | LVS passes on `fda7fd2`; DRC not run | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
 
-The IR drop, DRC and mutant figures come from the previous layouts and RTL (`runs/closure-round.rst`),
-because the whole sign-off runs of these layouts had not ended at this landing. The repeat of the
+The partition's figures come from its whole sign-off run on the layout of `2e246e9` with
+`--record` (`runs/signoff.csv`): 26 checks pass, mutants stay open, and `structure` failed only on an
+allowance for three DFI read-valid bits that the zeroed read beats now read, which `d44b1b1` drops
+(`--only structure` then passes). The top's IR drop and mutant figures come from the previous layouts
+and RTL (`runs/closure-round.rst`), because the top's whole sign-off was not run on these layouts. The repeat of the
 same inputs gives byte-identical databases at every stage of both levels (`runs/repeat-run.rst`).
 
 ## Instance counts
@@ -95,13 +99,13 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 - The top's boundary timing on the views: one functional group, `u_sub2`'s `sts_` hold at SS, 11.5
   ps apart, and 17 shift-mode setup groups where the single views carry the divided clocks' margins
   (`boundary_okehampton_dmc`).
-- Mutants: 23 of 30 (76.7%) at the partition and 22 of 30 (73.3%) at the top on `fda7fd2`, against
-  85%; control logic passes at both (`runs/mutant-survivors.rst`).
+- Mutants: 22 of 30 (73.3%) at the partition on the RTL of `d2dbca4`, and 22 of 30 (73.3%) at the
+  top on `fda7fd2`, against 85%; control logic passes at both (`runs/mutant-survivors.rst`).
 - The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-139.8 ps on
   these layouts), which repair after the tree closes; the fix needs a register at the lane bus's
   output.
-- Not run on these layouts: the whole sign-off of either level (the partition's was running at this
-  landing), DRC, the IR drop, gate-level simulation, mutants, `make handoff`, and the release. CI
+- Not run on these layouts: the top's whole sign-off (its DRC, IR drop, gate-level simulation and
+  mutants among it), `make handoff`, and the release. CI
   took 5,913 s on the last landing, against the 30 minutes aimed at, mostly the full-size flows and
   the mutant runs.
 
