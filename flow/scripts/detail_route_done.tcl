@@ -46,20 +46,11 @@ unset_case_analysis $controls
 set control_slew [sta::max_slew_violation_count]
 set_case_analysis 0 $controls
 
-# Find the nets that the routed repair left past their slew limit
-# On the top with the idle gates, its last round was taken back for setup, and 36 functional pins stayed
-# up to 44% over the limit.
-set limit_nets [slew_violation_nets]
-
 # Make the changes and route them
-if {[llength $hold_pads] > 0 || [llength $bare] > 0 || $control_slew > 0 || [llength $limit_nets] > 0} {
+if {[llength $hold_pads] > 0 || [llength $bare] > 0 || $control_slew > 0} {
     global_route -start_incremental
     if {$control_slew > 0} {
         repair_test_control_slew 1
-    }
-    if {[llength $limit_nets] > 0} {
-        set changed [repair_nets_alone $limit_nets 1]
-        puts "detail_route_done: [llength $limit_nets] nets past their slew limit repaired, $changed cells changed"
     }
     foreach pad $hold_pads {
         lassign $pad pin count

@@ -1,4 +1,4 @@
-# Slew repair on chosen nets
+# Slew repair on the test control nets
 
 # Return the nets from the test control ports through their buffers and inverters
 proc test_control_nets {} {
@@ -36,44 +36,15 @@ proc test_control_nets {} {
     return [dict values $found]
 }
 
-# Return the nets of the pins that break their slew limit
-proc slew_violation_nets {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set report [sta::redirect_string_end]
-    set found {}
-    foreach line [split $report "\n"] {
-        if {![string match "*VIOLATED*" $line]} {
-            continue
-        }
-        set pin [get_pins -quiet [lindex $line 0]]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet [lindex $line 0]]
-        }
-        if {$pin eq ""} {
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-            dict set found [get_full_name $net] 1
-        }
-    }
-    set block [ord::get_db_block]
-    set nets {}
-    foreach name [dict keys $found] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-# Repair slew on the given nets alone, holding every other net
-# Every net outside the list is held for the repair, because a free repair on a routed top buffered 869
-# cells, some with cells of the excluded sizes, and its setup fell to -246 ps. On a routed block every net
-# of a resized or new cell loses its wires, so that the router connects it again.
-proc repair_nets_alone {nets routed} {
+# Repair slew on the test control nets alone, with test_mode and scan_en free, then hold them again
+# The functional constraints hold both at 0, so the timer gives their nets no slew, and repair never sees the
+# scan enable branches that setup repair has rebuffered. Sign-off checks slew on those pins all the same
+# (17 partition and 107 top scan enable pins at up to 353.7 ps against 320 ps). Every other net is held
+# for the repair, because freed test controls also put slew on functional nets that the constrained flow
+# has already timed: unheld, the repair buffered 869 cells of the top, some with cells of the excluded
+# sizes, and its setup fell to -246 ps. On a routed block every net of a resized or new cell loses its
+# wires, so that the router connects it again.
+proc repair_test_control_slew {routed} {
     set block [ord::get_db_block]
     set_dont_use $::env(DONT_USE_CELLS)
     set masters {}
@@ -81,8 +52,9 @@ proc repair_nets_alone {nets routed} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
+    # Hold every net outside the test control trees
     set free {}
-    foreach net $nets {
+    foreach net [test_control_nets] {
         dict set free [$net getName] 1
     }
     set held {}
@@ -92,11 +64,18 @@ proc repair_nets_alone {nets routed} {
             lappend held $net
         }
     }
+
+    set controls [get_ports {test_mode scan_en}]
+    unset_case_analysis $controls
+    set before [sta::max_slew_violation_count]
     repair_design -slew_margin 5
+    set after [sta::max_slew_violation_count]
+    set_case_analysis 0 $controls
     foreach net $held {
         $net setDoNotTouch 0
     }
 
+    # Free the wires of the changed cells
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -114,21 +93,6 @@ proc repair_nets_alone {nets routed} {
             }
         }
     }
-    return $changed
-}
-
-# Repair slew on the test control nets with test_mode and scan_en free, then hold them again
-# The functional constraints hold both at 0, so the timer gives their nets no slew, and repair never sees the
-# scan enable branches that setup repair has rebuffered. Sign-off checks slew on those pins all the same
-# (17 partition and 107 top scan enable pins at up to 353.7 ps against 320 ps).
-proc repair_test_control_slew {routed} {
-    set nets [test_control_nets]
-    set controls [get_ports {test_mode scan_en}]
-    unset_case_analysis $controls
-    set before [sta::max_slew_violation_count]
-    set changed [repair_nets_alone $nets $routed]
-    set after [sta::max_slew_violation_count]
-    set_case_analysis 0 $controls
-    puts "test_control_slew: [llength $nets] test control nets, $before slew violations with the controls free, $after after repair, $changed cells changed"
+    puts "test_control_slew: [dict size $free] test control nets, $before slew violations with the controls free, $after after repair, $changed cells changed"
     return $before
 }
