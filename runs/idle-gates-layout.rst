@@ -63,6 +63,31 @@ Its incremental routes met heavy overflow in the strip (14,420 and 8,461 tracks 
 its third round was taken back. The top of ``994eef8``, before the gates, passed both checks (run
 record Scan enable slew and the sparing port's hold).
 
+Two further attempts on the top's routed stage, each on a build of its own from the same placement
+and tree, did not close them:
+
+=============================================  ==================  ===========================  ===========
+Routed stage                                   Pins past the       Sign-off slew at SS          Setup at SS
+                                               limit (flow's
+                                               count)
+=============================================  ==================  ===========================  ===========
+Three repair rounds (``2e246e9``)              39                  458.4 ps, 31 pins            -14.2 ps
+With the repair's extra rounds                 36 (round 5 taken   not run                      not run
+                                               back)
+Then the 36 nets repaired alone with the rest  repaired            544.3 ps, 7 pins             -70.1 ps
+held (``5fb1e9b``)
+=============================================  ==================  ===========================  ===========
+
+The last repair changed 89 cells, and the router took the new buffers' wires round the crowded strip,
+so the worst setup moved to response data into the lane bus::
+
+    fail setup/func/SS: -0.070107 ns (at least 0), u_sub0/rsp_data[81] to u_lane_bus.response_a_q[81]$_DFF_P_/D; 10 of 43846 endpoints miss
+
+It was taken back. The cause is the strip's routing after the gates, not a setting of the repair:
+the fix must give the strip room (the local gates' enable flags and hold multiplexers beside their
+FIFOs add cells where the response buses already cross), or move those nets' drivers to the lane
+bus's side.
+
 Sign-off's slack check takes in the clock gating checks, and no local gate's enable is among the ends
 that miss, which answers design review row V5 for the layout.
 

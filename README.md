@@ -18,10 +18,10 @@ gave each figure.
 The RTL is frozen at commit `d2dbca4`, which adds clock gates for idle power to the register stages
 and placed-path fixes of `fda7fd2` (`doc/specification.rst`, RTL freeze). Both levels were laid out
 from commit `2e246e9`, which holds that RTL, the test control slew repair and the sparing inputs'
-earliest change (`runs/test-control-slew.rst`). Commit `5fb1e9b` adds a slew repair after routing
-on the nets that the routed repair leaves past their limit; it leaves the partition's layout
-unchanged and changes the top's routed stage, whose layout is not yet in this table. Other later
-commits change only the sign-off configuration, records and documents. Timing is sign-off's, on the routed layouts with
+earliest change (`runs/test-control-slew.rst`). A slew repair after routing was added at `5fb1e9b`
+and taken back, because it made the top worse (`runs/idle-gates-layout.rst`), so the flow of this
+commit builds the layouts of `2e246e9`. Other later commits change only the sign-off configuration,
+records and documents. Timing is sign-off's, on the routed layouts with
 extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the specification's
 uncertainty, in the functional and shift modes (`signoff run ... --only slack,electrical`); the other
 figures come from the project's checks on the same layouts (`runs/idle-gates-layout.rst`).
@@ -90,7 +90,9 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 
 - The top's setup at sign-off: -14.2 ps on 8 read data ends from `dfi3_rddata` into `u_sub3`, and
   slew up to 458.4 ps on 31 functional pins. The routed repair ended short of its target after its
-  third round on the top with the idle gates; both passed on the top of `994eef8` before them.
+  third round on the top with the idle gates, in a strip whose incremental routes overflow; both
+  passed on the top of `994eef8` before them. More repair rounds and a repair of the leftover nets
+  alone were tried and did not close them.
 - The top's own `ck_core` insertion reaches 685.6 ps on 36 sinks (two SRAMs hung beside partition
   0's command stage and its registers), because the tree builder balances the top's tree against
   the branches of the 20 local gates (`clocks_okehampton_dmc`).
