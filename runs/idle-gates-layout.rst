@@ -83,10 +83,9 @@ so the worst setup moved to response data into the lane bus::
 
     fail setup/func/SS: -0.070107 ns (at least 0), u_sub0/rsp_data[81] to u_lane_bus.response_a_q[81]$_DFF_P_/D; 10 of 43846 endpoints miss
 
-It was taken back. The cause is the strip's routing after the gates, not a setting of the repair:
-the fix must give the strip room (the local gates' enable flags and hold multiplexers beside their
-FIFOs add cells where the response buses already cross), or move those nets' drivers to the lane
-bus's side.
+It was taken back. The cause lies in the strip's routing on this top, whose incremental routes
+overflowed by 14,420 and 8,461 tracks before rerouting, not in a setting of the repair. Giving the
+strip room, or placing those nets' drivers beside their loads, was not tried.
 
 Sign-off's slack check takes in the clock gating checks, and no local gate's enable is among the ends
 that miss, which answers design review row V5 for the layout.
