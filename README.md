@@ -81,7 +81,7 @@ runs pass on the RTL; the constraints of both levels and modes; synthesis; the f
 pins, scan chains, clock trees and routing of both levels to their GDS; the partition's setup, hold
 and slew at sign-off, the sparing port's hold included; the scan enable slew at both levels
 (`runs/test-control-slew.rst`); skew within a partition and across the boundary; a buffer at every
-port; the static drop at both levels on the previous layouts; equivalence of both levels from the RTL
+port; the static drop at both levels (the partition's on these layouts, the top's on the previous ones); equivalence of both levels from the RTL
 to the final netlist; the scan shift of all 40 chains; repeatable layouts at a fixed thread count;
 the hand-off views and their checks (`make handoff`, `runs/handoff-views.rst`); and CI through
 detailed routing at both levels.
@@ -104,8 +104,8 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 - Mutants: 22 of 30 (73.3%) at the partition on the RTL of `d2dbca4`, and 22 of 30 (73.3%) at the
   top on `fda7fd2`, against 85%; control logic passes at both (`runs/mutant-survivors.rst`).
 - The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-139.8 ps on
-  these layouts), which repair after the tree closes; the fix needs a register at the lane bus's
-  output.
+  these layouts), which repair after the tree closes; a register at the lane bus's output, not
+  made, would take those paths apart.
 - Not run on these layouts: the top's whole sign-off (its DRC, IR drop, gate-level simulation and
   mutants among it), `make handoff`, and the release. CI
   took 5,913 s on the last landing, against the 30 minutes aimed at, mostly the full-size flows and
