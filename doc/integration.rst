@@ -292,9 +292,9 @@ Both levels run the stock flow with the settings in ``flow/LEVEL/config.mk`` and
      - ``clock_tree_prepare.tcl``
      - ``top_clock_tree_prepare.tcl``
    * - after the clock tree (``POST_CTS_TCL``)
-     - ``clock_tree_done.tcl``, which calls ``clock_tree_hang.tcl``, ``clock_tree_finish.tcl`` and
-       ``port_hold_pads.tcl``
-     - ``top_clock_tree_done.tcl``
+     - ``clock_tree_done.tcl``, which calls ``clock_tree_hang.tcl``, ``clock_tree_finish.tcl`` (with
+       ``port_buffers.tcl`` and ``test_control_slew.tcl``) and ``port_hold_pads.tcl``
+     - ``top_clock_tree_done.tcl``, with the same scripts
    * - before global routing (``PRE_GLOBAL_ROUTE_TCL``)
      - stock
      - ``top_global_route_prepare.tcl``
@@ -302,8 +302,9 @@ Both levels run the stock flow with the settings in ``flow/LEVEL/config.mk`` and
      - ``global_route_done.tcl``, with ``port_hold_pads.tcl``
      - ``global_route_done.tcl``
    * - after detailed routing (``POST_DETAIL_ROUTE_TCL``)
-     - stock
-     - ``detail_route_done.tcl``, with the routed repair
+     - ``detail_route_done.tcl``, with the routed repair, ``port_buffers.tcl`` and
+       ``test_control_slew.tcl``
+     - ``detail_route_done.tcl``, with the same scripts
    * - after fill (``POST_FILLCELL_TCL``)
      - ``route_done.tcl``
      - ``route_done.tcl``
