@@ -50,6 +50,8 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
                                                                                              none short
 `test-control-slew`_      dmc_subchannel  final       70,190   +5.2      0.0       +2.5      not read             0          159.7 x 187.3
 `test-control-slew`_      okehampton_dmc  final       75,612   +8.5      0.0       +7.0      not read             0          731.1 x 310.5
+`idle-gates-layout`_      dmc_subchannel  final       70,228   +5.5      0.0       +9.6      not read             0          159.9 x 187.5
+`idle-gates-layout`_      okehampton_dmc  final       76,442   -14.2     -0.06     +5.6      not read             0          731.6 x 310.6
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -114,3 +116,4 @@ instance counts of that build.
 .. _clock-insertion: clock-insertion.rst
 .. _closure-round: closure-round.rst
 .. _test-control-slew: test-control-slew.rst
+.. _idle-gates-layout: idle-gates-layout.rst
