@@ -204,6 +204,23 @@ functional mode, where ``ck_core`` clocks the block, so they have no arcs from `
 a model for shift: every shift group was timed on the flat side only. The equivalence check of the
 final netlists is called by ``make check-handoff`` and was not run here.
 
+On the layouts with the idle gates
+----------------------------------
+
+``make handoff-views`` and then ``make check-handoff`` ran again on the final layouts of commit
+``2e246e9`` (run record Layouts with the idle gates), from the same build folder, in about 25
+minutes. Every view of both levels was written, and every check of the hand-off passed::
+
+    view_timing: PASS 6 cases, 0 groups beyond 10 ps, rst left out
+    view_timing: PASS 3 cases, 0 groups beyond 10 ps, rst left out
+    abstract_check: PASS dmc_subchannel, 1986 pins, 0 misses
+    abstract_check: PASS okehampton_dmc, 7349 pins, 0 misses
+    equivalence: 3 of 3 jobs passed
+
+The equivalence jobs (RTL to synthesis, synthesis to scan swap, scan swap to final) passed at both
+levels. ``check-boundary``, which times the top on the partition's views against flat timing, is
+not part of ``check-handoff`` and still misses on 18 groups (run record Layouts with the idle gates).
+
 Instance counts
 ---------------
 
