@@ -208,7 +208,7 @@ On the layouts with the idle gates
 ----------------------------------
 
 ``make handoff-views`` and then ``make check-handoff`` ran again on the final layouts of commit
-``2e246e9`` (run record Layouts with the idle gates), from the same build folder, in about 25
+``2e246e9`` (run record Layouts with the idle gates), from the same build folder, in about 20
 minutes. Every view of both levels was written, and every check of the hand-off passed::
 
     view_timing: PASS 6 cases, 0 groups beyond 10 ps, rst left out

@@ -106,8 +106,8 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 - The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-139.8 ps on
   these layouts), which repair after the tree closes; a register at the lane bus's output, not
   made, would take those paths apart.
-- Not run on these layouts: the top's whole sign-off (its gate-level simulation, mutants and
-  constraint audit among it) and the release. `make handoff-views` and `make check-handoff` ran on
+- Not run on these layouts: the top's whole sign-off (its DRC, IR drop, gate-level simulation,
+  mutants and constraint audit among it) and the release. `make handoff-views` and `make check-handoff` ran on
   them and pass (`runs/handoff-views.rst`). CI
   took 5,913 s on the last landing, against the 30 minutes aimed at, mostly the full-size flows and
   the mutant runs.
