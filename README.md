@@ -41,7 +41,7 @@ figures come from the project's checks on the same layouts (`runs/idle-gates-lay
 | SLVT share | at most 35% of cells | 3.0% | 0.9% | `make check-slvt-LEVEL` |
 | Utilization at start | 62% | 62.1% | 61.9% (strip 114.8 um) | floorplan check |
 | Top channels | at most 12 um | | 10 um | floorplan check |
-| Static IR drop | 1.5% a level | 0.50% VDD, 0.53% VSS | 1.01% VDD, 0.92% VSS (layout of `fda7fd2`) | sign-off ir |
+| Static IR drop | 1.5% a level | 0.50% VDD, 0.53% VSS | 3.47% VDD, 3.08% VSS at `u_sub3` (open; 1.01% and 0.92% on `fda7fd2`) | sign-off ir |
 | Slew | 320 ps | 294.4 ps | 458.4 ps on 31 functional pins (open) | sign-off electrical |
 | Size | top ceiling 68,000 cells | 70,228 synthesized | 76,442 synthesized (sign-off size check passes) | synthesis, sign-off size |
 | RTL coverage | 90% of lines and branches | 98.4% and 94.7% | 98.1% and 94.6% | sign-off coverage |
@@ -54,8 +54,8 @@ figures come from the project's checks on the same layouts (`runs/idle-gates-lay
 The partition's figures come from its whole sign-off run on the layout of `2e246e9` with
 `--record` (`runs/signoff.csv`): 26 checks pass, mutants stay open, and `structure` failed only on an
 allowance for three DFI read-valid bits that the zeroed read beats now read, which `d44b1b1` drops
-(`--only structure` then passes). The top's IR drop and mutant figures come from the previous layouts
-and RTL (`runs/closure-round.rst`), because the top's whole sign-off was not run on these layouts. The repeat of the
+(`--only structure` then passes). The top's mutant figures come from the previous RTL (`runs/closure-round.rst`), because the top's
+whole sign-off was not run on these layouts. The repeat of the
 same inputs gives byte-identical databases at every stage of both levels (`runs/repeat-run.rst`).
 
 ## Instance counts
@@ -106,8 +106,11 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 - The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-139.8 ps on
   these layouts), which repair after the tree closes; a register at the lane bus's output, not
   made, would take those paths apart.
-- Not run on these layouts: the top's whole sign-off (its DRC, IR drop, gate-level simulation,
-  mutants and constraint audit among it) and the release. `make handoff-views` and `make check-handoff` ran on
+- The top's static drop on these layouts, from a run of `--only drc,ir`: 3.47% on VDD and 3.08%
+  on VSS at `u_sub3` (1.5% allowed), against 1.01% and 0.92% on the layout of `fda7fd2`. Its cause
+  was not looked into; the run's DRC had not ended at this landing.
+- Not run on these layouts: the top's whole sign-off (its DRC, gate-level simulation, mutants and
+  constraint audit among it) and the release. `make handoff-views` and `make check-handoff` ran on
   them and pass (`runs/handoff-views.rst`). CI
   took 5,913 s on the last landing, against the 30 minutes aimed at, mostly the full-size flows and
   the mutant runs.
