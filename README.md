@@ -81,7 +81,7 @@ runs pass on the RTL; the constraints of both levels and modes; synthesis; the f
 pins, scan chains, clock trees and routing of both levels to their GDS; the partition's setup, hold
 and slew at sign-off, the sparing port's hold included; the scan enable slew at both levels
 (`runs/test-control-slew.rst`); skew within a partition and across the boundary; a buffer at every
-port; the static drop at both levels (the partition's on these layouts, the top's on the previous ones); equivalence of both levels from the RTL
+port; the partition's static drop; equivalence of both levels from the RTL
 to the final netlist; the scan shift of all 40 chains; repeatable layouts at a fixed thread count;
 the hand-off views and their checks (`make handoff`, `runs/handoff-views.rst`); and CI through
 detailed routing at both levels.
