@@ -143,6 +143,14 @@ Check                                    Result
 Not run
 -------
 
+A sign-off run of ``ir`` and ``drc`` alone on the top ended its drop check after 3,299 s::
+
+    fail drop/VDD: 3.4746 % (at most 1.5), 24.3 mV at u_sub3 (645.6, 100.857)
+    fail drop/VSS: 3.0766 % (at most 1.5), 21.5 mV at u_sub3 (645.6, 100.473)
+
+against 1.01% and 0.92% on the layout of ``fda7fd2``. Its cause was not looked into, and its DRC had
+not ended when this record was written.
+
 The whole sign-off of the top was not run on these layouts, and neither were the crossing-skew report's
 new crossings (design review row V5) beyond the figures above. The repairs for the two new misses
 (a balance of the top's tree against the gated branches, and the lane ingress registers against the
