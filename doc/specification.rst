@@ -221,7 +221,8 @@ and returns one line per ``ck_half`` cycle, which matches the subchannel's peak 
 #. Early activate. If the bank is precharged and its timers allow it, the read's row is activated
    now. The decision is taken from the gearbox register in parallel with queue entry, so the ACT
    reaches the DFI within 6 ``ck_core`` cycles of the first edge at which the request is valid at
-   the pins, in either ``ck_core`` phase.
+   the pins, in either ``ck_core`` phase. Writes are never activated early. A write's ACT comes
+   from command select after its lookup, so a write to a moved row opens only the spare row.
 #. Command select and DFI encode.
 #. Lookup result. On a hit in either table the read is replayed as the table directs, and the
    speculative row is closed. A wrong guess costs tRAS plus tRP.

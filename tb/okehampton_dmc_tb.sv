@@ -1942,6 +1942,27 @@ module okehampton_dmc_tb;
                act - accepted - 2);
       pass_check();
     end
+    check_spared_write(0, 20, 16'h0230);
+  endtask
+
+  // A write to a spared row opens only its spare row
+  // Only reads are activated early, so a write into a closed bank waits for its lookup and never
+  // opens the row that was moved away.
+  task automatic check_spared_write(int sub, int bank, logic [15:0] row);
+    longint since;
+    since = now_cycle;
+    $display("[%0d] write to spared row %h of partition %0d bank %0d, with the bank closed", now_cycle, row, sub,
+             bank);
+    send_one(0, 1, address_of(sub[1:0], bank[4:0], row, 6'd4), random_line());
+    wait_idle(2000, "write to a spared row");
+    foreach (dram_log[sub][i]) begin
+      if (dram_log[sub][i].clock / 4 >= since && row_is(dram_log[sub][i], CMD_ACT, bank, row)) begin
+        fail($sformatf("write to spared row %h of partition %0d bank %0d opened the old row at cycle %0d", row,
+                       sub, bank, dram_log[sub][i].clock / 4));
+        return;
+      end
+    end
+    pass_check();
   endtask
 
   // ck_half reset in traffic
