@@ -1222,6 +1222,25 @@ module okehampton_dmc_tb;
     end
     wait_idle(20000, "random read-back");
     check_full_return();
+    check_held_writes();
+  endtask
+
+  // Write completions held on one lane
+  // Lane 0 holds its responses while it sends 60 writes to partition 0, so that most of them wait
+  // as completions inside the partition, and then takes them all. Each must come back once.
+  task automatic check_held_writes();
+    longint earlier;
+    earlier = responses_taken[0];
+    $display("[%0d] lane 0 holds the completions of 60 writes to partition 0", now_cycle);
+    response_ready_percent[0] = 0;
+    for (int k = 0; k < 60; k++) begin
+      queue_request(0, 1, owned_address(0, 0, k % 32, 16'h0640 + 16'(k / 32), k % 16), random_line());
+    end
+    wait_cycles(800);
+    response_ready_percent[0] = 100;
+    wait_idle(5000, "held write completions");
+    wait_cycles(20);
+    check_responses(0, earlier, 60, "write completions held on lane 0");
   endtask
 
   // Neither RD nor WR reaches a spared row after its job
@@ -1633,6 +1652,7 @@ module okehampton_dmc_tb;
   // Injected errors, poison through copy, repair and a warm reset
   task automatic test_errors();
     logic [31:0] status;
+    longint done_cycle;
     logic [28:0] address;
     place_t place;
     int bit_a;
@@ -1642,7 +1662,12 @@ module okehampton_dmc_tb;
     start_up();
 
     // Single and double errors in plain reads
-    for (int k = 0; k < 12; k++) begin
+    // Every lane holds its responses at first, and the double errors go first, so that a poisoned
+    // response waits in each lane's egress register for several edges before the host takes it.
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 0;
+    end
+    for (int k = 11; k >= 0; k--) begin
       address = owned_address(k % 4, k % 4, 3 + k, 16'h0300, k);
       place = place_of(address);
       bit_a = $urandom % 39;
@@ -1656,6 +1681,10 @@ module okehampton_dmc_tb;
       end
       queue_request(k % 4, 0, address, '0);
       queue_request(k % 4, 0, address, '0);
+    end
+    wait_cycles(300);
+    for (int lane = 0; lane < 4; lane++) begin
+      response_ready_percent[lane] = 100;
     end
     wait_idle(5000, "error reads");
     wait_cycles(100);
@@ -1687,6 +1716,7 @@ module okehampton_dmc_tb;
     start_job(0, 1, 3, 16'h0220, 8'h03);
     run_traffic(TRAFFIC_MIXED, 200);
     wait_jobs(30000, status);
+    done_cycle = now_cycle;
     stop_traffic("copy drain");
     if (!status[18]) begin
       fail("JOB_STATUS[18] clear after copying an uncorrectable line");
@@ -1694,6 +1724,7 @@ module okehampton_dmc_tb;
     check_copy_batch(1, 3, 16'h0220, 16'hFF03);
     read_row(1, 3, 16'h0220);
     wait_idle(5000, "copy read-back");
+    check_row_left(1, 3, 16'h0220, done_cycle);
 
     // Double error in a row under repair
     address = address_of(2'd2, 5'd7, 16'h0221, 6'd9);
