@@ -45,7 +45,7 @@ figures come from the project's checks on the same layouts (`runs/idle-gates-lay
 | Slew | 320 ps | 294.4 ps | 458.4 ps on 31 functional pins (open) | sign-off electrical |
 | Size | top ceiling 68,000 cells | 70,228 synthesized | 76,442 synthesized (sign-off size check passes) | synthesis, sign-off size |
 | RTL coverage | 90% of lines and branches | 98.4% and 94.7% | 98.1% and 94.6% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 73.3% and 70% (all modules open) | 73.3% and 70% on `fda7fd2` (all modules open) | sign-off mutants (`runs/mutant-survivors.rst`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 80% and 70% (all modules open) | 76.7% and 75% (all modules open) | sign-off mutants (`runs/mutant-survivors-2.rst`) |
 | Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
 | DRC and LVS | clean | DRC and LVS pass | LVS passes on `fda7fd2`; DRC not run | sign-off drc, lvs |
@@ -54,8 +54,9 @@ figures come from the project's checks on the same layouts (`runs/idle-gates-lay
 The partition's figures come from its whole sign-off run on the layout of `2e246e9` with
 `--record` (`runs/signoff.csv`): 26 checks pass, mutants stay open, and `structure` failed only on an
 allowance for three DFI read-valid bits that the zeroed read beats now read, which `d44b1b1` drops
-(`--only structure` then passes). The top's mutant figures come from the previous RTL (`runs/closure-round.rst`), because the top's
-whole sign-off was not run on these layouts. The repeat of the
+(`--only structure` then passes). The mutant figures of both levels come from runs of
+`--only design,bench,mutants` on the frozen RTL after the checks of `runs/mutant-survivors-2.rst`,
+because the top's whole sign-off was not run on these layouts. The repeat of the
 same inputs gives byte-identical databases at every stage of both levels (`runs/repeat-run.rst`).
 
 ## Instance counts
@@ -101,16 +102,18 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 - The top's boundary timing on the views: one functional group, `u_sub2`'s `sts_` hold at SS, 11.5
   ps apart, and 17 shift-mode setup groups where the single views carry the divided clocks' margins
   (`boundary_okehampton_dmc`).
-- Mutants: 22 of 30 (73.3%) at the partition on the RTL of `d2dbca4`, and 22 of 30 (73.3%) at the
-  top on `fda7fd2`, against 85%; control logic passes at both (`runs/mutant-survivors.rst`).
+- Mutants: 24 of 30 (80%) at the partition and 23 of 30 (76.7%) at the top on the RTL of
+  `d2dbca4`, against 85%; control logic passes at both. Of the 13 survivors, 11 change only speed
+  or power or are equal in legal use, and partition mutant 2 and top mutant 10, two age-order
+  cases that no run reaches, have no test yet (`runs/mutant-survivors-2.rst`).
 - The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-139.8 ps on
   these layouts), which repair after the tree closes; a register at the lane bus's output, not
   made, would take those paths apart.
 - The top's static drop on these layouts, from a run of `--only drc,ir`: 3.47% on VDD and 3.08%
   on VSS at `u_sub3` (1.5% allowed), against 1.01% and 0.92% on the layout of `fda7fd2`. Its cause
   was not looked into; the run's DRC had not ended at this landing.
-- Not run on these layouts: the top's whole sign-off (its DRC, gate-level simulation, mutants and
-  constraint audit among it) and the release. `make handoff-views` and `make check-handoff` ran on
+- Not run on these layouts: the top's whole sign-off (its DRC, gate-level simulation and
+  constraint audit among it) and the release. Its mutant check was run alone on the RTL. `make handoff-views` and `make check-handoff` ran on
   them and pass (`runs/handoff-views.rst`). CI
   took 5,913 s on the last landing, against the 30 minutes aimed at, mostly the full-size flows and
   the mutant runs.
