@@ -33,6 +33,11 @@ LAYOUT_CTS_ARGS = -max_skew 40 -max_sink_slew 70 -root_buf BUFx12f_ASAP7_75t_L \
 layout_stage_settings = LAYER_PARASITICS_FILE=$(CURDIR)/tools/stage_setup.tcl \
   ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
 
+# $(call failure_lines,LOG): print a failed stage's error lines ahead of its last lines
+# A short report of the failure can keep only its first lines, so the cause goes first.
+failure_lines = echo "failed: $(1)"; grep -n -E '^\[ERROR|^Error|rror:|\*\*\* |Killed|Segmentation|Abort|cannot' $(1) | tail -8; \
+  tail -30 $(1)
+
 # $(call layout_stages,LEVEL,TARGETS)
 define layout_stages
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -41,7 +46,7 @@ define layout_stages
 	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
 	  CLOCK_TREE_REPAIR_TCL=$(CURDIR)/tools/clock_tree_repair.tcl $(layout_stage_settings) \
 	  $(2) > $(CURDIR)/$(FLOW_DIR)/$(1)/$(lastword $(2)).log 2>&1 \
-	  || (tail -30 $(CURDIR)/$(FLOW_DIR)/$(1)/$(lastword $(2)).log; false)
+	  || ($(call failure_lines,$(CURDIR)/$(FLOW_DIR)/$(1)/$(lastword $(2)).log); false)
 endef
 
 # $(call layout_script,SCRIPT,LOG,VARIABLES): a script of our own in one session of laypnr
