@@ -69,10 +69,12 @@ floorplan_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FLOORPLA
   MACRO_PLACEMENT_TCL TAPCELL_TCL PDN_TCL POST_PDN_TCL)
 place_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
   POST_DETAIL_PLACE_TCL)
-cts_files = $(call level_files,$(1)) $(wildcard flow/scripts/*clock_tree*.tcl) flow/scripts/port_hold_pads.tcl \
-  flow/scripts/port_buffers.tcl flow/scripts/test_control_slew.tcl tools/clock_tree_repair.tcl
+cts_files = $(call level_files,$(1)) $(sort $(call hook_scripts,$(1),PRE_CTS_TCL POST_CTS_TCL) \
+  $(addprefix flow/scripts/,clock_tree_prepare.tcl clock_tree_hang.tcl clock_tree_finish.tcl port_hold_pads.tcl \
+  port_buffers.tcl test_control_slew.tcl) $(if $(filter $(TOP),$(1)),flow/scripts/sram_clock_pads.tcl)) \
+  tools/clock_tree_repair.tcl
 grt_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL) \
-  flow/scripts/port_hold_pads.tcl
+  flow/scripts/port_hold_pads.tcl $(if $(filter $(TOP),$(1)),flow/scripts/sram_clock_pads.tcl)
 route_files = $(call level_files,$(1)) $(call hook_scripts,$(1),POST_DETAIL_ROUTE_TCL POST_FILLCELL_TCL) \
   flow/scripts/port_buffers.tcl flow/scripts/test_control_slew.tcl
 final_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FINAL_REPORT_TCL)

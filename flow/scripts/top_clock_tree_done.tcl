@@ -140,6 +140,38 @@ foreach name $::trunk_partitions x $pin_x branch [list $left_net $left_net $righ
 set trunk_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] trunk_*]]
 puts "top_clock_tree_done: trunk of $trunk_count buffers to [join $::trunk_partitions {, }]"
 
+# Run a branch of its own up the west column to the SRAMs' leaf buffers
+# No register on the SRAMs' ungated clock lies within 140 um of them, so their leaf buffers hung on a far
+# register leaf's feed (685.6 ps at the remap log), and that long wire made the leaf's own registers late too.
+# The mux sits at the column's foot. The branch starts beside it, so that the root net carries no long wire,
+# and leaves the root net with the top's own tree, so the delay buffers below serve both. Each SRAM is then
+# padded to the top's registers further down.
+set sram_leaves {}
+foreach inst [$block getInsts] {
+    if {[string match sram_clock_leaf_* [$inst getName]]} {
+        lassign [[$inst findITerm A] getAvgXY] found x y
+        lappend sram_leaves [list $y $x $inst]
+    }
+}
+set branch_x [expr {$root_x + [ord::microns_to_dbu 4.0]}]
+set branch_y $root_y
+set branch_net [add_clock_buffer $leaf_master sram_branch_0 $branch_x $branch_y $root_net]
+set branch_count 1
+foreach entry [lsort -integer -index 0 $sram_leaves] {
+    lassign $entry leaf_y leaf_x leaf
+    set steps [expr {max(1, int(ceil(abs(double($leaf_y - $branch_y)) / [ord::microns_to_dbu 60.0])))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set y [expr {$branch_y + $step * ($leaf_y - $branch_y) / $steps}]
+        set branch_net [add_clock_buffer $leaf_master sram_branch_$branch_count $branch_x $y $branch_net]
+        incr branch_count
+    }
+    set branch_y $leaf_y
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $branch_net
+}
+puts "top_clock_tree_done: [llength $sram_leaves] SRAM leaves on a branch of $branch_count buffers up the west column"
+
 # Give the trunk wide wires on M6 and M7
 # 0.16 um is the first wide width that the layers' width table allows, and wires from 0.033 um up need
 # 0.072 um spacing. It has a fifth of the default width's resistance for about 1.4 times its capacitance,
@@ -214,6 +246,15 @@ for {set round 0} {$round < 12} {incr round} {
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $root_net
     [$delay findITerm Y] connect $delayed_net
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Pad each SRAM's leaf to the top's registers
+# The branch has fewer levels than the tree, so each SRAM's leaf buffer gets delay buffers ahead of it until
+# its clock pin is within 10 ps of the top's mean register arrival.
+source [file join $script_dir sram_clock_pads.tcl]
+pad_sram_leaves sram_clock_pad {
     detailed_placement
     estimate_parasitics -placement
 }

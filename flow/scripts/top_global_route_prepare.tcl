@@ -121,3 +121,12 @@ for {set round 0} {$round < 12} {incr round} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+
+# Pad each SRAM's leaf again on the routed wires
+source [file join [file dirname [info script]] sram_clock_pads.tcl]
+pad_sram_leaves sram_route_pad {
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
