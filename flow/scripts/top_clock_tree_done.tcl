@@ -59,6 +59,25 @@ if {$fast_master ne $mux_master} {
     puts "top_clock_tree_done: clock mux [$mux getName] swapped from $mux_master to $fast_master"
 }
 
+# Take the SLVT twins of the tree builder's buffers
+# With the twenty local gates the built tree reached the top's registers about 20 ps after the partitions'
+# registers, with no delay buffer in it to take out. The DFI inputs, timed from the top's mean, then lost
+# that much inside u_sub3, and the latest registers passed 650 ps. The faster tree starts early, and the
+# delay buffers below bring it to the partitions.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    regsub {_(R|L)$} $master {_SL} fast_master
+    if {$fast_master ne $master} {
+        $inst swapMaster [$db findMaster $fast_master]
+        incr swapped
+    }
+}
+puts "top_clock_tree_done: $swapped clock buffers swapped to SLVT"
+
 # Place one buffer on the site grid and drive a new net from it
 proc add_clock_buffer {master name x y input_net} {
     set block [ord::get_db_block]
