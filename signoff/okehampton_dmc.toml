@@ -46,6 +46,11 @@ lef = "build/flow/dmc_subchannel/views/dmc_subchannel.lef"
 gds = "build/flow/dmc_subchannel/results/asap7/dmc_subchannel/base/6_final.gds"
 lib = { slow = "build/flow/dmc_subchannel/views/dmc_subchannel_ss.lib", fast = "build/flow/dmc_subchannel/views/dmc_subchannel_ff.lib", typical = "build/flow/dmc_subchannel/views/dmc_subchannel_tt.lib" }
 
+# Each partition copy draws the workload power of the partition's own sign-off run (runs/signoff.csv),
+# stated here so that the top's drop counts it whether or not that run lies in the build
+[power]
+macro_mw.dmc_subchannel = 68.79
+
 # Macros with their own simulation models
 [[macro]]
 name = "fakeram7_64x256"
