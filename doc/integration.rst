@@ -294,10 +294,10 @@ Both levels run the stock flow with the settings in ``flow/LEVEL/config.mk`` and
    * - after the clock tree (``POST_CTS_TCL``)
      - ``clock_tree_done.tcl``, which calls ``clock_tree_hang.tcl``, ``clock_tree_finish.tcl`` (with
        ``port_buffers.tcl`` and ``test_control_slew.tcl``) and ``port_hold_pads.tcl``
-     - ``top_clock_tree_done.tcl``, with the same scripts
+     - ``top_clock_tree_done.tcl``, with the same scripts and ``sram_clock_pads.tcl``
    * - before global routing (``PRE_GLOBAL_ROUTE_TCL``)
      - stock
-     - ``top_global_route_prepare.tcl``
+     - ``top_global_route_prepare.tcl``, with ``sram_clock_pads.tcl``
    * - after global routing (``POST_GLOBAL_ROUTE_TCL``)
      - ``global_route_done.tcl``, with ``port_hold_pads.tcl``
      - ``global_route_done.tcl``

@@ -780,7 +780,11 @@ straight. In the strip's south rows, where the trunk ran before, the lane bus an
 left no straight run for wide wires, and the trunk took 476 to 498 ps to the pins (run record Top
 clock balance). Buffers stand at most 100 um apart. The top's own tree starts at the mux and is
 delayed, where needed, until the mean clock arrival of its registers meets that of the partitions'
-registers. The SRAM clock pins hang on the register tree.
+registers. The top's tree buffers are SLVT, so that the tree with its local gates starts ahead of
+the partitions and can be delayed to meet them. The partitions' SRAM clock pins hang on the
+register tree. The top's four SRAMs have no register of their ungated ``ck_core`` near them, so
+they hang on a branch of their own from the mux up the west column, delayed to within 10 ps before
+the mean of the top's registers.
 
 The budget is derived from the longest route, from the mux to ``u_sub3``'s pin, 645 um, which the
 trunk follows without going back. It takes eight buffer steps of about 80 to 100 um. On
@@ -1009,15 +1013,23 @@ The table SRAMs of the partition and the top's log SRAM therefore get M5 straps 
 1.08 um pitch, joined to their M4 pins and to the M6 straps above them. Thirteen straps cross a
 ``fakeram7_64x28``, which gives 104 cuts (0.11 ohm, under 1 mV) and straps that each carry under
 0.5 mA for at most half an M6 pitch. At the top the current must also rise from M6 to the mesh, and
-the M7 straps at a 21.6 um pitch are too sparse for one SRAM at the north edge of the west column.
+the M7 straps of the strip, at a 21.6 um pitch, are too sparse for one SRAM at the north edge of the
+west column.
 The copy progress SRAM therefore has its own stack (M6 straps at 1.08 um, M7 at 2.4 um and M8 at
 3.2 um over it, joined to the M9 straps that cross it).
 
 The M8 straps run east to west in pairs (VSS, then VDD, 4.8 um together). Their pitch is fitted to
-the core's height, so that a pair lies along each edge: with N = ceil((H - 4.8) / 21.6) + 1 pairs
-over a core of height H, the pitch is (H - 4.8) / (N - 1), about 21.45 um on the top. With the
-fixed 21.6 um pitch the last VDD strap fell 20 um short of the north edge, and the rows there were
-fed over M7 alone.
+the core's height, so that a pair lies along each edge: with N = ceil((H - 4.8) / 10.8) + 1 pairs
+over a core of height H, the pitch is (H - 4.8) / (N - 1), about 10.47 um on the top. With a
+fixed pitch the last VDD strap fell short of the north edge, and the rows there were fed over M7
+alone. The M9 straps run north to south every 10.8 um.
+
+At the top, sign-off's drop analysis counts each partition copy with the partition's own workload
+power, 68.79 mW (98 mA), at one supply terminal in the middle of the copy. That current reaches the
+partition's M6 straps through the M7 straps above it. With M7, M8 and M9 all at about 21.6 um the
+terminal read 24.3 mV (3.47%). Over the partitions M7 therefore runs every 5.4 um, joined to the
+partition's M6 straps and to the M8 mesh, while the strip keeps 21.6 um for its signals (run record
+The top's drop, clock tree and setup with the idle gates).
 
 Verification
 ------------
