@@ -52,6 +52,10 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `test-control-slew`_      okehampton_dmc  final       75,612   +8.5      0.0       +7.0      not read             0          731.1 x 310.5
 `idle-gates-layout`_      dmc_subchannel  final       70,228   +5.5      0.0       +9.6      not read             0          159.9 x 187.5
 `idle-gates-layout`_      okehampton_dmc  final       76,442   -14.2     -0.06     +5.6      not read             0          731.6 x 310.6
+`top-drop-and-tree`_      okehampton_dmc  final       76,442   -26.2     -0.26     +9.1      not read             not read   731.6 x 310.6
+`top-drop-and-tree`_      okehampton_dmc  final       76,442   -3.2      -0.003    +7.1      not read             0          731.6 x 310.6
+`top-drop-and-tree`_      okehampton_dmc  final       76,442   -1.5      -0.002    +9.3      17,965 over margin,  0          731.6 x 310.6
+                                                                                             none short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -119,3 +123,8 @@ instance counts of that build.
 .. _closure-round: closure-round.rst
 .. _test-control-slew: test-control-slew.rst
 .. _idle-gates-layout: idle-gates-layout.rst
+.. _top-drop-and-tree: top-drop-and-tree.rst
+
+The three `top-drop-and-tree`_ rows are sign-off's figures on the top rebuilt from its floorplan with
+the SRAM clock branch alone, then with the SLVT tree and the dense grid, and then with the dense M7
+over the partitions only (commit ``cc43d1a``), which the README's top figures come from.
