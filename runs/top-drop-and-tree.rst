@@ -55,7 +55,18 @@ M8 and M9 carry no signals.
 
 The top's configuration now states the partition's power (``[power]``), so that the top's drop
 counts the copies whether or not the partition's run lies in the build. A run of ``--only power``
-at the partition into ``build/signoff`` was not taken up by the top.
+at the partition into ``build/signoff`` was not taken up by the top. On the layout of ``cc43d1a``
+a run of ``--only ir`` passes at 378 mW, with the worst points at the terminals of ``u_sub1`` (VDD)
+and ``u_sub3`` (VSS)::
+
+    Total power      : 3.78e-01 W
+    Percentage drop  : 0.97 %      (VDD)
+    Percentage drop  : 1.11 %      (VSS)
+
+.. image:: okehampton_dmc_ir_vdd_2.png
+
+The map is the worst VDD drop in each 2 um bin, red at 1.5%, drawn by ``scripts/drop_map.py`` from
+that run's voltage table. Each partition shows only its terminal, at its middle.
 
 Clock tree
 ----------
