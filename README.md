@@ -8,7 +8,7 @@ interleave, the sparing controller with its master remap log, and the registers.
 activates a read's row as soon as the read arrives, while its remap and post-package-repair
 tables are read, and it can copy a row into a spare row while traffic to that row goes on.
 
-![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (layout of 2e246e9, runs/idle-gates-layout.rst)](runs/okehampton_dmc_route.png)
+![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (layout of cc43d1a, runs/top-drop-and-tree.rst)](runs/okehampton_dmc_route.png)
 
 The design is **not signed off**. The tables below say what is met, what is open and which run
 gave each figure.
@@ -16,39 +16,41 @@ gave each figure.
 ## Targets and results
 
 The RTL is frozen at commit `d2dbca4`, which adds clock gates for idle power to the register stages
-and placed-path fixes of `fda7fd2` (`doc/specification.rst`, RTL freeze). Both levels were laid out
+and placed-path fixes of `fda7fd2` (`doc/specification.rst`, RTL freeze). The partition was laid out
 from commit `2e246e9`, which holds that RTL, the test control slew repair and the sparing inputs'
-earliest change (`runs/test-control-slew.rst`). A slew repair after routing was added at `5fb1e9b`
-and taken back, because it made the top worse (`runs/idle-gates-layout.rst`), so the flow of this
-commit builds the layouts of `2e246e9`. Other later commits change only the sign-off configuration,
-records and documents. Timing is sign-off's, on the routed layouts with
+earliest change (`runs/test-control-slew.rst`), and no later commit changes its layout. The top was
+laid out from commit `cc43d1a`, which adds the SRAM clock branch, the SLVT tree and the denser mesh
+over the partitions (`runs/top-drop-and-tree.rst`). Later commits change only the sign-off
+configuration, the testbench, records, documents and the way a failed stage is reported. Timing is
+sign-off's, on the routed layouts with
 extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the specification's
 uncertainty, in the functional and shift modes (`signoff run ... --only slack,electrical`); the other
-figures come from the project's checks on the same layouts (`runs/idle-gates-layout.rst`).
+figures come from the project's checks on the same layouts (`runs/idle-gates-layout.rst` for the
+partition, `runs/top-drop-and-tree.rst` for the top).
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Clock | 952.38 ps | setup +5.5 ps, hold +9.6 ps | setup -14.2 ps on 8 `dfi3_rddata` ends into `u_sub3` (open); hold +5.6 ps | sign-off slack |
-| Flat timing across the hierarchy | no negative slack | | functional setup +28.0 ps, hold +11.7 ps; shift-mode hold -13.6 ps at FF (open) | `make check-flat` |
+| Clock | 952.38 ps | setup +5.5 ps, hold +9.6 ps | setup -1.5 ps on one end, `div_sync` into `u_sub3` (open); hold +9.3 ps | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | | functional setup +2.4 ps, hold +7.6 ps; shift-mode hold -7.0 ps at FF (open) | `make check-flat` |
 | Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | 1,000 | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
 | Testbench | every run passes | 15 of 15 items | 16 of 16 items | sign-off bench check |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 | not run on these layouts | sign-off gatesim |
-| Insertion delay, `ck_core` | 650 ps | 296.1 ps inside the partition | partitions' registers 607.0 to 613.8 ps; top's 685.6 ps on 36 sinks (open) | crossing-skew report |
+| Insertion delay, `ck_core` | 650 ps | 296.1 ps inside the partition | partitions' registers up to 605.9 ps; top's up to 585.2 ps | crossing-skew report |
 | Skew within a partition | 60 ps | 25.7 ps | | crossing-skew report |
-| Skew across the boundary | 120 ps | | 104.5 ps | crossing-skew report |
+| Skew across the boundary | 120 ps | | 110.7 ps | crossing-skew report |
 | Idle power | at most 15% of full load | 12.4% | 13.0% for the whole block | `make check-idle-LEVEL` |
-| SLVT share | at most 35% of cells | 3.0% | 0.9% | `make check-slvt-LEVEL` |
+| SLVT share | at most 35% of cells | 4.2% of the final netlist (3.0% synthesized) | 12.8% of the final netlist (0.9% synthesized) | `make check-slvt-LEVEL` |
 | Utilization at start | 62% | 62.1% | 61.9% (strip 114.8 um) | floorplan check |
 | Top channels | at most 12 um | | 10 um | floorplan check |
-| Static IR drop | 1.5% a level | 0.50% VDD, 0.53% VSS | 3.47% VDD, 3.08% VSS at `u_sub3` (open; 1.01% and 0.92% on `fda7fd2`) | sign-off ir |
-| Slew | 320 ps | 294.4 ps | 458.4 ps on 31 functional pins (open) | sign-off electrical |
+| Static IR drop | 1.5% a level | 0.50% VDD, 0.53% VSS | 0.97% VDD, 1.11% VSS, with each partition copy at its 68.79 mW | sign-off ir |
+| Slew | 320 ps | 294.4 ps | passes (sign-off's electrical check) | sign-off electrical |
 | Size | top ceiling 68,000 cells | 70,228 synthesized | 76,442 synthesized (sign-off size check passes) | synthesis, sign-off size |
 | RTL coverage | 90% of lines and branches | 98.4% and 94.7% | 98.1% and 94.6% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 80% and 70% (all modules open) | 76.7% and 75% (all modules open) | sign-off mutants (`runs/mutant-survivors-2.rst`) |
 | Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
-| DRC and LVS | clean | DRC and LVS pass | LVS passes on `fda7fd2`; DRC not run | sign-off drc, lvs |
+| DRC and LVS | clean | DRC and LVS pass | not run on `cc43d1a` (LVS passed on `fda7fd2`) | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
 
 The partition's figures come from its whole sign-off run on the layout of `2e246e9` with
@@ -61,14 +63,15 @@ same inputs gives byte-identical databases at every stage of both levels (`runs/
 
 ## Instance counts
 
-Synthesized counts come from synthesis of the frozen RTL, and placed counts from the layouts of
-`2e246e9`: standard cells after placement with scan flops and repair buffers, without tap cells.
+Synthesized counts come from synthesis of the frozen RTL, and placed counts from the partition's
+layout of `2e246e9` and the top's of `cc43d1a`: standard cells after placement with scan flops and
+repair buffers, without tap cells.
 
 | Level | Synthesized cells | Placed cells | SRAMs |
 |---|---|---|---|
 | `dmc_subchannel`, each of four | 70,228 | 78,434 | 8 |
-| `okehampton_dmc`, its own | 76,442 | 112,846 | 4 |
-| Whole block | 357,354 | 426,582 | 36 |
+| `okehampton_dmc`, its own | 76,442 | 112,182 | 4 |
+| Whole block | 357,354 | 425,918 | 36 |
 | First plan | 320,000 instances | | 36 |
 
 ## What is closed and what is open
@@ -80,7 +83,9 @@ the sparing controller's share of one lane-bus slot in 16 `ck_half` cycles, and 
 bring idle power to 13.0% of full load (`runs/idle-power.rst`); the self-checking testbench, whose
 runs pass on the RTL; the constraints of both levels and modes; synthesis; the floorplan, power grid,
 pins, scan chains, clock trees and routing of both levels to their GDS; the partition's setup, hold
-and slew at sign-off, the sparing port's hold included; the scan enable slew at both levels
+and slew at sign-off, the sparing port's hold included; the top's slew and hold at sign-off, and
+its clock insertion, with the SRAMs on a branch of their own and an SLVT tree, and the top's static
+drop with the partitions' current, under a denser mesh (`runs/top-drop-and-tree.rst`); the scan enable slew at both levels
 (`runs/test-control-slew.rst`); skew within a partition and across the boundary; a buffer at every
 port; the partition's static drop; equivalence of both levels from the RTL
 to the final netlist; the scan shift of all 40 chains; repeatable layouts at a fixed thread count;
@@ -89,34 +94,37 @@ detailed routing at both levels.
 
 Open, each listed in `signoff/pending` with its figure and cause, or below:
 
-- The top's setup at sign-off: -14.2 ps on 8 read data ends from `dfi3_rddata` into `u_sub3`, and
-  slew up to 458.4 ps on 31 functional pins. The routed repair ended short of its target after its
-  third round on the top with the idle gates, in a strip whose incremental routes overflow; both
-  passed on the top of `994eef8` before them. More repair rounds and a repair of the leftover nets
-  alone were tried and did not close them.
-- The top's own `ck_core` insertion reaches 685.6 ps on 36 sinks (two SRAMs hung beside partition
-  0's command stage and its registers), because the tree builder balances the top's tree against
-  the branches of the 20 local gates (`clocks_okehampton_dmc`).
-- Flat timing misses shift-mode hold at FF by 13.6 ps into lane 3's ingress registers, which sit
-  behind their local gate after the whole block's mean clock arrival (`flat_okehampton_dmc`).
+- The top's setup at sign-off misses by 1.5 ps on one end, `div_sync` from the top's last retiming
+  register in the west column to `u_sub3`, across about 650 um through 16 buffers; every other end
+  meets setup and hold passes (+9.3 ps). No ECO on the routed database was tried
+  (`okehampton_dmc:slack`, `runs/top-drop-and-tree.rst`).
+- Flat timing misses shift-mode hold at FF by 7.0 ps on host lane data into the lanes' ingress
+  registers. The top's registers end about 22 ps ahead of the partitions' after detailed routing,
+  because the tree is balanced to them on global-route estimates (`flat_okehampton_dmc`).
 - The top's boundary timing on the views: one functional group, `u_sub2`'s `sts_` hold at SS, 11.5
   ps apart, and 17 shift-mode setup groups where the single views carry the divided clocks' margins
-  (`boundary_okehampton_dmc`).
+  (`boundary_okehampton_dmc`, measured on the layouts of `2e246e9`, not run on the top of `cc43d1a`).
 - Mutants: 24 of 30 (80%) at the partition and 23 of 30 (76.7%) at the top on the RTL of
   `d2dbca4`, against 85%; control logic passes at both. Of the 13 survivors, 11 change only speed
   or power or are equal in legal use, and partition mutant 2 and top mutant 10, two age-order
   cases that no run reaches, have no test yet (`runs/mutant-survivors-2.rst`).
-- The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-139.8 ps on
-  these layouts), which repair after the tree closes; a register at the lane bus's output, not
-  made, would take those paths apart.
-- The top's static drop on these layouts, from a run of `--only drc,ir`: 3.47% on VDD and 3.08%
-  on VSS at `u_sub3` (1.5% allowed), against 1.01% and 0.92% on the layout of `fda7fd2`. Its cause
-  was not looked into; the run's DRC had not ended at this landing.
-- Not run on these layouts: the top's whole sign-off (its DRC, gate-level simulation and
-  constraint audit among it) and the release. Its mutant check was run alone on the RTL. `make handoff-views` and `make check-handoff` ran on
-  them and pass (`runs/handoff-views.rst`). CI
-  took 5,913 s on the last landing, against the 30 minutes aimed at, mostly the full-size flows and
-  the mutant runs.
+- Two weaknesses of the RTL that probes outside the testbench found, neither settled nor fixed
+  (`runs/mutant-survivors-2.rst`, Not checked): with a tRCD above tRAS (160 against the reset 135)
+  two reads that need a precharge of one bank never completed, each closing the row that the other
+  opened; and with early activate off and a long tFAW, partition 3 gave an activate to a younger
+  read while older reads waited, which may break the oldest-first rule or may follow a timing rule
+  that the testbench does not see.
+- The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-124.8 ps
+  on the top of `cc43d1a`), which repair after the tree closes; a register at the lane bus's
+  output, not made, would take those paths apart.
+- Not run on these layouts: the top's whole sign-off (its DRC, LVS, gate-level simulation and
+  constraint audit among it) and the release. Its mutant check was run alone on the RTL. The
+  hand-off views and their checks were last run on the layouts of `2e246e9`
+  (`runs/handoff-views.rst`), not on the top of `cc43d1a`. The last CI run stopped at the top's
+  placement, whose cause its report cut off; a clean clone on this machine with an empty HOME placed
+  the top without error, and a failed stage now prints its error lines first. CI took 5,913 s on
+  the landing before, against the 30 minutes aimed at, mostly the full-size flows and the mutant
+  runs.
 
 The design is not signed off.
 
