@@ -71,10 +71,11 @@ place_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_PLACE
   POST_DETAIL_PLACE_TCL)
 cts_files = $(call level_files,$(1)) $(sort $(call hook_scripts,$(1),PRE_CTS_TCL POST_CTS_TCL) \
   $(addprefix flow/scripts/,clock_tree_prepare.tcl clock_tree_hang.tcl clock_tree_finish.tcl port_hold_pads.tcl \
-  port_buffers.tcl test_control_slew.tcl) $(if $(filter $(TOP),$(1)),flow/scripts/sram_clock_pads.tcl)) \
+  port_buffers.tcl test_control_slew.tcl) $(if $(filter $(TOP),$(1)),flow/scripts/sram_clock_pads.tcl \
+  flow/scripts/clock_arrivals.tcl)) \
   tools/clock_tree_repair.tcl
 grt_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL) \
-  flow/scripts/port_hold_pads.tcl $(if $(filter $(TOP),$(1)),flow/scripts/sram_clock_pads.tcl)
+  flow/scripts/port_hold_pads.tcl $(if $(filter $(TOP),$(1)),flow/scripts/sram_clock_pads.tcl flow/scripts/clock_arrivals.tcl)
 route_files = $(call level_files,$(1)) $(call hook_scripts,$(1),POST_DETAIL_ROUTE_TCL POST_FILLCELL_TCL) \
   flow/scripts/port_buffers.tcl flow/scripts/test_control_slew.tcl
 final_files = $(call level_files,$(1)) $(call hook_scripts,$(1),PRE_FINAL_REPORT_TCL)

@@ -1,13 +1,7 @@
 # SRAM clock pads
 
-# Return a pin's late arrival in ps, or an empty string where it has none
-proc sram_arrival_ps {pin} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-        return ""
-    }
-    return [expr {$arrival * [sta::unit_scale time] / 1e-12}]
-}
+# Load the clock arrival helpers
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # Put one BUFx4f ahead of an instance's clock input, beside it
 proc sram_clock_pad {name inst} {
@@ -24,20 +18,6 @@ proc sram_clock_pad {name inst} {
     [$buffer findITerm Y] connect $net
     $input disconnect
     $input connect $net
-}
-
-# Return the mean late arrival of the top's registers in ps
-proc sram_register_mean {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [sram_arrival_ps $pin]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$sum / $count}]
 }
 
 # Pad the top's SRAM branch until each SRAM is clocked within 10 ps before the top's registers
@@ -66,10 +46,10 @@ proc pad_sram_leaves {prefix refresh} {
     # Delay the whole branch at its head
     set head [$block findInst sram_branch_0]
     for {set round 0} {$round < 24} {incr round} {
-        set mean [sram_register_mean $register_pins]
+        set mean [mean_arrival_ps $register_pins]
         set latest 0.0
         foreach entry $leaves {
-            set latest [expr {max($latest, [sram_arrival_ps [lindex $entry 1]])}]
+            set latest [expr {max($latest, [clock_pin_arrival_ps [lindex $entry 1]])}]
         }
         puts [format "sram_clock_pads: latest SRAM %.1f ps, top's registers %.1f ps" $latest $mean]
         if {$mean - $latest <= 10.0} {
@@ -81,11 +61,11 @@ proc pad_sram_leaves {prefix refresh} {
 
     # Delay each leaf that is still early
     for {set round 0} {$round < 16} {incr round} {
-        set mean [sram_register_mean $register_pins]
+        set mean [mean_arrival_ps $register_pins]
         set added 0
         foreach entry $leaves {
             lassign $entry leaf sram_pin
-            set arrival [sram_arrival_ps $sram_pin]
+            set arrival [clock_pin_arrival_ps $sram_pin]
             puts [format "sram_clock_pads: %s %.1f ps, top's registers %.1f ps" [get_full_name $sram_pin] $arrival $mean]
             if {$mean - $arrival <= 10.0} {
                 continue

@@ -208,25 +208,13 @@ foreach inst [$block getInsts] {
 puts "top_clock_tree_done: $trunk_nets trunk nets on wide wires"
 detailed_placement
 
-# Return the mean late arrival over a set of clock pins
-proc mean_arrival {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : 0.0}]
-}
+# Load the clock arrival helpers
+source [file join $script_dir clock_arrivals.tcl]
 
 # Time the tree on the placement
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set scale [expr {1e-12 / [sta::unit_scale time]}]
 set top_pins {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property [get_property $pin instance] ref_name] ne "dmc_subchannel"} {
@@ -242,8 +230,8 @@ set file [open $::env(PARTITION_LATENCY)]
 regexp {mean_ps ([0-9.]+)} [read $file] -> inside_ps
 close $file
 for {set round 0} {$round < 12} {incr round} {
-    set target_ps [expr {[mean_arrival $partition_pins] / $scale + $inside_ps}]
-    set top_ps [expr {[mean_arrival $top_pins] / $scale}]
+    set target_ps [expr {[mean_arrival_ps $partition_pins] + $inside_ps}]
+    set top_ps [mean_arrival_ps $top_pins]
     puts [format "top_clock_tree_done: partitions' registers %.1f ps, top's registers %.1f ps" $target_ps $top_ps]
     if {$target_ps - $top_ps < 12.0} {
         break

@@ -9,26 +9,8 @@ pin_access
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-proc arrival_ps {pin} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-        return ""
-    }
-    return [expr {$arrival * [sta::unit_scale time] / 1e-12}]
-}
-
-proc mean_ps {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [arrival_ps $pin]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : 0.0}]
-}
+# Load the clock arrival helpers
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # Put a delay buffer in front of a set of loads, beside a given instance
 proc insert_delay {name loads driver_net beside} {
@@ -62,11 +44,11 @@ set partition_pins [get_pins [lmap name $partitions {string cat $name/ck_core}]]
 for {set round 0} {$round < 4} {incr round} {
     set latest 0.0
     foreach pin $partition_pins {
-        set latest [expr {max($latest, [arrival_ps $pin])}]
+        set latest [expr {max($latest, [clock_pin_arrival_ps $pin])}]
     }
     set added 0
     foreach name $partitions pin $partition_pins {
-        set arrival [arrival_ps $pin]
+        set arrival [clock_pin_arrival_ps $pin]
         puts [format "top_global_route_prepare: %s clock pin %.1f ps, latest %.1f ps" $name $arrival $latest]
         if {$latest - $arrival < 10.0} {
             continue
@@ -103,8 +85,8 @@ foreach iterm [$root_net getITerms] {
     }
 }
 for {set round 0} {$round < 12} {incr round} {
-    set target_ps [expr {[mean_ps $partition_pins] + $inside_ps}]
-    set top_ps [mean_ps $top_pins]
+    set target_ps [expr {[mean_arrival_ps $partition_pins] + $inside_ps}]
+    set top_ps [mean_arrival_ps $top_pins]
     puts [format "top_global_route_prepare: partitions' registers %.1f ps, top's registers %.1f ps" $target_ps $top_ps]
     if {$target_ps - $top_ps < 10.0} {
         break
