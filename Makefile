@@ -162,15 +162,37 @@ $(call route_def,$(1)): $(FLOW_DIR)/$(1)/route.sha
 endef
 
 # Final database, parasitics and reports, then the GDS merge
+# The top's routed ECO works on the copy of the routed database that the fill step leaves.
 define gds_rule
 $(FLOW_DIR)/$(1)/gds.sha: $(call route_def,$(1)) $(call final_files,$(1)) $(2) FORCE
 	$$(stamp)
 
 $(call final_gds,$(1)): $(FLOW_DIR)/$(1)/gds.sha
 	@echo "final and gds: $(1)"
-	$$(call layout_stages,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$$(call layout_stages,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
+	$(if $(filter $(TOP),$(1)),$$(routed_eco))
+	$$(call layout_stages,$(1),do-6_report)
 	$$(call layout_stages,$(1),do-gds)
 	@ls -l $$@ | awk '{print "gds: " $$$$5 " bytes in " $$$$NF}'
+endef
+
+# Routed ECO of the top
+# SLVT swaps lift the setup paths below 8 ps at the slow corner in functional mode, with no change to the
+# wires. Then each register behind a host or register-interface input whose shift-mode hold at the fast corner
+# is below 22 ps gets buffers at its D pin, where its setup slack at the slow corner is at least 80 ps, and so
+# does the first register of each of the top's scan chains.
+ECO_DIR = $(FLOW_DIR)/$(TOP)/eco
+ECO_SCRIPTS = flow/scripts/routed_eco_setup.tcl flow/scripts/routed_eco_hold.tcl
+define routed_eco
+	@mkdir -p $(ECO_DIR)
+	$(call layout_script,flow/scripts/routed_eco_setup.tcl,$(ECO_DIR)/setup.log,\
+	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).func.sdc ECO_SPEF=$(ECO_DIR)/setup.spef \
+	  ECO_LIBS='$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ss.lib' ECO_PADS=$(ECO_DIR)/pads.txt \
+	  ECO_SETUP_TARGET_PS=8 ECO_PAD_SETUP_PS=80)
+	$(call layout_script,flow/scripts/routed_eco_hold.tcl,$(ECO_DIR)/hold.log,\
+	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).shift.sdc ECO_SPEF=$(ECO_DIR)/hold.spef \
+	  ECO_LIBS='$(call corner_cell_libs,FF) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ff.lib' ECO_PADS=$(ECO_DIR)/pads.txt \
+	  ECO_HOLD_TARGET_PS=22 ECO_DRC=$(ECO_DIR)/drc.rpt)
 endef
 
 $(eval $(call cts_rule,$(PARTITION),))
@@ -222,7 +244,7 @@ $(PARTITION_LATENCY): $(PARTITION_VIEWS)/$(PARTITION)_ss.lib flow/scripts/partit
 # Top from its clock tree to the GDS, with the partition's GDS merged in
 $(eval $(call cts_rule,$(TOP),$(PARTITION_LATENCY)))
 $(eval $(call route_rule,$(TOP)))
-$(eval $(call gds_rule,$(TOP),$(call final_gds,$(PARTITION))))
+$(eval $(call gds_rule,$(TOP),$(call final_gds,$(PARTITION)) $(ECO_SCRIPTS)))
 
 # Trial clock trunk of the top, on a copy of the placed top
 TRUNK_DIR = $(FLOW_DIR)/$(TOP)/trunk

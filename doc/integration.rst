@@ -308,6 +308,9 @@ Both levels run the stock flow with the settings in ``flow/LEVEL/config.mk`` and
    * - after fill (``POST_FILLCELL_TCL``)
      - ``route_done.tcl``
      - ``route_done.tcl``
+   * - after the fill copy, outside the flow
+     - none
+     - ``routed_eco_setup.tcl`` and ``routed_eco_hold.tcl``, on ``6_1_fill.odb``
    * - before the final report (``PRE_FINAL_REPORT_TCL``)
      - stock
      - ``final_report_prepare.tcl``
