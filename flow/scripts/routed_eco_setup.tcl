@@ -34,11 +34,23 @@ proc slvt_twin {master} {
 
 # Swap cells on the paths below the target to SLVT
 # Each round takes, on every such path, the slowest cell that has an SLVT twin. The twins share the
-# footprint and pins of the cell they replace, so the routed wires stay as they are.
+# footprint and pins of the cell they replace, so the routed wires stay as they are. A path into a
+# partition gets a larger target, because its capture clock runs along the trunk's wide wires, which
+# this extraction makes about 20 ps slower than sign-off's does.
 set target $::env(ECO_SETUP_TARGET_PS)
+set pin_target $::env(ECO_PIN_SETUP_TARGET_PS)
+set partition_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == dmc_subchannel"]] {
+    if {[get_property $pin direction] eq "input"} {
+        lappend partition_inputs $pin
+    }
+}
 set swaps 0
 for {set round 0} {$round < 30} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $target]
+    set paths [concat \
+        [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $target] \
+        [find_timing_paths -to $partition_inputs -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $pin_target]]
     set swapped {}
     foreach path $paths {
         set chosen ""
@@ -47,6 +59,16 @@ for {set round 0} {$round < 30} {incr round} {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set arrival [get_property $point arrival]
+
+            # Time a launching register from its clock pin
+            if {$previous eq "" && [get_property $pin direction] eq "output"} {
+                foreach clock_pin [get_pins -of_objects [get_property $pin instance]] {
+                    set clock_arrival [get_property $clock_pin arrival_max_rise]
+                    if {[get_property $clock_pin is_register_clock] && [string is double -strict $clock_arrival]} {
+                        set previous $clock_arrival
+                    }
+                }
+            }
             if {$previous ne "" && [get_property $pin direction] eq "output"} {
                 set inst [get_property $pin instance]
                 set delay [expr {$arrival - $previous}]
@@ -72,9 +94,12 @@ for {set round 0} {$round < 30} {incr round} {
         break
     }
 }
-set short [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $target]]
-puts [format "routed_eco_setup: %d cells swapped to SLVT, worst setup slack %.1f ps after, %d ends below %.1f ps" \
-    $swaps [worst_setup] $short $target]
+set short [llength [concat \
+    [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] \
+    [find_timing_paths -to $partition_inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $pin_target]]]
+puts [format "routed_eco_setup: %d cells swapped to SLVT, worst setup slack %.1f ps after, %d ends below target" \
+    $swaps [worst_setup] $short]
 
 # List the functional inputs' registers that have setup to spare for hold pads
 # The hold stage pads only these, at the fast corner, where the slow corner's slack is out of sight.
