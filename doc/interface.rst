@@ -815,6 +815,11 @@ after the first edge at which it is valid at the ``req_`` pins. The ACT is count
 which its first CA cycle is on ``dfi_address``. Your testbench measures this from the host pins with
 the ingress latency above, over both bus slots.
 
+A read or write that finds its bank open at another row, in a partition that holds no other request
+and has no refresh due, has its PRE on the DFI at most 12 ``ck_core`` cycles after the later of the
+first edge at which it is valid at the ``req_`` pins and the end of the bank's own waits (tRAS after
+the ACT, tRTP after a RD and CWL + 8 + tWR after a WR).
+
 Ordering and collisions
 -----------------------
 

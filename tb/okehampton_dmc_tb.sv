@@ -1016,6 +1016,74 @@ module okehampton_dmc_tb;
     end
   endtask
 
+  // Precharge of a row that a later read needs to replace
+  // Each lane reads one row of a bank in its own partition and, once that read has returned, another
+  // row of the same bank. The PRE must follow the later of the second read's arrival and the bank's
+  // tRAS and tRTP by at most PRE_LATENCY cycles.
+  localparam int PRE_LATENCY = 12;
+
+  task automatic check_precharge_wait();
+    int bank [4];
+    longint arrival;
+    longint act;
+    longint rd;
+    longint pre;
+    longint allowed;
+    for (int sub = 0; sub < 4; sub++) begin
+      bank[sub] = (23 + 9 * sub) % 32;
+    end
+    wait_refresh_clear(0);
+    $display("[%0d] row changes in banks %0d %0d %0d %0d", now_cycle, bank[0], bank[1], bank[2], bank[3]);
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, owned_address(sub, sub, bank[sub], 16'h0760, 0), '0);
+    end
+    wait_idle(2000, "first row of each bank");
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, owned_address(sub, sub, bank[sub], 16'h0761, 0), '0);
+    end
+    wait_idle(2000, "second row of each bank");
+
+    // Find the first row's ACT and RD and the PRE after the second read arrived
+    for (int sub = 0; sub < 4; sub++) begin
+      arrival = last_accept_cycle[sub] + ((sub % 2 == 0) ? 2 : 3);
+      act = -1;
+      rd = -1;
+      pre = -1;
+      foreach (dram_log[sub][i]) begin
+        if (row_is(dram_log[sub][i], CMD_ACT, bank[sub], 16'h0760)) begin
+          act = dram_log[sub][i].clock;
+        end
+        if (row_is(dram_log[sub][i], CMD_RD, bank[sub], 16'h0760)) begin
+          rd = dram_log[sub][i].clock;
+        end
+        if (pre < 0 && dram_log[sub][i].kind == CMD_PRE && dram_log[sub][i].bank == bank[sub][4:0]
+            && dram_log[sub][i].clock / 4 >= arrival) begin
+          pre = dram_log[sub][i].clock;
+        end
+      end
+      if (act < 0 || rd < 0 || pre < 0) begin
+        fail($sformatf("partition %0d bank %0d: no ACT, RD or PRE seen for the row change", sub, bank[sub]));
+        continue;
+      end
+      allowed = 4 * arrival;
+      if (act + T_RAS > allowed) begin
+        allowed = act + T_RAS;
+      end
+      if (rd + T_RTP > allowed) begin
+        allowed = rd + T_RTP;
+      end
+      $display("[%0d] partition %0d bank %0d: PRE %0d cycles after the read arrived and the bank allowed it", now_cycle,
+               sub, bank[sub], (pre - allowed + 3) / 4);
+      if (pre - allowed > 4 * PRE_LATENCY) begin
+        fail($sformatf("partition %0d bank %0d: PRE %0d cycles after the read arrived and the bank allowed it, more than %0d",
+                       sub, bank[sub], (pre - allowed + 3) / 4, PRE_LATENCY));
+      end
+      else begin
+        pass_check();
+      end
+    end
+  endtask
+
   // Uncontended reads in both bus slots
   task automatic test_latency();
     int worst;
@@ -1085,6 +1153,7 @@ module okehampton_dmc_tb;
       fail($sformatf("read activate latency %0d cycles, more than 6", worst));
     end
     $display("FIGURE act_latency_cycles %0d", worst);
+    check_precharge_wait();
     check_age_order();
     check_idle_writes();
   endtask
