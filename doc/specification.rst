@@ -232,7 +232,8 @@ matrix and a row-hit flag per entry kept up to date as banks open and close), th
 32 bank state machines with their timers, the refresh controller, the command scheduler, the DFI
 command and data paths with SEC-DED on each beat, the line buffers, the copy window, the sparing
 port, and the clocking and reset unit. The scheduler picks the oldest row hit first, then the oldest
-request that needs an activate or a precharge. Four queue entries are reserved for copy and repair
+request that needs an activate or a precharge. An ACT opens only the row of a request that waits for
+it, of a copy or repair job, or a spare row. Four queue entries are reserved for copy and repair
 traffic, so host requests that wait on a row cannot block the copy that releases them. The age matrix
 ranks these reserved entries older than every host entry, so a copy does not wait for the whole
 queue. Order within a line still comes from each entry's link to the previous request of its line.
@@ -1041,9 +1042,10 @@ deadlock at the smallest size at which requests collide. The pipeline model foun
 copying lookup of design review row I1.
 
 The top-level testbench is self-checking. It has a DDR5 device model on each DFI that checks the
-command timing rules and stores data, a scoreboard that follows the ordering rules, and the clock and
-buffer assertions of the RTL. The partition is tested where it stands, by this bench. It has twelve
-runs, under 40 seconds together in the simulator.
+command timing rules, flags an ACT of a row that no open request or job addresses, and stores data,
+a scoreboard that follows the ordering rules, and the clock and buffer assertions of the RTL. The
+partition is tested where it stands, by this bench. It has twelve runs, under 40 seconds together in
+the simulator.
 
 .. list-table::
    :header-rows: 1

@@ -398,6 +398,9 @@ module ddr5_device #(
           error($sformatf("ACT reserved bits set: %s %s", ca_bits(ca), ca_bits(ca2)));
         end
         check_activate(clock, bank);
+        if (judge && log_enable && row < 16'hFF00 && !row_wanted_by(INDEX, bank, row)) begin
+          error($sformatf("ACT of %s row %h, which no open request or job addresses", bank_name(bank), row));
+        end
         bank_open[bank] = 1;
         open_row[bank] = row;
         act_clock[bank] = clock;

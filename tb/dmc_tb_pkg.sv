@@ -391,6 +391,20 @@ package dmc_tb_pkg;
 
   outstanding_t outstanding [4][256];
 
+  // Open requests by partition, bank and row, and the rows that jobs copy or repair
+  int row_wanted [bit [22:0]];
+  bit job_rows [bit [22:0]];
+
+  function automatic bit [22:0] row_key(place_t place);
+    return {place.sub, place.bank, place.row};
+  endfunction
+
+  function automatic bit row_wanted_by(int sub, logic [4:0] bank, logic [15:0] row);
+    bit [22:0] key;
+    key = {sub[1:0], bank, row};
+    return job_rows.exists(key) || (row_wanted.exists(key) && row_wanted[key] > 0);
+  endfunction
+
   // Outstanding table starts empty whatever the simulator fills in
   function automatic void clear_outstanding();
     for (int lane = 0; lane < 4; lane++) begin
@@ -456,6 +470,12 @@ package dmc_tb_pkg;
     outstanding[lane][tag].maybe_lost = 0;
     outstanding[lane][tag].discarded = 0;
     outstanding_count[lane]++;
+    if (row_wanted.exists(row_key(place_of(address)))) begin
+      row_wanted[row_key(place_of(address))]++;
+    end
+    else begin
+      row_wanted[row_key(place_of(address))] = 1;
+    end
     if (write) begin
       record.lane = lane;
       record.accepted = now_cycle;
@@ -643,6 +663,9 @@ package dmc_tb_pkg;
     outstanding[lane][tag].valid = 0;
     if (!dropped) begin
       outstanding_count[lane]--;
+    end
+    if (row_wanted.exists(row_key(place)) && row_wanted[row_key(place)] > 0) begin
+      row_wanted[row_key(place)]--;
     end
   endfunction
 

@@ -633,6 +633,7 @@ module okehampton_dmc_tb;
   task automatic start_job(bit repair, int sub, int bank, logic [15:0] row, logic [7:0] spare);
     $display("[%0d] queue %s job on partition %0d bank %0d row %h", now_cycle, repair ? "repair" : "spare",
              sub, bank, row);
+    job_rows[{sub[1:0], bank[4:0], row}] = 1;
     reg_write(REG_JOB, {spare, row, bank[4:0], sub[1:0], repair});
   endtask
 
