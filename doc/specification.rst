@@ -1059,7 +1059,9 @@ the simulator.
        (goal at least 1,000). Gives the activity for power.
    * - ``test=latency``
      - Uncontended reads in both bus slots. Prints ``FIGURE act_latency_cycles N``, the most
-       ``ck_core`` cycles from the ``req_`` pins to the ACT (goal at most 6).
+       ``ck_core`` cycles from the ``req_`` pins to the ACT (goal at most 6). Then a row change in one
+       bank of each partition, whose PRE is timed, and 20 reads to each partition held through tRFC,
+       whose ACTs must follow their age.
    * - ``test=idle``
      - Refresh only, with REFab intervals checked. Prints the idle window for the idle ratio.
    * - ``test=random``

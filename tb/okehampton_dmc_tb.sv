@@ -1085,6 +1085,87 @@ module okehampton_dmc_tb;
     end
   endtask
 
+  // Activates held by a refresh
+  // While every partition waits out tRFC, each lane sends its own partition reads of 20 closed banks
+  // that take the eight bank groups in turn, so that all need an ACT at once under the same spacing.
+  // The RTL sends the second and third ACT of each four-activate window in swapped order, so each ACT
+  // must go to one of the two oldest reads still waiting.
+  localparam int HELD_READS = 20;
+
+  function automatic int held_bank(int k);
+    return (k % 8) * 4 + 1 + k / 8;
+  endfunction
+
+  task automatic check_refresh_order();
+    longint refs [4];
+    longint since;
+    int waited;
+    int matched;
+    bit done [HELD_READS];
+    int oldest;
+    int second;
+    bit stray;
+    for (int sub = 0; sub < 4; sub++) begin
+      refs[sub] = ref_count[sub];
+    end
+    waited = 0;
+    while (ref_count[0] == refs[0] || ref_count[1] == refs[1] || ref_count[2] == refs[2] || ref_count[3] == refs[3]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > T_REFI_CORE + 1000) begin
+        fail("no REFab on every partition for the held reads");
+        return;
+      end
+    end
+    since = now_cycle;
+    $display("[%0d] %0d reads to each partition during tRFC", now_cycle, HELD_READS);
+    for (int k = 0; k < HELD_READS; k++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        queue_request(sub, 0, owned_address(sub, sub, held_bank(k), 16'h0770 + 16'(k), 0), '0);
+      end
+    end
+    wait_idle(3000, "reads held by a refresh");
+
+    // Match each ACT after the REFab with the reads still waiting
+    for (int sub = 0; sub < 4; sub++) begin
+      done = '{default: 0};
+      matched = 0;
+      stray = 0;
+      foreach (dram_log[sub][i]) begin
+        if (dram_log[sub][i].kind == CMD_ACT && dram_log[sub][i].clock / 4 > since && matched < HELD_READS && !stray) begin
+          oldest = -1;
+          second = -1;
+          for (int k = HELD_READS - 1; k >= 0; k--) begin
+            if (!done[k]) begin
+              second = oldest;
+              oldest = k;
+            end
+          end
+          if (row_is(dram_log[sub][i], CMD_ACT, held_bank(oldest), 16'h0770 + 16'(oldest))) begin
+            done[oldest] = 1;
+            matched++;
+          end
+          else if (second >= 0 && row_is(dram_log[sub][i], CMD_ACT, held_bank(second), 16'h0770 + 16'(second))) begin
+            done[second] = 1;
+            matched++;
+          end
+          else begin
+            fail($sformatf("partition %0d: ACT of bank %0d row %h at cycle %0d while the reads of banks %0d and %0d waited longest",
+                           sub, dram_log[sub][i].bank, dram_log[sub][i].row, dram_log[sub][i].clock / 4,
+                           held_bank(oldest), held_bank(second)));
+            stray = 1;
+          end
+        end
+      end
+      if (matched == HELD_READS) begin
+        pass_check();
+      end
+      else if (!stray) begin
+        fail($sformatf("partition %0d: %0d of the %0d held reads activated", sub, matched, HELD_READS));
+      end
+    end
+  endtask
+
   // Uncontended reads in both bus slots
   task automatic test_latency();
     int worst;
@@ -1155,6 +1236,7 @@ module okehampton_dmc_tb;
     end
     $display("FIGURE act_latency_cycles %0d", worst);
     check_precharge_wait();
+    check_refresh_order();
     check_age_order();
     check_idle_writes();
   endtask
