@@ -72,8 +72,9 @@ testbench and synthesis figures before and after, are recorded in `strip-stages`
 sign-off runs of both levels are recorded in `early-signoff`_, and the testbench run on
 the model that the mutant check simulates in `mutant-model`_, the bench checks added for the
 surviving mutants in `mutant-sharpening`_, those added for the mutants that survived them in
-`mutant-survivors`_, and those added for the survivors on the RTL with the idle gates in
-`mutant-survivors-2`_. Each level's placed
+`mutant-survivors`_, those added for the survivors on the RTL with the idle gates in
+`mutant-survivors-2`_, and those added for the age-order and precharge survivors in
+`mutant-survivors-3`_. Each level's placed
 picture is in this folder (``dmc_subchannel_place.png`` and
 ``okehampton_dmc_place.png``), and so is the routed partition (``dmc_subchannel_route.png``).
 The partition's routed rows differ in RTL. The second `partition-route`_ row misses by 180 ps
@@ -103,6 +104,7 @@ instance counts of that build.
 .. _mutant-sharpening: mutant-sharpening.rst
 .. _mutant-survivors: mutant-survivors.rst
 .. _mutant-survivors-2: mutant-survivors-2.rst
+.. _mutant-survivors-3: mutant-survivors-3.rst
 .. _top-regions: top-regions.rst
 .. _early-signoff: early-signoff.rst
 .. _partition-route: partition-route.rst
