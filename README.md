@@ -47,7 +47,7 @@ partition, `runs/top-drop-and-tree.rst` for the top).
 | Slew | 320 ps | 294.4 ps | passes (sign-off's electrical check) | sign-off electrical |
 | Size | top ceiling 68,000 cells | 70,228 synthesized | 76,442 synthesized (sign-off size check passes) | synthesis, sign-off size |
 | RTL coverage | 90% of lines and branches | 98.4% and 94.7% | 98.1% and 94.6% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 80% and 70% (all modules open) | 76.7% and 75% (all modules open) | sign-off mutants (`runs/mutant-survivors-2.rst`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% and 70% | 80% and 75% (all modules open) | sign-off mutants (`runs/mutant-survivors-3.rst`) |
 | Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
 | DRC and LVS | clean | DRC and LVS pass | not run on `cc43d1a` (LVS passed on `fda7fd2`) | sign-off drc, lvs |
@@ -57,7 +57,7 @@ The partition's figures come from its whole sign-off run on the layout of `2e246
 `--record` (`runs/signoff.csv`): 26 checks pass, mutants stay open, and `structure` failed only on an
 allowance for three DFI read-valid bits that the zeroed read beats now read, which `d44b1b1` drops
 (`--only structure` then passes). The mutant figures of both levels come from runs of
-`--only design,bench,mutants` on the frozen RTL after the checks of `runs/mutant-survivors-2.rst`,
+`--only design,bench,mutants` on the frozen RTL after the checks of `runs/mutant-survivors-3.rst`,
 because the top's whole sign-off was not run on these layouts. The repeat of the
 same inputs gives byte-identical databases at every stage of both levels (`runs/repeat-run.rst`).
 
@@ -104,16 +104,16 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 - The top's boundary timing on the views: one functional group, `u_sub2`'s `sts_` hold at SS, 11.5
   ps apart, and 17 shift-mode setup groups where the single views carry the divided clocks' margins
   (`boundary_okehampton_dmc`, measured on the layouts of `2e246e9`, not run on the top of `cc43d1a`).
-- Mutants: 24 of 30 (80%) at the partition and 23 of 30 (76.7%) at the top on the RTL of
-  `d2dbca4`, against 85%; control logic passes at both. Of the 13 survivors, 11 change only speed
-  or power or are equal in legal use, and partition mutant 2 and top mutant 10, two age-order
-  cases that no run reaches, have no test yet (`runs/mutant-survivors-2.rst`).
+- Mutants at the top: 24 of 30 (80%) on the RTL of `d2dbca4`, against 85%; control logic passes.
+  Of the six survivors one changes only speed by a cycle, one only power, and four are equal in
+  legal use or at every port (`runs/mutant-survivors-3.rst`). The partition passes with 26 of 30.
 - Two weaknesses of the RTL that probes outside the testbench found, neither settled nor fixed
   (`runs/mutant-survivors-2.rst`, Not checked): with a tRCD above tRAS (160 against the reset 135)
   two reads that need a precharge of one bank never completed, each closing the row that the other
   opened; and with early activate off and a long tFAW, partition 3 gave an activate to a younger
-  read while older reads waited, which may break the oldest-first rule or may follow a timing rule
-  that the testbench does not see.
+  read while older reads waited. At the reset timing too, reads held through tRFC are activated
+  with the second and third ACT of each four-activate window swapped, so the oldest-first rule does
+  not hold there, and the bench allows that one swap (`runs/mutant-survivors-3.rst`, Not checked).
 - The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-124.8 ps
   on the top of `cc43d1a`), which repair after the tree closes; a register at the lane bus's
   output, not made, would take those paths apart.
