@@ -9,9 +9,10 @@ design,bench,mutants -j 2``, both levels at once, each with its own ``--out`` fo
 Cause
 -----
 
-The mutant models of the earlier runs were built again with the testbench of this branch. Every
-run was repeated with each survivor on and with none, and the first difference in the DFI commands
-or the host responses between the two showed where the survivor acts. Top mutants 6 and 9 were also
+The mutant models of the earlier runs were built again with the testbench of this branch. Runs were
+repeated on them with a survivor on and with none, and the first difference in the DFI commands or
+the host responses between the two showed where the survivor acts. Top mutant 9 made no difference
+in any of the twelve runs. Top mutants 6 and 9 were also
 read back through the model's netlist to the gate that each drives.
 
 * Partition mutant 0 loads bank 23's precharge wait with 1,020 DRAM clocks at every ACT that finds
