@@ -87,7 +87,9 @@ The sign-off reports of the runs after the checks::
     okehampton_dmc  OPEN  mutants  1 of 2 items passed, 2161 s
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
 
-The partition now meets both bars, and its pending row is removed. Sign-off ran each mutant's runs
+The partition now meets both bars, and its pending row is removed. With the row gone, a further
+run at the partition on commit ``d5c6e19`` (``sig-mut-sub-3``, same testbench) gave ``PASS mutants
+2 of 2 items passed, 2344 s`` with the same 26 of 30 and 14 of 20. Sign-off ran each mutant's runs
 in its own order, so partition mutant 2 failed first in ``test=div_sync``, an ACT of bank 30 row
 0x0103 in partition 3, and top mutant 10 in ``test=reset_quarter``, an ACT of bank 0 row 0, both
 flagged by the device models. Partition mutant 0 failed in ``test=latency`` on the PRE 199 cycles
@@ -96,8 +98,9 @@ late. Control logic passes at both levels with the same figures as before.
 The design and bench checks passed in the same runs, 14 of 14 and 15 of 15 items at the partition
 and 14 of 14 and 16 of 16 at the top, with the read rate of 1,000 and the activate latency of 4
 unchanged. The twelve runs took 30.4 s of Verilator CPU time together at the partition and 31.3 s at
-the top, against the 40 s allowed. A run of ``--only design,bench`` at the partition alone
-(``sig-bench-sub-0``), made while the machine carried other builds, took 37.1 s. ``test=latency``
+the top, against the 40 s allowed. On a machine that carried other builds the partition's twelve
+runs took 37.1 s in a run of ``--only design,bench`` (``sig-bench-sub-0``) and 37.7 s in
+``sig-mut-sub-3``. ``test=latency``
 grew by about 1,500 cycles, most of them the wait for the REFab that holds the reads.
 
 Not caught
