@@ -633,6 +633,7 @@ module okehampton_dmc_tb;
   task automatic start_job(bit repair, int sub, int bank, logic [15:0] row, logic [7:0] spare);
     $display("[%0d] queue %s job on partition %0d bank %0d row %h", now_cycle, repair ? "repair" : "spare",
              sub, bank, row);
+    job_rows[{sub[1:0], bank[4:0], row}] = 1;
     reg_write(REG_JOB, {spare, row, bank[4:0], sub[1:0], repair});
   endtask
 
@@ -1016,6 +1017,155 @@ module okehampton_dmc_tb;
     end
   endtask
 
+  // Precharge of a row that a later read needs to replace
+  // Each lane reads one row of a bank in its own partition and, once that read has returned, another
+  // row of the same bank. The PRE must follow the later of the second read's arrival and the bank's
+  // tRAS and tRTP by at most PRE_LATENCY cycles.
+  localparam int PRE_LATENCY = 12;
+
+  task automatic check_precharge_wait();
+    int bank [4];
+    longint arrival;
+    longint act;
+    longint rd;
+    longint pre;
+    longint allowed;
+    for (int sub = 0; sub < 4; sub++) begin
+      bank[sub] = (23 + 9 * sub) % 32;
+    end
+    wait_refresh_clear(0);
+    $display("[%0d] row changes in banks %0d %0d %0d %0d", now_cycle, bank[0], bank[1], bank[2], bank[3]);
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, owned_address(sub, sub, bank[sub], 16'h0760, 0), '0);
+    end
+    wait_idle(2000, "first row of each bank");
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, owned_address(sub, sub, bank[sub], 16'h0761, 0), '0);
+    end
+    wait_idle(2000, "second row of each bank");
+
+    // Find the first row's ACT and RD and the PRE after the second read arrived
+    for (int sub = 0; sub < 4; sub++) begin
+      arrival = last_accept_cycle[sub] + ((sub % 2 == 0) ? 2 : 3);
+      act = -1;
+      rd = -1;
+      pre = -1;
+      foreach (dram_log[sub][i]) begin
+        if (row_is(dram_log[sub][i], CMD_ACT, bank[sub], 16'h0760)) begin
+          act = dram_log[sub][i].clock;
+        end
+        if (row_is(dram_log[sub][i], CMD_RD, bank[sub], 16'h0760)) begin
+          rd = dram_log[sub][i].clock;
+        end
+        if (pre < 0 && dram_log[sub][i].kind == CMD_PRE && dram_log[sub][i].bank == bank[sub][4:0]
+            && dram_log[sub][i].clock / 4 >= arrival) begin
+          pre = dram_log[sub][i].clock;
+        end
+      end
+      if (act < 0 || rd < 0 || pre < 0) begin
+        fail($sformatf("partition %0d bank %0d: no ACT, RD or PRE seen for the row change", sub, bank[sub]));
+        continue;
+      end
+      allowed = 4 * arrival;
+      if (act + T_RAS > allowed) begin
+        allowed = act + T_RAS;
+      end
+      if (rd + T_RTP > allowed) begin
+        allowed = rd + T_RTP;
+      end
+      $display("[%0d] partition %0d bank %0d: PRE %0d cycles after the read arrived and the bank allowed it", now_cycle,
+               sub, bank[sub], (pre - allowed + 3) / 4);
+      if (pre - allowed > 4 * PRE_LATENCY) begin
+        fail($sformatf("partition %0d bank %0d: PRE %0d cycles after the read arrived and the bank allowed it, more than %0d",
+                       sub, bank[sub], (pre - allowed + 3) / 4, PRE_LATENCY));
+      end
+      else begin
+        pass_check();
+      end
+    end
+  endtask
+
+  // Activates held by a refresh
+  // While every partition waits out tRFC, each lane sends its own partition reads of 20 closed banks
+  // that take the eight bank groups in turn, so that all need an ACT at once under the same spacing.
+  // The RTL sends the second and third ACT of each four-activate window in swapped order, so each ACT
+  // must go to one of the two oldest reads still waiting.
+  localparam int HELD_READS = 20;
+
+  function automatic int held_bank(int k);
+    return (k % 8) * 4 + 1 + k / 8;
+  endfunction
+
+  task automatic check_refresh_order();
+    longint refs [4];
+    longint since;
+    int waited;
+    int matched;
+    bit done [HELD_READS];
+    int oldest;
+    int second;
+    bit stray;
+    for (int sub = 0; sub < 4; sub++) begin
+      refs[sub] = ref_count[sub];
+    end
+    waited = 0;
+    while (ref_count[0] == refs[0] || ref_count[1] == refs[1] || ref_count[2] == refs[2] || ref_count[3] == refs[3]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > T_REFI_CORE + 1000) begin
+        fail("no REFab on every partition for the held reads");
+        return;
+      end
+    end
+    since = now_cycle;
+    $display("[%0d] %0d reads to each partition during tRFC", now_cycle, HELD_READS);
+    for (int k = 0; k < HELD_READS; k++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        queue_request(sub, 0, owned_address(sub, sub, held_bank(k), 16'h0770 + 16'(k), 0), '0);
+      end
+    end
+    wait_idle(3000, "reads held by a refresh");
+
+    // Match each ACT after the REFab with the reads still waiting
+    for (int sub = 0; sub < 4; sub++) begin
+      done = '{default: 0};
+      matched = 0;
+      stray = 0;
+      foreach (dram_log[sub][i]) begin
+        if (dram_log[sub][i].kind == CMD_ACT && dram_log[sub][i].clock / 4 > since && matched < HELD_READS && !stray) begin
+          oldest = -1;
+          second = -1;
+          for (int k = HELD_READS - 1; k >= 0; k--) begin
+            if (!done[k]) begin
+              second = oldest;
+              oldest = k;
+            end
+          end
+          if (row_is(dram_log[sub][i], CMD_ACT, held_bank(oldest), 16'h0770 + 16'(oldest))) begin
+            done[oldest] = 1;
+            matched++;
+          end
+          else if (second >= 0 && row_is(dram_log[sub][i], CMD_ACT, held_bank(second), 16'h0770 + 16'(second))) begin
+            done[second] = 1;
+            matched++;
+          end
+          else begin
+            fail($sformatf("partition %0d: ACT of bank %0d row %h at cycle %0d while the reads of banks %0d and %0d waited longest",
+                           sub, dram_log[sub][i].bank, dram_log[sub][i].row, dram_log[sub][i].clock / 4,
+                           held_bank(oldest), held_bank(second)));
+            stray = 1;
+          end
+        end
+      end
+      if (matched == HELD_READS) begin
+        pass_check();
+      end
+      else if (!stray) begin
+        fail($sformatf("partition %0d: %0d of the %0d held reads activated", sub, matched, HELD_READS));
+      end
+    end
+  endtask
+
   // Uncontended reads in both bus slots
   task automatic test_latency();
     int worst;
@@ -1085,6 +1235,8 @@ module okehampton_dmc_tb;
       fail($sformatf("read activate latency %0d cycles, more than 6", worst));
     end
     $display("FIGURE act_latency_cycles %0d", worst);
+    check_precharge_wait();
+    check_refresh_order();
     check_age_order();
     check_idle_writes();
   endtask
