@@ -56,6 +56,8 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `top-drop-and-tree`_      okehampton_dmc  final       76,442   -3.2      -0.003    +7.1      not read             0          731.6 x 310.6
 `top-drop-and-tree`_      okehampton_dmc  final       76,442   -1.5      -0.002    +9.3      17,965 over margin,  0          731.6 x 310.6
                                                                                              none short
+`top-routed-eco`_         okehampton_dmc  final       76,442   +14.8     0.0       +3.3      17,965 over margin,  0          731.6 x 310.6
+                                                                                             none short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -126,7 +128,11 @@ instance counts of that build.
 .. _test-control-slew: test-control-slew.rst
 .. _idle-gates-layout: idle-gates-layout.rst
 .. _top-drop-and-tree: top-drop-and-tree.rst
+.. _top-routed-eco: top-routed-eco.rst
 
 The three `top-drop-and-tree`_ rows are sign-off's figures on the top rebuilt from its floorplan with
 the SRAM clock branch alone, then with the SLVT tree and the dense grid, and then with the dense M7
 over the partitions only (commit ``cc43d1a``), which the README's top figures come from.
+
+The `top-routed-eco`_ row gives sign-off's figures on the top of ``5d6c139``, whose routed ECO
+swaps 102 cells to SLVT and pads 1,984 registers behind the inputs with 2,360 buffers.
