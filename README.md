@@ -20,7 +20,8 @@ and placed-path fixes of `fda7fd2` (`doc/specification.rst`, RTL freeze). The pa
 from commit `2e246e9`, which holds that RTL, the test control slew repair and the sparing inputs'
 earliest change (`runs/test-control-slew.rst`), and no later commit changes its layout. The top was
 laid out from commit `cc43d1a`, which adds the SRAM clock branch, the SLVT tree and the denser mesh
-over the partitions (`runs/top-drop-and-tree.rst`). Later commits change only the sign-off
+over the partitions (`runs/top-drop-and-tree.rst`), and finished by the routed ECO of `5d6c139`
+(`runs/top-routed-eco.rst`), whose figures the top's column gives unless it names `bf850ac`. Later commits change only the sign-off
 configuration, the testbench, records, documents and the way a failed stage is reported. Timing is
 sign-off's, on the routed layouts with
 extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the specification's
@@ -30,17 +31,17 @@ partition, `runs/top-drop-and-tree.rst` for the top).
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Clock | 952.38 ps | setup +5.5 ps, hold +9.6 ps | setup -1.5 ps on one end, `div_sync` into `u_sub3` (open); hold +9.3 ps | sign-off slack |
-| Flat timing across the hierarchy | no negative slack | | functional setup +2.4 ps, hold +7.6 ps; shift-mode hold -7.0 ps at FF (open) | `make check-flat` |
+| Clock | 952.38 ps | setup +5.5 ps, hold +9.6 ps | setup +14.8 ps, hold +3.3 ps (`5d6c139`, after the routed ECO) | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | | passes on `bf850ac` (setup +8.6 ps, hold +7.8 ps); on `5d6c139` the functional SS session fails (open) | `make check-flat` |
 | Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | 1,000 | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
 | Testbench | every run passes | 15 of 15 items | 16 of 16 items | sign-off bench check |
-| Gate-level simulation | every run from three random starts and all ones | 24 of 24 | not run on these layouts | sign-off gatesim |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 | 24 of 24 (`bf850ac`) | sign-off gatesim |
 | Insertion delay, `ck_core` | 650 ps | 296.1 ps inside the partition | partitions' registers up to 605.9 ps; top's up to 585.2 ps | crossing-skew report |
 | Skew within a partition | 60 ps | 25.7 ps | | crossing-skew report |
 | Skew across the boundary | 120 ps | | 110.7 ps | crossing-skew report |
 | Idle power | at most 15% of full load | 12.4% | 13.0% for the whole block | `make check-idle-LEVEL` |
-| SLVT share | at most 35% of cells | 4.2% of the final netlist (3.0% synthesized) | 12.8% of the final netlist (0.9% synthesized) | `make check-slvt-LEVEL` |
+| SLVT share | at most 35% of cells | 4.2% of the final netlist (3.0% synthesized) | 12.7% of the final netlist (0.9% synthesized) | `make check-slvt-LEVEL` |
 | Utilization at start | 62% | 62.1% | 61.9% (strip 114.8 um) | floorplan check |
 | Top channels | at most 12 um | | 10 um | floorplan check |
 | Static IR drop | 1.5% a level | 0.50% VDD, 0.53% VSS | 0.97% VDD, 1.11% VSS, with each partition copy at its 68.79 mW | sign-off ir |
@@ -50,7 +51,7 @@ partition, `runs/top-drop-and-tree.rst` for the top).
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% and 70% | 80% and 75% (all modules open) | sign-off mutants (`runs/mutant-survivors-3.rst`) |
 | Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
-| DRC and LVS | clean | DRC and LVS pass | not run on `cc43d1a` (LVS passed on `fda7fd2`) | sign-off drc, lvs |
+| DRC and LVS | clean | DRC and LVS pass | LVS passes on `bf850ac`; DRC not finished there | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
 
 The partition's figures come from its whole sign-off run on the layout of `2e246e9` with
@@ -94,16 +95,15 @@ detailed routing at both levels.
 
 Open, each listed in `signoff/pending` with its figure and cause, or below:
 
-- The top's setup at sign-off misses by 1.5 ps on one end, `div_sync` from the top's last retiming
-  register in the west column to `u_sub3`, across about 650 um through 16 buffers; every other end
-  meets setup and hold passes (+9.3 ps). No ECO on the routed database was tried
-  (`okehampton_dmc:slack`, `runs/top-drop-and-tree.rst`).
-- Flat timing misses shift-mode hold at FF by 7.0 ps on host lane data into the lanes' ingress
-  registers. The top's registers end about 22 ps ahead of the partitions' after detailed routing,
-  because the tree is balanced to them on global-route estimates (`flat_okehampton_dmc`).
-- The top's boundary timing on the views: one functional group, `u_sub2`'s `sts_` hold at SS, 11.5
-  ps apart, and 17 shift-mode setup groups where the single views carry the divided clocks' margins
-  (`boundary_okehampton_dmc`, measured on the layouts of `2e246e9`, not run on the top of `cc43d1a`).
+- Flat timing of the top of `5d6c139` fails its functional session at SS (-482.2 ps of setup,
+  -418.1 ps of hold) in two runs, with the DFI budgets counted from the ideal clock edge, while the
+  layout of `bf850ac`, one routed ECO step before it, passed (`flat_okehampton_dmc`,
+  `runs/top-routed-eco.rst`). The cause was not found.
+- The top's sign-off setup and hold now pass after a scripted ECO on the routed database (SLVT
+  swaps and 2,360 hold pads at the inputs' registers), with hold at +3.3 ps on one scan path.
+- The top's boundary timing on the views: two functional groups, `u_sub1`'s and `u_sub2`'s `sts_` hold at SS, 10.7 and 11.5
+  ps apart, and 16 shift-mode setup groups where the single views carry the divided clocks' margins
+  (`boundary_okehampton_dmc`, measured on the top of `bf850ac`).
 - Mutants at the top: 24 of 30 (80%) on the RTL of `d2dbca4`, against 85%; control logic passes.
   Of the six survivors one changes only speed by a cycle, one only power, and four are equal in
   legal use or at every port (`runs/mutant-survivors-3.rst`). The partition passes with 26 of 30.
@@ -117,14 +117,13 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
 - The placed top misses 5% of the period on the arbiter's slot flags into request FIFO 3 (-124.8 ps
   on the top of `cc43d1a`), which repair after the tree closes; a register at the lane bus's
   output, not made, would take those paths apart.
-- Not run on these layouts: the top's whole sign-off (its DRC, LVS, gate-level simulation and
-  constraint audit among it) and the release. Its mutant check was run alone on the RTL. The
-  hand-off views and their checks were last run on the layouts of `2e246e9`
-  (`runs/handoff-views.rst`), not on the top of `cc43d1a`. The last CI run stopped at the top's
-  placement, whose cause its report cut off; a clean clone on this machine with an empty HOME placed
-  the top without error, and a failed stage now prints its error lines first. CI took 5,913 s on
-  the landing before, against the 30 minutes aimed at, mostly the full-size flows and the mutant
-  runs.
+- Not finished on these layouts: the top's whole sign-off of `bf850ac` passed every check it
+  reached, LVS and gate-level simulation (24 of 24) among them, and was stopped before DRC, the
+  constraint audit, routing and mutants (`runs/top-routed-eco.rst`); no whole run was made on
+  `5d6c139`, and no release. The top's boundary check ran on `bf850ac` (two functional `sts_` hold
+  groups 10.7 and 11.5 ps apart, and 16 shift-mode setup groups). The hand-off views were last
+  written on the layouts of `2e246e9` (`runs/handoff-views.rst`). CI passed in 7,919 s on the
+  landing before, against the 30 minutes aimed at, mostly the full-size flows and the mutant runs.
 
 The design is not signed off.
 
