@@ -8,7 +8,7 @@ ECO on the routed database, which the top's final step runs between the fill cop
 report (``flow/scripts/routed_eco_setup.tcl`` and ``flow/scripts/routed_eco_hold.tcl``; the flow
 notes, Top routed ECO).
 
-The clock scripts' arrival helpers were first moved into one file
+The clock scripts' arrival procedures were first moved into one file
 (``flow/scripts/clock_arrivals.tcl``, commit ``f96d0fa``). The top was then built again from its
 clock tree: the clock tree and global route logs print the same balance lines, the global route
 reports the same timing (WNS -176.7 ps, worst hold +9.3 ps) and writes the same DEF, so the

@@ -1,6 +1,6 @@
 # SRAM clock pads
 
-# Load the clock arrival helpers
+# Load the clock arrival procedures
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # Put one BUFx4f ahead of an instance's clock input, beside it

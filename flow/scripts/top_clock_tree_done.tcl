@@ -208,7 +208,7 @@ foreach inst [$block getInsts] {
 puts "top_clock_tree_done: $trunk_nets trunk nets on wide wires"
 detailed_placement
 
-# Load the clock arrival helpers
+# Load the clock arrival procedures
 source [file join $script_dir clock_arrivals.tcl]
 
 # Time the tree on the placement

@@ -9,7 +9,7 @@ pin_access
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-# Load the clock arrival helpers
+# Load the clock arrival procedures
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # Put a delay buffer in front of a set of loads, beside a given instance
