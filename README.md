@@ -21,8 +21,9 @@ from commit `2e246e9`, which holds that RTL, the test control slew repair and th
 earliest change (`runs/test-control-slew.rst`), and no later commit changes its layout. The top was
 laid out from commit `cc43d1a`, which adds the SRAM clock branch, the SLVT tree and the denser mesh
 over the partitions (`runs/top-drop-and-tree.rst`), and finished by the routed ECO of `5d6c139`
-(`runs/top-routed-eco.rst`), whose figures the top's column gives unless it names `bf850ac`. Later commits change only the sign-off
-configuration, the testbench, records, documents and the way a failed stage is reported. Timing is
+(`runs/top-routed-eco.rst`), whose figures the top's column gives unless it names `bf850ac`. Later commits change only the pending
+list, the testbench and its mutant checks (`runs/mutant-survivors-3.rst`), records, documents and
+comments in the top's clock scripts, so `41dc67f` rebuilds the same layouts. Timing is
 sign-off's, on the routed layouts with
 extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the specification's
 uncertainty, in the functional and shift modes (`signoff run ... --only slack,electrical`); the other
