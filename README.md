@@ -23,7 +23,7 @@ laid out from commit `cc43d1a`, which adds the SRAM clock branch, the SLVT tree 
 over the partitions (`runs/top-drop-and-tree.rst`), and finished by the routed ECO of `5d6c139`
 (`runs/top-routed-eco.rst`), whose figures the top's column gives unless it names `bf850ac`. Later commits change only the pending
 list, the testbench and its mutant checks (`runs/mutant-survivors-3.rst`), records, documents and
-comments in the top's clock scripts, so `41dc67f` rebuilds the same layouts. Timing is
+comments in the top's clock scripts, and no command of a layout step (the rebuild from `41dc67f` was not run). Timing is
 sign-off's, on the routed layouts with
 extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the specification's
 uncertainty, in the functional and shift modes (`signoff run ... --only slack,electrical`); the other
