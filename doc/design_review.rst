@@ -486,10 +486,11 @@ No requirement was eased by any fix.
        to bank 12 gave ACTs of banks 12, 0 and 4 in cycles 53, 55 and 57, so bank 0 went ahead of
        the older bank 4.
      - low
-     - None yet. Only an ACT refused because an ACT went out in the cycle before keeps its place.
-       Treating every refused ACT pick as not holding its bank would mend it, at a cost in the
-       ready stage's timing that has not been measured.
-     - A probe in a copy of the bench. Listed as open in the README.
+     - Every ACT pick that is refused at issue now leaves its bank open to the ready stage and to
+       the next pick, so it keeps its place whatever took its slot. The specification's Command
+       selection says so.
+     - test=latency, which repeats the case on every partition with the late read 45 and 46 cycles
+       after the first six, and failed on the RTL before the mend.
    * - W3
      - The bound on a passed-over request counted from queue entry. A request accepted at a lane
        may first wait for a host credit behind three other lanes, four more retirements of up to

@@ -249,8 +249,9 @@ activate or a precharge. A row hit can issue now when the bank timers, the rank 
 for tCCD, tWTR or tRTW is passed over by younger hits that can go, so "the oldest row hit" is the
 oldest of those that can issue now, not the oldest of all row hits. A precharge for a row miss waits
 while a queued request that can be issued hits the open row, so a row is not closed under an older
-request that waits for it. An ACT that is refused at issue because an ACT went out in the cycle
-before is picked again in the next cycle, ahead of younger requests that need an activate.
+request that waits for it. An ACT that is refused at issue keeps its place ahead of younger
+requests that need an activate, whether an ACT in the cycle before, an early activate, a refresh or a repair
+command held it back.
 
 The passed-over wait is bounded by a watch on the oldest request that can be issued. At least once in
 17 cycles, the scheduler ranks all such requests and watches the oldest. Once the same request has

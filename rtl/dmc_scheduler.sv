@@ -126,6 +126,7 @@ module dmc_scheduler #(
   logic [5:0] pick_index_q;
   logic [4:0] pick_bank_q;
   logic pick_act_q;
+  logic act_refused;
 
   // Early activate waiting for its slot
   logic early;
@@ -172,7 +173,7 @@ module dmc_scheduler #(
       hit_waits[i] = entry_valid[i] && entry_resolved[i] && entry_row_hit[i] && !entry_table_block[i] && !entry_window_wait[i] && !entry_blocked[i];
       free[i] = entry_valid[i] && entry_resolved[i] && !entry_waits_line[i] && !entry_table_block[i] && !entry_window_wait[i] && !entry_blocked[i];
       issued_bank_match[i] = issued_bank_q == entry_bank[i];
-      bank_busy = (issued_q && issued_bank_match[i]) || (pick_q && pick_bank_q == entry_bank[i]) || (early_q && early_bank_q == entry_bank[i]);
+      bank_busy = (issued_q && issued_bank_match[i]) || (pick_q && pick_bank_q == entry_bank[i] && !act_refused) || (early_q && early_bank_q == entry_bank[i]);
       cas_blocked = pick_is_cas && (pick_write_q != entry_write[i] || pick_bank_q[4:2] == entry_bank[i][4:2]);
       eligible = free[i] && !hold && !bank_busy && (!urgent || watch_q[i]);
       cas_ready[i] = eligible && entry_row_hit[i] && !cas_blocked && cas_ok[{entry_write[i], entry_bank[i]}];
@@ -191,8 +192,9 @@ module dmc_scheduler #(
   end
 
   // Drop candidates made stale by the command being issued
-  // An activate picked in the cycle after another is refused at issue. Its bank stays open to the
-  // next pick, so that it keeps its place among the requests that need an activate.
+  // An activate pick that is refused at issue, because an ACT went out in the cycle before or an early
+  // activate or maintenance command took its slot, leaves its bank open to both the ready stage and
+  // the next pick, so that it keeps its place among the requests that need an activate.
   logic [DEPTH-1:0] cas_candidate;
   logic [DEPTH-1:0] other_candidate;
   logic [DEPTH-1:0] pick_bank_match;
@@ -201,15 +203,12 @@ module dmc_scheduler #(
   logic cas_found;
   logic other_found;
   logic survey_q;
-  logic act_again;
-
-  assign act_again = pick_act_q && issued_q && issued_type_q == dmc_cmd_pkg::CMD_ACT;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       logic bank_busy;
       pick_bank_match[i] = pick_bank_q == entry_bank[i];
-      bank_busy = (pick_q && pick_bank_match[i] && !act_again) || (early_q && early_bank_q == entry_bank[i]);
+      bank_busy = (pick_q && pick_bank_match[i] && !act_refused) || (early_q && early_bank_q == entry_bank[i]);
       cas_candidate[i] = survey_q ? free[i] : cas_ready_q[i] && entry_valid[i] && !bank_busy && !hold;
       other_candidate[i] = other_ready_q[i] && entry_valid[i] && !bank_busy && !hold;
     end
@@ -451,6 +450,7 @@ module dmc_scheduler #(
   assign cas_wins = pick_cas_q && pick_ok;
   assign take_early = slot_free && !maint_valid && early_ok && !cas_wins;
   assign take_pick = slot_free && !maint_valid && (!early_ok || cas_wins) && pick_ok;
+  assign act_refused = pick_act_q && !take_pick;
   assign maint_grant = take_maint;
   assign early_keep = early_ok && cas_wins && !early;
 

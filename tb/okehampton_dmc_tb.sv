@@ -1373,6 +1373,8 @@ module okehampton_dmc_tb;
     check_miss_behind_hits();
     check_hit_beside_miss();
     check_open_row_livelock();
+    check_early_slot(45);
+    check_early_slot(46);
     reg_write(REG_CONTROL, RESET_CONTROL);
   endtask
 
@@ -1480,6 +1482,70 @@ module okehampton_dmc_tb;
       end
       else if (!stray) begin
         fail($sformatf("partition %0d: %0d of the %0d reads of %s banks activated", sub, next[sub], ORDER_READS, state));
+      end
+    end
+  endtask
+
+  // Activate order around an early activate
+  // With early activate on and a tFAW of 182 DRAM clocks, each lane sends its own partition reads of six
+  // closed banks, and a read of a seventh closed bank arrives about when the window lets the fifth ACT
+  // go. The early ACT of the seventh may take the slot of the fifth's picked ACT, but the fifth must
+  // still go ahead of the sixth.
+  localparam int EARLY_SLOT_BANKS [7] = '{20, 28, 8, 24, 4, 0, 12};
+
+  task automatic check_early_slot(int delay);
+    longint since;
+    longint act_cycle [7];
+    bit in_order;
+    reg_write(REG_CONTROL, RESET_CONTROL);
+    wait_banks_closed();
+    refresh_grid_on = 0;
+    reg_write(REG_CONTROL, 32'h4);
+    reg_write(REG_TIMING2, {RESET_TIMING2[31:24], 8'(LONG_TFAW), RESET_TIMING2[15:0]});
+    wait_cycles(40);
+    timing_faw = LONG_TFAW;
+    $display("[%0d] reads of six closed banks and a seventh %0d cycles later, early activate on", now_cycle, delay);
+    since = now_cycle;
+    for (int k = 0; k < 6; k++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        queue_request(sub, 0, owned_address(sub, sub, EARLY_SLOT_BANKS[k], 16'h07C0 + 16'(k), 1), '0);
+      end
+    end
+    wait_cycles(delay);
+    for (int sub = 0; sub < 4; sub++) begin
+      queue_request(sub, 0, owned_address(sub, sub, EARLY_SLOT_BANKS[6], 16'h07C6, 1), '0);
+    end
+    wait_idle(3000, "reads of seven closed banks");
+    reg_write(REG_TIMING2, RESET_TIMING2);
+    wait_cycles(40);
+    timing_faw = T_FAW;
+
+    // Order of the first six ACTs
+    for (int sub = 0; sub < 4; sub++) begin
+      in_order = 1;
+      for (int k = 0; k < 7; k++) begin
+        act_cycle[k] = -1;
+        foreach (dram_log[sub][i]) begin
+          if (act_cycle[k] < 0 && dram_log[sub][i].clock / 4 > since
+              && row_is(dram_log[sub][i], CMD_ACT, EARLY_SLOT_BANKS[k], 16'h07C0 + 16'(k))) begin
+            act_cycle[k] = dram_log[sub][i].clock / 4;
+          end
+        end
+      end
+      for (int k = 0; k < 6; k++) begin
+        if (act_cycle[k] < 0) begin
+          fail($sformatf("partition %0d: read %0d (bank %0d) not activated, delay %0d", sub, k + 1, EARLY_SLOT_BANKS[k], delay));
+          in_order = 0;
+        end
+        else if (k > 0 && act_cycle[k] < act_cycle[k - 1]) begin
+          fail($sformatf("partition %0d: ACT of bank %0d at cycle %0d before the older read's of bank %0d at %0d, with an early ACT of bank %0d at %0d (oldest activate first)",
+                         sub, EARLY_SLOT_BANKS[k], act_cycle[k] - since, EARLY_SLOT_BANKS[k - 1], act_cycle[k - 1] - since,
+                         EARLY_SLOT_BANKS[6], act_cycle[6] - since));
+          in_order = 0;
+        end
+      end
+      if (in_order) begin
+        pass_check();
       end
     end
   endtask
