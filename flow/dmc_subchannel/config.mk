@@ -17,9 +17,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline follows from 62% of the netlist's area, cells, SRAMs and scan flops, in a 160 by 188 um
-# proportion. The hook before the floorplan turns the 62% into a share of the netlist before the scan swap.
-export CORE_UTILIZATION = 62
+# The outline follows from 63% of the netlist's area, cells, SRAMs and scan flops, in a 160 by 187 um
+# proportion. The hook before the floorplan turns the 63% into a share of the netlist before the scan swap.
+export CORE_UTILIZATION = 63
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/size_for_scan.tcl
 export CORE_ASPECT_RATIO = 1.175
 export CORE_MARGIN = 1.08
