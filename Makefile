@@ -180,19 +180,24 @@ endef
 # SLVT swaps lift the setup paths below 8 ps at the slow corner in functional mode, and those into a
 # partition below 28 ps, with no change to the wires. Then each register behind a host or register-interface
 # input whose shift-mode hold at the fast corner is below 22 ps gets buffers at its D pin, where its setup
-# slack at the slow corner is at least 80 ps, and so does the first register of each of the top's scan chains.
+# slack at the slow corner is at least 50 ps, and so does the first register of each of the top's scan chains.
+# A register that starts a path into a partition still below 28 ps after the swaps takes its clock from the net
+# that feeds its leaf buffer, where its inputs' setup and its outputs' hold leave room for that.
 ECO_DIR = $(FLOW_DIR)/$(TOP)/eco
-ECO_SCRIPTS = flow/scripts/routed_eco_setup.tcl flow/scripts/routed_eco_hold.tcl
+ECO_SETTINGS = flow/$(TOP)/eco.mk
+include $(ECO_SETTINGS)
+ECO_SCRIPTS = flow/scripts/routed_eco_setup.tcl flow/scripts/routed_eco_hold.tcl $(ECO_SETTINGS)
 define routed_eco
 	@mkdir -p $(ECO_DIR)
 	$(call layout_script,flow/scripts/routed_eco_setup.tcl,$(ECO_DIR)/setup.log,\
 	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).func.sdc ECO_SPEF=$(ECO_DIR)/setup.spef \
 	  ECO_LIBS='$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ss.lib' ECO_PADS=$(ECO_DIR)/pads.txt \
-	  ECO_SETUP_TARGET_PS=8 ECO_PIN_SETUP_TARGET_PS=28 ECO_PAD_SETUP_PS=80)
+	  ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_PIN_SETUP_TARGET_PS=$(ECO_PIN_SETUP_TARGET_PS) \
+	  ECO_PAD_SETUP_PS=$(ECO_PAD_SETUP_PS) ECO_LEND=$(ECO_DIR)/lend.txt ECO_LEND_HOLD_MARGIN_PS=$(ECO_LEND_HOLD_MARGIN_PS))
 	$(call layout_script,flow/scripts/routed_eco_hold.tcl,$(ECO_DIR)/hold.log,\
 	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).shift.sdc ECO_SPEF=$(ECO_DIR)/hold.spef \
 	  ECO_LIBS='$(call corner_cell_libs,FF) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ff.lib' ECO_PADS=$(ECO_DIR)/pads.txt \
-	  ECO_HOLD_TARGET_PS=22 ECO_DRC=$(ECO_DIR)/drc.rpt)
+	  ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_DRC=$(ECO_DIR)/drc.rpt ECO_LEND=$(ECO_DIR)/lend.txt)
 endef
 
 $(eval $(call cts_rule,$(PARTITION),))

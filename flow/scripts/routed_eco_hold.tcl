@@ -72,6 +72,32 @@ set rerouted {}
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
+# Move the registers that the setup stage listed to the net that feeds their leaf clock buffer
+set channel [open $::env(ECO_LEND)]
+set moved 0
+foreach line [split [read $channel] \n] {
+    if {[llength $line] != 3} {
+        continue
+    }
+    lassign $line name pin_name net_name
+    set inst [$block findInst $name]
+    set feed [$block findNet $net_name]
+    if {$inst eq "NULL" || $feed eq "NULL"} {
+        error "routed_eco_hold: no instance $name or net $net_name to move"
+    }
+    set clock_iterm [$inst findITerm $pin_name]
+    if {$clock_iterm eq "NULL"} {
+        error "routed_eco_hold: no pin $pin_name on $name"
+    }
+    set leaf [$clock_iterm getNet]
+    lappend rerouted [$leaf getName] $net_name
+    $clock_iterm disconnect
+    $clock_iterm connect $feed
+    incr moved
+    puts "routed_eco_hold: $name now clocked from $net_name, was [$leaf getName]"
+}
+close $channel
 for {set round 0} {$round < 4} {incr round} {
     set added 0
     foreach path [short_paths $functional $target] {

@@ -103,6 +103,75 @@ set short [llength [concat \
 puts [format "routed_eco_setup: %d cells swapped to SLVT, worst setup slack %.1f ps after, %d ends below target" \
     $swaps [worst_setup] $short]
 
+# Launch one clock buffer earlier where a path into a partition is still short
+# Once no cell on such a path has an SLVT twin left, its launching register may take its clock from the net that
+# feeds its leaf buffer. It then launches earlier by that buffer's delay, when its own inputs have that much setup to
+# spare beyond the target and its outputs that much hold beyond the hold margin. The hold stage makes the move,
+# inside its incremental routing, and this stage lists it.
+set lend_margin $::env(ECO_LEND_HOLD_MARGIN_PS)
+set channel [open $::env(ECO_LEND) w]
+set lent {}
+foreach path [find_timing_paths -to $partition_inputs -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $pin_target] {
+    set inst [get_property [get_property $path startpoint] instance]
+    if {$inst eq "" || [get_full_name $inst] in $lent} {
+        continue
+    }
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_register_clock]} {
+            set clock_pin $pin
+        }
+    }
+    if {$clock_pin eq ""} {
+        continue
+    }
+    set leaf_driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $leaf_driver] != 1} {
+        continue
+    }
+    # Only a buffer passes the clock unchanged
+    set leaf_buffer [get_property $leaf_driver instance]
+    if {![string match BUF* [get_property $leaf_buffer ref_name]]} {
+        continue
+    }
+    set feed_pin [get_pins -of_objects $leaf_buffer -filter "direction == input"]
+    if {[llength $feed_pin] != 1} {
+        continue
+    }
+    set feed_net [[sta::sta_to_db_net [get_nets -of_objects $feed_pin]] getName]
+    set gain [expr {[get_property $clock_pin arrival_max_rise] - [get_property $feed_pin arrival_max_rise]}]
+    set setup_in ""
+    set hold_out ""
+    foreach pin [get_pins -of_objects $inst] {
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && ![get_property $pin is_register_clock]} {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && ($setup_in eq "" || $slack < $setup_in)} {
+                set setup_in $slack
+            }
+        } elseif {$direction eq "output"} {
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && ($hold_out eq "" || $slack < $hold_out)} {
+                set hold_out $slack
+            }
+        }
+    }
+    set name [get_full_name $inst]
+    if {$setup_in eq "" || $hold_out eq "" || $setup_in < $gain + $target || $hold_out < $gain + $lend_margin} {
+        puts [format "routed_eco_setup: %s not moved, %.1f ps earlier would leave setup %s ps in and hold %s ps out" \
+            $name $gain $setup_in $hold_out]
+        continue
+    }
+    puts $channel [list [[sta::sta_to_db_inst $inst] getName] [get_property $clock_pin lib_pin_name] $feed_net]
+    lappend lent $name
+    puts [format "routed_eco_setup: %s to clock net %s, %.1f ps earlier, slack %.1f ps at %s, setup in %.1f ps, hold out %.1f ps" \
+        $name $feed_net $gain [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+        $setup_in $hold_out]
+}
+close $channel
+puts "routed_eco_setup: [llength $lent] registers to launch one clock buffer earlier"
+
 # List the functional inputs' registers that have setup to spare for hold pads
 # The hold stage pads only these, at the fast corner, where the slow corner's slack is out of sight.
 set functional {}
