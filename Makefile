@@ -182,11 +182,13 @@ endef
 # input whose shift-mode hold at the fast corner is below 22 ps gets buffers at its D pin, where its setup
 # slack at the slow corner is at least 50 ps, and so does the first register of each of the top's scan chains.
 # A register that starts a path into a partition still below 28 ps after the swaps takes its clock from the net
-# that feeds its leaf buffer, where its inputs' setup and its outputs' hold leave room for that.
+# that feeds its leaf buffer, where its inputs' setup and its outputs' hold leave room for that. Last, the nets
+# that drive a pin within 20 ps of the 320 ps slew limit at the slow corner are repaired and routed again.
 ECO_DIR = $(FLOW_DIR)/$(TOP)/eco
 ECO_SETTINGS = flow/$(TOP)/eco.mk
 include $(ECO_SETTINGS)
-ECO_SCRIPTS = flow/scripts/routed_eco_setup.tcl flow/scripts/routed_eco_hold.tcl $(ECO_SETTINGS)
+ECO_SCRIPTS = flow/scripts/routed_eco_setup.tcl flow/scripts/routed_eco_hold.tcl flow/scripts/routed_eco_slew.tcl \
+  $(ECO_SETTINGS)
 define routed_eco
 	@mkdir -p $(ECO_DIR)
 	$(call layout_script,flow/scripts/routed_eco_setup.tcl,$(ECO_DIR)/setup.log,\
@@ -198,6 +200,10 @@ define routed_eco
 	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).shift.sdc ECO_SPEF=$(ECO_DIR)/hold.spef \
 	  ECO_LIBS='$(call corner_cell_libs,FF) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ff.lib' ECO_PADS=$(ECO_DIR)/pads.txt \
 	  ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_DRC=$(ECO_DIR)/drc.rpt ECO_LEND=$(ECO_DIR)/lend.txt)
+	$(call layout_script,flow/scripts/routed_eco_slew.tcl,$(ECO_DIR)/slew.log,\
+	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).func.sdc ECO_SPEF=$(ECO_DIR)/slew.spef \
+	  ECO_LIBS='$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ss.lib' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) ECO_SLEW_MARGIN_PS=$(ECO_SLEW_MARGIN_PS) ECO_DRC=$(ECO_DIR)/slew_drc.rpt)
 endef
 
 $(eval $(call cts_rule,$(PARTITION),))

@@ -13,3 +13,7 @@ ECO_HOLD_TARGET_PS = 22
 
 # A register moved one clock buffer earlier keeps at least this much hold at its outputs beyond the move
 ECO_LEND_HOLD_MARGIN_PS = 30
+
+# Slew repair: the nets that drive a pin within the margin of the limit at the slow corner
+ECO_SLEW_LIMIT_PS = 320
+ECO_SLEW_MARGIN_PS = 20
