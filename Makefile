@@ -281,6 +281,8 @@ $(CONGESTION_DIR)/summary.txt: $(FLOW_DIR)/$(TOP)/congestion.sha
 	$(call global_route_table,$(CONGESTION_DIR)/global_route.log)
 
 # Floorplan checks and pictures, by OpenROAD on the placed DEF
+# Utilization at the start of placement is held to the specification's 62%, within two points.
+SPEC_UTILIZATION ?= 62
 PARTITION_SIDES = north req_* rsp_* spr_* cfg_* sts_* rst_* div_sync test_mode scan_en scan_in* scan_out*;south dfi_* ck_core
 TOP_SIDES = north host_*;south dfi*;west axil_* ck_core ck_scan rst_* div_sync test_mode scan_en scan_in* scan_out* ck_half_phase
 
@@ -288,7 +290,7 @@ define check_rule
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(call place_def,$(1))
 	@echo "check_floorplan: $(1)"
-	@CHECK_LEVEL=$(1) CHECK_CONFIG=flow/$(1)/config.mk CHECK_LEFS='$(KIT_LEFS) $(2)' \
+	@CHECK_LEVEL=$(1) CHECK_CONFIG=flow/$(1)/config.mk CHECK_LEFS='$(KIT_LEFS) $(2)' CHECK_UTILIZATION=$(SPEC_UTILIZATION) \
 	  CHECK_FLOORPLAN_DEF=$(call floorplan_def,$(1)) CHECK_DEF=$(call place_def,$(1)) \
 	  CHECK_TOP_LAYER=$(3) CHECK_PIN_SIDES='$(4)' CHECK_CHAINS=$(FLOW_DIR)/$(1)/scan_chains.json openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/$(1)/check_floorplan.log 2>&1; status=$$$$?; \

@@ -32,24 +32,18 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
-# Check the utilization at the start of placement
-foreach name {CORE_UTILIZATION TOP_UTILIZATION} {
-    if {[dict exists $settings $name]} {
-        set target [dict get $settings $name]
+# Check the utilization at the start of placement against the specification's target, not the flow's setting
+set target $::env(CHECK_UTILIZATION)
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAP* [$inst getName]]} {
+        continue
     }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-if {[info exists target]} {
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE_WELLTAP" || [string match TAP* [$inst getName]]} {
-            continue
-        }
-        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-    set utilization [expr {100.0 * $area / $core_area}]
-    check utilization [expr {abs($utilization - $target) <= 2.0}] [format "%.1f%% at the start, target %s%% +- 2" $utilization $target]
-}
+set utilization [expr {100.0 * $area / $core_area}]
+check utilization [expr {abs($utilization - $target) <= 2.0}] [format "%.1f%% at the start, target %s%% +- 2" $utilization $target]
 
 # Read the placed design in place of the floorplan
 odb::dbChip_destroy [$block getChip]
