@@ -1849,6 +1849,7 @@ module okehampton_dmc_tb;
     wait_idle(20000, "random read-back");
     check_full_return();
     check_held_writes();
+    check_held_return_buffer();
     check_refresh_after_miss();
   endtask
 
@@ -1868,6 +1869,99 @@ module okehampton_dmc_tb;
     wait_idle(5000, "held write completions");
     wait_cycles(20);
     check_responses(0, earlier, 60, "write completions held on lane 0");
+  endtask
+
+  // Read-return buffer filled past line 44 behind held output entries
+  // Lane 2 holds its responses while it reads 51 lines of partition 2, so that its egress FIFO and
+  // the partition's two output entries fill and lines 0 to 43 of the read-return buffer wait ready.
+  // Lane 1, whose egress FIFO is already full from partition 3, then reads two lines and lane 0 one,
+  // which take lines 44 to 46. Lane 2 takes its responses again from the RD of lane 1's first read,
+  // so lines 0 to 43 leave while lane 1's reads come to fill the output entries and lane 0's read
+  // waits alone at line 46. Every read must still be answered once with its own data when lane 1
+  // takes its responses. Which lines leave before the entries fill depends on where the
+  // partition's pick stands when lane 2 resumes, so the round is repeated at three delays.
+  localparam int HELD_FILL_READS = 51;
+  localparam int HELD_ROUNDS = 3;
+  localparam int HELD_DELAY_STEP = 18;
+
+  function automatic logic [28:0] held_fill_address(int lane, int sub, int k);
+    return owned_address(lane, sub, 4 * (k % 8) + 1, 16'h0660, (k / 8) % 16);
+  endfunction
+
+  task automatic wait_lane_sent(int lane, int limit);
+    int waited;
+    waited = 0;
+    while ((lane_queue[lane].size() > 0 || req_valid[lane]) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic check_held_return_buffer();
+    logic [28:0] first_read;
+    place_t first_place;
+    longint sent;
+    longint earlier [4];
+    int logged;
+    bit issued;
+    max_cycles += HELD_ROUNDS * 1000;
+    wait_idle(5000, "traffic before the held read-return buffer");
+    first_read = held_fill_address(1, 2, 0);
+    first_place = place_of(first_read);
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      $display("[%0d] partition 2 read-return buffer held past line 44, delay %0d", now_cycle,
+               HELD_DELAY_STEP * round);
+      for (int lane = 0; lane < 4; lane++) begin
+        earlier[lane] = responses_taken[lane];
+      end
+
+      // Fill lane 1's egress FIFO from partition 3
+      response_ready_percent[1] = 0;
+      for (int k = 0; k < 6; k++) begin
+        queue_request(1, 0, held_fill_address(1, 3, k), '0);
+      end
+      wait_lane_sent(1, 500);
+
+      // Hold lane 2 and fill partition 2's buffer
+      response_ready_percent[2] = 0;
+      for (int k = 0; k < HELD_FILL_READS; k++) begin
+        queue_request(2, 0, held_fill_address(2, 2, k), '0);
+      end
+      wait_lane_sent(2, 1000);
+      wait_cycles(200 + HELD_DELAY_STEP * round);
+
+      // Take lines 44 to 46, and release lane 2 at the first RD
+      sent = now_cycle;
+      logged = dram_log[2].size();
+      queue_request(1, 0, first_read, '0);
+      queue_request(1, 0, held_fill_address(1, 2, 1), '0);
+      wait_lane_sent(1, 200);
+      queue_request(0, 0, held_fill_address(0, 2, 2), '0);
+      issued = 0;
+      while (!issued && now_cycle - sent < 400) begin
+        wait_cycles(1);
+        for (int i = logged; i < dram_log[2].size(); i++) begin
+          if (row_is(dram_log[2][i], CMD_RD, int'(first_place.bank), first_place.row)
+              && dram_log[2][i].line == first_place.line) begin
+            issued = 1;
+          end
+        end
+        logged = dram_log[2].size();
+      end
+      response_ready_percent[2] = 100;
+      wait_cycles(300);
+
+      // Release lane 1 and count every answer
+      response_ready_percent[1] = 100;
+      wait_idle(5000, "held read-return buffer");
+      wait_cycles(20);
+      if (!issued) begin
+        fail("held read-return buffer: no RD of lane 1's first read to partition 2");
+      end
+      check_responses(0, earlier[0], 1, "held read-return buffer");
+      check_responses(1, earlier[1], 8, "held read-return buffer");
+      check_responses(2, earlier[2], HELD_FILL_READS, "held read-return buffer");
+    end
   endtask
 
   // REFab after a row miss
