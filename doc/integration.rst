@@ -11,10 +11,10 @@ specification.
 Outline and pins
 ----------------
 
-The block is 734.156 by 315.368 um. The partitions are 160.499 by 188.208 um each and stand along the
+The block is 731.388 by 313.555 um. The partitions are 159.807 by 187.395 um each and stand along the
 south edge, ``u_sub0`` in the west and ``u_sub3`` in the east, with the sparing controller's SRAMs in
 the column west of them. Every signal pin is on the outline. The figures are those of the layouts of
-commits ``3fcf20d`` and ``a6cf4ac`` (run record RTL mends and relayout).
+commits ``de5b0ea`` and ``a4082e9`` (run record Refused ACT picks and the area limits).
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +152,9 @@ or bumps to the M9 straps from above.
 The static drop limit of 3% per rail is shared between the levels: 1.5% inside each partition and
 1.5% at the top, counted from the mesh, so your grid's drop comes on top of both. At the nominal
 0.7 V each level's share is 10.5 mV. The block's 36 SRAMs draw 81 mW. In the testbench's workload
-the whole block draws 393.4 mW by the top's sign-off power check at TT, which counts each of the four
-partition copies at the 70.96 mW of the partition's own sign-off run (run record RTL mends and
-relayout, on the layouts of commits ``3fcf20d`` and ``a6cf4ac``). Use these figures
+the whole block draws 392.1 mW by the top's sign-off power check at TT, which counts each of the four
+partition copies at the 71.18 mW of the partition's own sign-off run (run record Refused ACT picks
+and the area limits, on the layouts of commits ``de5b0ea`` and ``a4082e9``). Use these figures
 for your own analysis of the rails that feed the block.
 
 Scan
@@ -311,7 +311,7 @@ Both levels run the stock flow with the settings in ``flow/LEVEL/config.mk`` and
      - ``route_done.tcl``
    * - after the fill copy, outside the flow
      - none
-     - ``routed_eco_setup.tcl`` and ``routed_eco_hold.tcl``, on ``6_1_fill.odb``
+     - ``routed_eco_setup.tcl``, ``routed_eco_hold.tcl`` and ``routed_eco_slew.tcl``, on ``6_1_fill.odb``
    * - before the final report (``PRE_FINAL_REPORT_TCL``)
      - stock
      - ``final_report_prepare.tcl``
@@ -329,12 +329,7 @@ What is still open
 The design is not signed off, and the README lists every open item with its figure. For placing the
 block these matter most:
 
-- The top's sign-off misses setup by 12.6 ps at SS on the internal path that carries the retimed
-  ``div_sync`` to ``u_sub3``. Flat timing, with the partition's own netlist, passes it, but a
-  ``div_sync`` restart at the slow corner is not signed off.
-- Flat timing misses hold by 5.3 ps in shift mode at FF on one host input register, so keep the
-  host data inputs' hold in shift mode above the budget by at least that much.
 - The block's timing models serve functional mode only, and its reset arcs are not checked against
   flat timing.
-- The block's views were written from the layouts of ``a6cf4ac`` and pass ``make check-handoff``
-  (run record RTL mends and relayout).
+- The block's views were written from the layouts of ``a4082e9`` and pass ``make check-handoff``
+  (run record Refused ACT picks and the area limits).

@@ -380,7 +380,7 @@ those partitions. A partition therefore returns any ready line, not only the old
 per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries. At these depths the
 ``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition, both
 with each lane on its own partition and with the four lanes reading consecutive lines across all four
-partitions in step, and ``test=random`` about 325, which row misses limit. With the rank below,
+partitions in step, and ``test=random`` about 306, which row misses limit. With the rank below,
 three egress entries give 834 on the workload (run record RTL mends and relayout), and two entries
 gave 687 with the earlier rank (run record Sustained read rate).
 
@@ -725,9 +725,11 @@ Partition outline
    * - Outline, 160 x 188 um
      - 30,080 um2
 
-The netlist with its scan flops fills 62.1% of a 159.6 by 187.2 um outline at the start of
-placement (run record Partition placement), so the partition keeps the planned outline to within a
-grid step.
+The netlist with its scan flops filled 62.1% of a 159.6 by 187.2 um outline at the start of
+placement (run record Partition placement). The RTL mends then added about 1,600 cells, and at 62% the
+outline grew to 160.5 by 188.2 um, over the 30,100 um2 limit. The partition is therefore laid out at
+63% (159.8 by 187.4 um, 29,947 um2), one point over the 62% target and within the two points that the
+floorplan check allows, so that both its die and the top's keep their area limits.
 
 The width of 160 um lets four partitions, three channels and the west column fill the top's width
 (below). The height of 188 um then gives the area. The four line-buffer SRAMs stand in two columns of
@@ -1183,5 +1185,8 @@ power), and they change both levels' RTL but no output while it is valid. The fr
 record RTL mends and relayout): the refresh and repair waits, long tRFC values, the scheduler's
 bound on a passed-over request and its ACT order, and the refresh after a ``ck_quarter`` reset in the
 partition, and the reset overlap that makes a cold start, the egress room decision and depth, and
-the job's lines done at the top. The freeze moves to commit ``9be79e7``, which holds them. Coverage of
-the RTL's lines and branches by the testbench runs in CI from the freeze on.
+the job's lines done at the top. The freeze moved to commit ``9be79e7``, which holds them. An ACT pick
+that an early activate, a refresh or a repair command refused at issue still gave up its place
+(design review W2), which changes only the partition's scheduler. The freeze moves to commit
+``501d730``, which holds that mend. Coverage of the RTL's lines and branches by the testbench runs in
+CI from the freeze on.

@@ -64,6 +64,15 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `rtl-mends`_              okehampton_dmc  final       84,936   -20.2     -0.11     +7.8      not read             0          734.2 x 315.4
 `rtl-mends`_              okehampton_dmc  final       84,218   -12.6     -0.01     +0.1      11,103 over margin,  0          734.2 x 315.4
                                                                                              none short
+`area-relayout`_          okehampton_dmc  final       84,218   +1.6      0.0       +0.1      11,103 over margin,  0          734.2 x 315.4
+                                                                                             none short
+`area-relayout`_          dmc_subchannel  final       73,353   not read  not read  not read  not read             0          160.4 x 188.1
+`area-relayout`_          dmc_subchannel  final       73,353   +4.2      0.0       +8.3      49 over margin,      0          159.8 x 187.4
+                                                                                             none short
+`area-relayout`_          okehampton_dmc  final       84,218   +12.0     0.0       +9.4      11,438 over margin,  0          731.4 x 313.6
+                                                                                             none short
+`area-relayout`_          okehampton_dmc  final       84,218   +7.5      0.0       +9.5      11,438 over margin,  0          731.4 x 313.6
+                                                                                             none short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -136,16 +145,23 @@ instance counts of that build.
 .. _top-drop-and-tree: top-drop-and-tree.rst
 .. _top-routed-eco: top-routed-eco.rst
 .. _rtl-mends: rtl-mends.rst
+.. _area-relayout: area-relayout.rst
 
 The three `top-drop-and-tree`_ rows are sign-off's figures on the top rebuilt from its floorplan with
 the SRAM clock branch alone, then with the SLVT tree and the dense grid, and then with the dense M7
-over the partitions only (commit ``cc43d1a``), which the README's top figures come from.
+over the partitions only (commit ``cc43d1a``), which the top figures of an earlier README came from.
 
 The `top-routed-eco`_ row gives sign-off's figures on the top of ``5d6c139``, whose routed ECO
 swaps 102 cells to SLVT and pads 1,984 registers behind the inputs with 2,360 buffers.
 
 The `rtl-mends`_ rows are the layouts of the RTL with the mends of eight defects. The partition's row
-and the top's last row are sign-off's figures on the layouts that the README's figures come from
+and the top's last row are sign-off's figures on the layouts that an earlier README took its figures from
 (commits ``3fcf20d`` and ``a6cf4ac``). The top's first row is the flow's own figure before the routed
 ECO at 62.5% utilization, where the ECO's hold pads left 44 router violations, and its second row is
 sign-off's on the layout with a ``div_sync`` copy for each partition, which was taken back.
+
+The `area-relayout`_ rows are sign-off's figures on the top of ``a6cf4ac`` after the routed ECO
+moved the ``div_sync`` register one clock buffer earlier, then the partition laid out at 62.5%
+utilization, whose die was still over its limit (the flow's own run, not signed off), the partition
+at 63% (``de5b0ea``), the top on it before the slew stage of the routed ECO, whose electrical check
+failed on 29 pins, and the top with it (``a4082e9``), which the README's figures come from.

@@ -8,53 +8,55 @@ interleave, the sparing controller with its master remap log, and the registers.
 activates a read's row as soon as the read arrives, while its remap and post-package-repair
 tables are read, and it can copy a row into a spare row while traffic to that row goes on.
 
-![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (layout of a6cf4ac, runs/rtl-mends.rst)](runs/okehampton_dmc_route.png)
+![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (layout of a4082e9, runs/area-relayout.rst)](runs/okehampton_dmc_route.png)
 
 The design is **not signed off**. The tables below say what is met, what is open and which run
 gave each figure.
 
 ## Targets and results
 
-The RTL is frozen at commit `9be79e7`, which holds the mends of eight defects that failing tests
-showed (`doc/specification.rst`, RTL freeze, and `runs/rtl-mends.rst`). Both levels were laid out
-again with that RTL: the partition from commit `3fcf20d`, which already holds the partition's part
-of it, and the top from commit `a6cf4ac`. No later commit changes an input of either layout. Timing is sign-off's, on the routed layouts with extracted
-parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the specification's
-uncertainty, in the functional and shift modes. The partition's figures come from its whole sign-off
-run with `--record` at commit `675ca81` (`runs/signoff.csv`). The top's come from runs of
-`--only` on the layout of `a6cf4ac` that together hold every check but DRC, and from the project's
-checks on the same layout.
+The RTL is frozen at commit `501d730`, which holds the mends of eight defects that failing tests
+showed and of the refused ACT pick of design review row W2 (`doc/specification.rst`, RTL freeze,
+`runs/rtl-mends.rst` and `runs/area-relayout.rst`). Both levels were laid out with that RTL: the
+partition from commit `de5b0ea` and the top from commit `a4082e9`. No later commit changes an input
+of either layout. Timing is sign-off's, on the routed layouts with extracted parasitics at SS
+(0.63 V, 100 C), TT and FF, with the 5% derates and the specification's uncertainty, in the
+functional and shift modes. The partition's figures come from its whole sign-off run with
+`--record` at commit `d56098d` (`runs/signoff.csv`). The top's come from runs of `--only` on the
+layout of `a4082e9` that together hold every check, and from the project's checks on the same
+layout. Every check of both levels passes but mutants, and the top's levels check, which follows
+the partition's open mutant item.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Clock | 952.38 ps | setup +0.6 ps, hold +9.5 ps | setup -12.6 ps on one end (open), hold +0.1 ps | sign-off slack |
-| Flat timing across the hierarchy | no negative slack | | setup +5.6 ps, hold -5.3 ps in shift mode at FF (open) | `make check-flat` |
+| Clock | 952.38 ps | setup +4.2 ps, hold +8.3 ps | setup +7.5 ps, hold +9.5 ps | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | | setup +10.1 ps, hold +9.1 ps | `make check-flat` |
 | Read rate (`test=workload`) | at least 1,000 lines per 1,000 `ck_half` cycles | 1,000 | 1,000, and 1,000 with the lanes crossing partitions | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
 | Testbench | every run passes | 15 of 15 items | 16 of 16 items | sign-off bench check |
 | Gate-level simulation | every run from three random starts and all ones | 24 of 24 | 24 of 24 | sign-off gatesim |
-| Insertion delay, `ck_core` | 650 ps | 304.7 ps inside the partition | partitions' registers up to 610.5 ps; top's up to 614.1 ps | crossing-skew report |
-| Skew within a partition | 60 ps | 23.6 ps | | crossing-skew report |
-| Skew across the boundary | 120 ps | | 103.8 ps | crossing-skew report |
-| Idle power | at most 15% of full load | 12.8% | 13.3% for the whole block (28.7 mW idle, 215.2 mW under the workload) | `make check-idle-LEVEL` |
-| SLVT share | at most 35% of cells | 3.6% synthesized | 1.2% synthesized | `make check-slvt-LEVEL` |
-| Utilization at start | 62% | 62.0% | 61.9% (strip 119 um) | floorplan check |
-| Die area | 30,100 um2 and 230,000 um2 | 30,207 um2 (open) | 231,529 um2 (open) | sign-off goals |
+| Insertion delay, `ck_core` | 650 ps | 294.3 ps inside the partition | partitions' registers up to 600.2 ps; top's up to 586.8 ps | crossing-skew report |
+| Skew within a partition | 60 ps | 16.1 ps | | crossing-skew report |
+| Skew across the boundary | 120 ps | | 113.6 ps | crossing-skew report |
+| Idle power | at most 15% of full load | 13.5% | 13.6% for the whole block (29.3 mW idle, 214.8 mW under the workload) | `make check-idle-LEVEL` |
+| SLVT share | at most 35% of cells | 5.4% synthesized | 1.2% synthesized | `make check-slvt-LEVEL` |
+| Utilization at start | 62% | 63.0% (one point over, for the die area) | 62.0% (strip 118 um) | floorplan check, within two points |
+| Die area | 30,100 um2 and 230,000 um2 | 29,947 um2 | 229,331 um2 | sign-off goals |
 | Top channels | at most 12 um | | 10 um | floorplan check |
-| Static IR drop | 1.5% a level | 0.67% VDD, 0.68% VSS | 1.06% VDD, 1.13% VSS, with each partition copy at its 70.96 mW | sign-off ir |
-| Slew | 320 ps | 290.3 ps | passes | sign-off electrical |
-| Size | 1.5 times the 144,000 and 68,000 planned cells | 71,807 synthesized | 84,218 synthesized | synthesis, sign-off size |
+| Static IR drop | 1.5% a level | 0.50% VDD, 0.53% VSS | 1.00% VDD, 1.14% VSS, with each partition copy at its 71.18 mW | sign-off ir |
+| Slew | 320 ps | 278.8 ps | passes | sign-off electrical |
+| Size | 1.5 times the 144,000 and 68,000 planned cells | 73,353 synthesized | 84,218 synthesized | synthesis, sign-off size |
 | RTL coverage | 90% of lines and branches | 98.5% and 94.9% | 98.2% and 94.7% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 80% (open) and 75% | 80% (open) and control logic passing | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 80% (open) and 75% | 80% (open) and 70% | sign-off mutants |
 | Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
-| DRC and LVS | clean | DRC (65 of 323 windows) and LVS pass | LVS passes; DRC not run | sign-off drc, lvs |
+| DRC and LVS | clean | DRC (61 of 304 windows) and LVS pass | DRC (474 of 2,368 windows) and LVS pass | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
 
 The read rate with the lanes crossing partitions is the bench's `FIGURE crossing_lines_per_kcycle`.
-The mutant figures of both levels come from `--only design,bench,mutants` on the RTL of `9be79e7`
-with the bench of `4f5091f`. The top was built twice from the same inputs (commits `65fcada` and
-`a6cf4ac`), with identical ECO logs, GDS size and idle power.
+The utilization row is the specification's 62% at the start of placement, which the floorplan
+check holds to within two points. The partition is laid out at 63% so that both levels' dies keep
+their area limits with the mends' cells (`runs/area-relayout.rst`).
 
 ## Instance counts
 
@@ -63,9 +65,9 @@ standard cells after placement with scan flops and repair buffers, without tap c
 
 | Level | Synthesized cells | Placed cells | SRAMs |
 |---|---|---|---|
-| `dmc_subchannel`, each of four | 71,807 | 80,324 | 8 |
-| `okehampton_dmc`, its own | 84,218 | 121,070 | 4 |
-| Whole block | 371,446 | 442,366 | 36 |
+| `dmc_subchannel`, each of four | 73,353 | 83,388 | 8 |
+| `okehampton_dmc`, its own | 84,218 | 120,648 | 4 |
+| Whole block | 377,630 | 454,200 | 36 |
 | First plan | 320,000 instances | | 36 |
 
 ## What is closed and what is open
@@ -73,51 +75,48 @@ standard cells after placement with scan flops and repair buffers, without tap c
 Closed in this state: the specification, interface and review table, with the independent review of
 the idle gates (rows V1 to V7); the reference model and both Murphi models; the RTL of both levels
 at full size, with the mends of the refresh and repair waits, long tRFC values, the scheduler's
-bound on a passed-over request and its ACT order, the refresh after a `ck_quarter` reset, the reset
-overlap that makes a cold start, the egress room decision with four entries, and the job's lines
-done, each with a testbench check that failed before its mend (`runs/rtl-mends.rst`); the
-self-checking testbench, whose runs pass on the RTL; the constraints of both levels and modes;
-synthesis; the floorplan, power grid, pins, scan chains, clock trees and routing of both levels to
-their GDS; the partition's whole sign-off but for mutants and its die area; the top's hold and slew
-at sign-off, with a scripted ECO on the routed database (173 SLVT swaps and 1,709 hold pads);
-insertion delay and skew within a partition and across the boundary; the idle ratio of the whole
-block on the layouts handed over (13.3%); the static drop of both levels; equivalence of both levels
-from the RTL to the final netlist; the scan shift of all 40 chains; repeatable layouts at a fixed
-thread count; and the hand-off views of both levels written from these layouts, with every check of
-`make check-handoff` passing.
+bound on a passed-over request and its ACT order, a refused ACT pick's place, the refresh after a
+`ck_quarter` reset, the reset overlap that makes a cold start, the egress room decision with four
+entries, and the job's lines done, each with a testbench check that failed before its mend
+(`runs/rtl-mends.rst`, `runs/area-relayout.rst`); the self-checking testbench, whose runs pass on the
+RTL; the constraints of both levels and modes; synthesis; the floorplan, power grid, pins, scan
+chains, clock trees and routing of both levels to their GDS, within both die-area limits; the
+partition's whole sign-off but for mutants; the top's slack, slew and DRC at sign-off, with a
+scripted ECO on the routed database (93 SLVT swaps, 2,971 hold pads and a slew repair of 45 nets);
+flat timing across the hierarchy; insertion delay and skew within a partition and across the
+boundary; the idle ratio of the whole block on the layouts handed over (13.6%); the static drop of
+both levels; equivalence of both levels from the RTL to the final netlist; the scan shift of all 40
+chains; repeatable layouts at a fixed thread count; and the hand-off views of both levels written
+from these layouts, with every check of `make check-handoff` passing.
 
 Open, each listed in `signoff/pending` with its figure and cause, or below:
 
-- The top misses sign-off setup by 12.6 ps on the `div_sync` path from the west column to `u_sub3`,
-  576 ps through 16 SLVT buffers. A copy of the last stage for each partition was laid out once and
-  missed more, so it was taken back (`runs/rtl-mends.rst`).
-- Flat timing misses hold by 5.3 ps in shift mode at FF on a host input register that the routed ECO
-  leaves unpadded for want of setup at SS.
-- Die area: the partition is 30,207 um2 against 30,100 and the top 231,529 um2 against 230,000, after
-  the mends' cells. A top at 62.5% utilization fitted but missed setup by 50.4 ps after routing.
-- Mutants: both levels catch 24 of 30 (80%, against 85%) on the RTL of `9be79e7`, and both pass in
-  control logic (15 of 20 at the partition). By reasoning, not proof, each survivor left is equal to
-  the RTL in legal use or changes only order, speed or power (`runs/rtl-mends.rst`, Mutants).
-- The top's boundary timing on the views: 13 shift-mode setup groups where the single views carry
-  the divided clocks' margins; every functional group agrees with flat timing within 10 ps.
+- Mutants: the partition's bench catches 24 of 30 and the top's 24 of 30, against 26 of 30, and
+  both pass in control logic. By reasoning, not proof, each survivor left but the top's survivor 1
+  is equal to the RTL in legal use or at every port, or changes only order, speed or power. Two of
+  the partition's survivors show only inside the design, which sign-off's bench rules keep the bench
+  from probing (`runs/area-relayout.rst`, Mutants).
+- The top's boundary timing on the views: 17 shift-mode setup groups where the single views carry
+  the divided clocks' margins, with over 8 ns of slack, and one functional hold group (`u_sub3`
+  status at SS, 11.3 ps apart with 251 ps of slack) whose cause is not found.
+- The partition's utilization at the start of placement is 63.0%, one point over the
+  specification's 62%, so that both dies keep their area limits.
 - Known limits of the mends, none of them fixed:
   - The scheduler's bound on a passed-over request (39,000 `ck_core` cycles with refresh off,
     82,000 with it on) is derived and loose, and the 280 cycles in which an urgent request issues
     were not simulated at the largest register values.
-  - An ACT pick that loses its slot to an early activate still gives up its place
-    (`doc/design_review.rst`, row W2).
   - A bank whose waiting row hits vanish without a command to it stays held until the urgent
     request frees it, up to about 800 cycles.
   - Resets of `rst_quarter_n` closer together than tREFI postpone refresh without limit, which the
     interface now asks you to avoid (row W1).
   - The bench's hosts change `host_rspN_ready` in every `ck_core` cycle, which the interface does
     not ask of a host, and a cold start after traffic is not simulated.
-- Not run on these layouts: the top's DRC (a whole DRC of the top takes about 5.5 hours at four
-  cores) and a whole sign-off run of the top; no release. CI was not run as one script on this
-  state. Its steps were run one at a time: the model tests (62 pass), the reset checks, both levels'
-  flows and their floorplan, router, layout and early checks, equivalence, and the function checks
-  with mutants, each passing or open as listed. CI passed in 7,919 s on an earlier landing, against
-  the 30 minutes aimed at, mostly the full-size flows and the mutant runs.
+- The bench's check that caught the top's survivor 1 no longer reaches its corner with the
+  scheduler of `501d730`, because it depends on the random run's timing.
+- Not run: a whole sign-off run of the top in one run (its checks ran in five runs of `--only`, and
+  the top's rows of `runs/signoff.csv` are from an earlier whole run), and a release. CI was not run
+  as one script on this state before landing. Its layout, router, floorplan and equivalence checks
+  were run one at a time on the same layouts.
 
 The design is not signed off.
 
