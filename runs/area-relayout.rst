@@ -167,4 +167,11 @@ Not checked
 The top's sign-off checks ran in five ``--only`` runs, not as one whole run, and the top's rows of
 ``runs/signoff.csv`` were not rewritten. No release run was made, and CI was not run on this state
 before landing. The new check for survivor 1 depends on the timing of the random run, which is a
-weakness of the bench.
+weakness of the bench. Eight release delays, 7 cycles apart, did not reach its corner either. The
+check's wait for a lane to finish sending went on silently at its limit, and now fails there. With
+the limit at one cycle the random run fails as it should::
+
+    ERROR at cycle 12370: held read-return buffer: lane 1 still sending after 1 cycles
+
+The bench check passes with this change at both levels with unchanged figures. Mutants, coverage and
+gate-level simulation were not run again on it.

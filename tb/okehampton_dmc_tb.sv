@@ -1961,6 +1961,9 @@ module okehampton_dmc_tb;
       wait_cycles(1);
       waited++;
     end
+    if (waited >= limit) begin
+      fail($sformatf("held read-return buffer: lane %0d still sending after %0d cycles", lane, limit));
+    end
   endtask
 
   task automatic check_held_return_buffer();

@@ -25,7 +25,10 @@ functional and shift modes. The partition's figures come from its whole sign-off
 `--record` at commit `d56098d` (`runs/signoff.csv`). The top's come from runs of `--only` on the
 layout of `a4082e9` that together hold every check, and from the project's checks on the same
 layout. Every check of both levels passes but mutants, and the top's levels check, which follows
-the partition's open mutant item.
+the partition's open mutant item. A later commit of the bench makes the held read-return check fail
+when a lane does not finish sending in time, where it went on before. The bench check passes with it
+at both levels, with the same figures, but mutants, coverage and gate-level simulation were not run
+on it.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
