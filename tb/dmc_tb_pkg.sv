@@ -461,6 +461,7 @@ package dmc_tb_pkg;
   } accept_note_t;
 
   longint last_accept_cycle [4] = '{default: -10};
+  longint accept_count [4] = '{default: 0};
   longint last_accept_sub [4] = '{default: 0};
   longint back_to_back_cases = 0;
   accept_note_t write_notes [$];
@@ -477,6 +478,7 @@ package dmc_tb_pkg;
       end
     end
     last_accept_cycle[lane] = now_cycle;
+    accept_count[lane]++;
     last_accept_sub[lane] = address[1:0];
     if (write && log_enable) begin
       note.address = address;

@@ -978,6 +978,7 @@ module okehampton_dmc_tb;
       fail($sformatf("slowest partition returned %0d read lines per 1000 ck_half cycles, less than 1000", slowest));
     end
     check_crossing_rate();
+    check_consecutive_rate();
   endtask
 
   // Read stream with every lane served by every partition
@@ -1071,6 +1072,111 @@ module okehampton_dmc_tb;
     $display("FIGURE crossing_lines_per_kcycle %0d", slowest);
     if (slowest < 1000) begin
       fail($sformatf("crossing stream: slowest partition returned %0d read lines per 1000 ck_half cycles, less than the one line per ck_half cycle of a partition",
+                     slowest));
+    end
+    else begin
+      pass_check();
+    end
+  endtask
+
+  // Read stream of consecutive host lines on four lanes in step
+  // Lane n reads line k + n of bank n at step k, so at every edge the four lanes ask four partitions, and
+  // each partition takes one line of one bank group from the four lanes at four edges running. Those
+  // RDs are tCCD_L apart, so a partition returns the next bank groups' lines first and no longer serves
+  // the lanes in turn. A lane presents its next read only while no lane has had fewer accepted, which
+  // keeps the lanes in step. Refresh is held off, and the window of 2,000 ck_half cycles starts 1,200
+  // cycles after the lanes open. A partition's lines reach the hosts through four egress FIFOs, so one
+  // line can fall either side of an end of the window, and the rate is rounded to the nearest line.
+  localparam int CONSECUTIVE_START_CYCLES = 1200;
+  localparam int CONSECUTIVE_WINDOW_CYCLES = 4000;
+
+  function automatic logic [28:0] consecutive_address(int lane, longint step);
+    return 29'(lane * 'h800 + (step + lane) % 'h800);
+  endfunction
+
+  task automatic check_consecutive_rate();
+    longint base [4];
+    longint sent [4];
+    longint fewest;
+    longint open;
+    longint refused [4];
+    longint refs_before [4];
+    longint count;
+    longint rate;
+    longint slowest;
+    max_cycles += CONSECUTIVE_START_CYCLES + CONSECUTIVE_WINDOW_CYCLES + 6000;
+
+    // Hold refresh off
+    reg_write(REG_CONTROL, RESET_CONTROL & ~32'h2);
+    refresh_grid_on = 0;
+    wait_cycles(64);
+    for (int sub = 0; sub < 4; sub++) begin
+      response_cycles[sub].delete();
+      refs_before[sub] = ref_count[sub];
+    end
+    record_responses = 1;
+
+    // Open the lanes together and keep them in step
+    $display("[%0d] consecutive read stream on four lanes in step", now_cycle);
+    for (int lane = 0; lane < 4; lane++) begin
+      base[lane] = accept_count[lane];
+      sent[lane] = 0;
+      refused[lane] = 0;
+    end
+    open = now_cycle;
+    while (now_cycle < open + CONSECUTIVE_START_CYCLES + CONSECUTIVE_WINDOW_CYCLES) begin
+      fewest = accept_count[0] - base[0];
+      for (int lane = 1; lane < 4; lane++) begin
+        if (accept_count[lane] - base[lane] < fewest) begin
+          fewest = accept_count[lane] - base[lane];
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (sent[lane] == accept_count[lane] - base[lane] && sent[lane] == fewest) begin
+          queue_request(lane, 0, consecutive_address(lane, sent[lane]), '0);
+          sent[lane]++;
+        end
+      end
+      wait_cycles(1);
+
+      // Count the edges at which a lane is refused
+      if (ck_half_phase && now_cycle >= open + CONSECUTIVE_START_CYCLES) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (req_valid[lane] && !req_ready[lane]) begin
+            refused[lane]++;
+          end
+        end
+      end
+    end
+    record_responses = 0;
+    wait_idle(5000, "consecutive drain");
+    reg_write(REG_CONTROL, RESET_CONTROL);
+
+    // Judge the slowest partition against one line per ck_half cycle
+    slowest = -1;
+    for (int sub = 0; sub < 4; sub++) begin
+      count = 0;
+      foreach (response_cycles[sub][i]) begin
+        if (response_cycles[sub][i] >= open + CONSECUTIVE_START_CYCLES
+            && response_cycles[sub][i] < open + CONSECUTIVE_START_CYCLES + CONSECUTIVE_WINDOW_CYCLES) begin
+          count++;
+        end
+      end
+      rate = (count * 2000 + CONSECUTIVE_WINDOW_CYCLES / 2) / CONSECUTIVE_WINDOW_CYCLES;
+      $display("partition %0d: %0d consecutive read lines in %0d cycles, %0d per 1000 ck_half cycles", sub, count,
+               CONSECUTIVE_WINDOW_CYCLES, rate);
+      if (slowest < 0 || rate < slowest) begin
+        slowest = rate;
+      end
+      if (ref_count[sub] != refs_before[sub]) begin
+        fail($sformatf("partition %0d refreshed in the consecutive window with refresh disabled", sub));
+      end
+    end
+    $display("[%0d] lanes refused at %0d %0d %0d %0d edges in the window", now_cycle, refused[0], refused[1],
+             refused[2], refused[3]);
+    $display("FIGURE consecutive_lines_per_kcycle %0d", slowest);
+    if (slowest < 1000) begin
+      fail($sformatf("consecutive stream: slowest partition returned %0d read lines per 1000 ck_half cycles, less than the one line per ck_half cycle of a partition",
                      slowest));
     end
     else begin
