@@ -12,7 +12,9 @@ clock budget of I16 has not had such a review. Rows V1 to V7 came from an indepe
 idle clock gates, made from the requirements and the specification alone. Each case was worked in the
 bench on the RTL, and where the case passes the row gives the reason. Rows W1 to W3 came from an
 independent review of the changed plan for the RTL mends (run record RTL mends and relayout), made
-from the specification and the interface alone, with probe tests in a copy of the bench.
+from the specification and the interface alone, with probe tests in a copy of the bench. Row I17
+came from a read stream of consecutive host lines on the laid-out top, and its egress depth has not
+had such a review.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -499,3 +501,13 @@ No requirement was eased by any fix.
      - The specification's derivation counts 48 requests, and the bound is 39,000 cycles with
        refresh off and 82,000 with refresh on, in the interface and in the bench.
      - test=latency, whose passed-over requests are each answered within the bound.
+   * - I17
+     - Four lanes read consecutive host lines in step, so each partition takes four reads of one
+       bank group in a row, which tCCD_L spaces apart, and returns other bank groups' lines first.
+       Two partitions then often offer one lane at an edge while another lane's response waits in a
+       younger entry, and with four egress entries the slowest partition returned 852 lines per
+       1,000 ``ck_half`` cycles.
+     - medium
+     - Six egress entries per lane, which give 1,000. The top is laid out at 63.5% utilization to
+       keep its die area limit.
+     - test=workload (consecutive stream), run record Consecutive read rate

@@ -373,25 +373,32 @@ requests.
 Responses return the same way, partitions 0 and 1 on response bus A and 2 and 3 on B. Each response
 bus ends in a register stage on ``ck_core`` that takes the bus in every cycle, and the egress FIFOs
 and the sparing controller load from the two stages, not from the buses. A response therefore
-reaches its egress FIFO one ``ck_core`` cycle after its slot. Each lane has an egress FIFO of four
+reaches its egress FIFO one ``ck_core`` cycle after its slot. Each lane has an egress FIFO of six
 entries, which loads a response from either stage in any cycle. Each partition tells the top, on
 ``rsp_want``, which lanes it holds a response for, and each lane gives its free entries first to
 those partitions. A partition therefore returns any ready line, not only the oldest, and one response
 per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries. At these depths the
-``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition, both
-with each lane on its own partition and with the four lanes reading consecutive lines across all four
-partitions in step, and ``test=random`` about 306, which row misses limit. With the rank below,
-three egress entries give 834 on the workload (run record RTL mends and relayout), and two entries
-gave 687 with the earlier rank (run record Sustained read rate).
+``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition in
+three streams: each lane on its own partition, the four lanes crossing the partitions in turn with
+each lane in a bank group of its own, and the four lanes reading consecutive host lines in step.
+``test=random`` gives about 306, which row misses limit.
 
-A lane that reads consecutive lines is served by the partitions in turn. The partition after the one
-that last sent to the lane then offers the lane's response as its older entry, and the partition after
-that holds one as its younger entry. A lane often has only one free entry to give, so each lane ranks
-the partitions from the partition after its last sender, and the older holder gets the entry first.
-This also serves the partitions in turn, like a round-robin pointer. With a rank that moved on only
-after a grant that left some partition without room, three entries gave the crossing stream 698 lines
-per 1,000 ``ck_half`` cycles, and five entries were measured at 1,000 on both streams for about 15,000
-more cells than three (run record RTL mends and relayout).
+The egress depth is set by the stream of consecutive host lines. There each partition takes the
+same line of one bank group from the four lanes at four edges running, and tCCD_L spaces those RDs
+more than one ``ck_half`` cycle apart, so the partition returns the next bank groups' lines first and
+no longer serves the lanes in turn. A partition offers one of its two output entries at an edge, and
+``rsp_want`` does not say which, so two partitions often offer one lane at the same edge while the
+response for another lane waits in a younger entry. A lane needs free entries for such a pair beyond
+the one that its egress register takes at each edge. On that stream four entries give 852 lines per
+1,000 ``ck_half`` cycles, five give 912 and six give 1,000, and a top that knew each partition's
+offered entry exactly would still give only 887 with four (run record Consecutive read rate).
+
+A lane that reads consecutive lines on its own bank group is served by the partitions in turn. The
+partition after the one that last sent to the lane then offers the lane's response as its older
+entry, and the partition after that holds one as its younger entry. Each lane therefore ranks the
+partitions from the partition after its last sender, so the older holder gets an entry first when
+there are fewer free entries than holders. This also serves the partitions in turn, like a
+round-robin pointer.
 
 A lane decides the room for the next ck_half edge at the end of the first ``ck_core`` cycle after an
 edge, from its own count, the pop of that cycle, the responses that the partitions launched to it at
