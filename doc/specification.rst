@@ -114,10 +114,11 @@ the RTL, each placed beside the registers it clocks and listed below. Every gate
      - head and stored entry of request FIFO ``N``
      - a ``ck_half`` flag set at the edge that grants partition ``N``, or a ``ck_core`` flag for a
        stored entry
-   * - ``u_egressN.u_entry_gate``
+   * - ``u_egressN.g_entry[k].u_gate``
      - ``ck_core``
-     - the four entries of egress FIFO ``N``
-     - a flag registered with the response bus stages, up when a stage holds a response for lane ``N``
+     - entry ``k`` of the six of egress FIFO ``N``
+     - a response bus stage that holds a response for lane ``N`` and the write pointer at entry ``k``,
+       or a reset
    * - ``u_laneN.u_ingress_gate``
      - ``ck_half``
      - the lane's held request and its partition
@@ -993,10 +994,10 @@ come from registers of their own unit through a few gates or, for a lane's ingre
 lane's host pins. Their slack on the synthesized netlist is given in the run record Idle power,
 section RTL change. That netlist has ideal clocks and no wires, so the budget below takes the gate's
 own arrival instead. A local gate is clocked ahead of its registers by the depth of its own subtree.
-The egress FIFO's gate clocks four entries of about 522 flops each. The budget below was taken with
-three entries, which at a fanout near 20 took two buffer levels after the gate. At the 38 to 49 ps
-per step measured for the trunk, and with the gate itself, that is about 100 ps. No layout has yet
-shown whether the fourth entry adds a level. The enable's launching register sits at the leaf level of the
+Each gate of an egress FIFO clocks one entry of about 522 flops, so the entry needs no hold
+multiplexer. The budget below was taken with one gate for three such entries, which at a fanout near
+20 took two buffer levels after the gate. At the 38 to 49 ps per step measured for the trunk, and with
+the gate itself, that is about 100 ps. The enable's launching register sits at the leaf level of the
 same tree.
 
 .. list-table::
