@@ -13,8 +13,7 @@ idle clock gates, made from the requirements and the specification alone. Each c
 bench on the RTL, and where the case passes the row gives the reason. Rows W1 to W3 came from an
 independent review of the changed plan for the RTL mends (run record RTL mends and relayout), made
 from the specification and the interface alone, with probe tests in a copy of the bench. Row I17
-came from a read stream of consecutive host lines on the laid-out top, and its egress depth has not
-had such a review.
+came from a read stream of consecutive host lines on the laid-out top, and it is not fixed.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -508,6 +507,7 @@ No requirement was eased by any fix.
        younger entry, and with four egress entries the slowest partition returned 852 lines per
        1,000 ``ck_half`` cycles.
      - medium
-     - Six egress entries per lane, which give 1,000. The top is laid out at 63.5% utilization to
-       keep its die area limit.
-     - test=workload (consecutive stream), run record Consecutive read rate
+     - None in the layout. Six egress entries per lane give 1,000 on the RTL, but the top's die keeps
+       its area limit with them only at 62.5% utilization or more, and there the strip beside the
+       partitions' pins did not route. The miss is listed.
+     - test=workload (consecutive stream, fails at 852), run record Consecutive read rate

@@ -403,7 +403,7 @@ or in the line it has just placed in one. The partition fills its output entries
 line or write completion, whether or not the lane has room. It offers the older entry, unless that
 entry's lane had no room at the previous edge while the other entry's lane had.
 
-Each lane's egress FIFO holds six responses. A response reaches it through the register stage
+Each lane's egress FIFO holds four responses. A response reaches it through the register stage
 of its response bus, one ``ck_core`` cycle after its bus slot. At the end of the first ``ck_core``
 cycle after an edge the FIFO counts its free entries, less the responses that the stages hold for it
 in that cycle and those launched to it at that edge, plus the entry its egress register will take at

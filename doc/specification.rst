@@ -114,11 +114,10 @@ the RTL, each placed beside the registers it clocks and listed below. Every gate
      - head and stored entry of request FIFO ``N``
      - a ``ck_half`` flag set at the edge that grants partition ``N``, or a ``ck_core`` flag for a
        stored entry
-   * - ``u_egressN.g_entry[k].u_gate``
+   * - ``u_egressN.u_entry_gate``
      - ``ck_core``
-     - entry ``k`` of the six of egress FIFO ``N``
-     - a response bus stage that holds a response for lane ``N`` and the write pointer at entry ``k``,
-       or a reset
+     - the four entries of egress FIFO ``N``
+     - a flag registered with the response bus stages, up when a stage holds a response for lane ``N``
    * - ``u_laneN.u_ingress_gate``
      - ``ck_half``
      - the lane's held request and its partition
@@ -374,32 +373,34 @@ requests.
 Responses return the same way, partitions 0 and 1 on response bus A and 2 and 3 on B. Each response
 bus ends in a register stage on ``ck_core`` that takes the bus in every cycle, and the egress FIFOs
 and the sparing controller load from the two stages, not from the buses. A response therefore
-reaches its egress FIFO one ``ck_core`` cycle after its slot. Each lane has an egress FIFO of six
+reaches its egress FIFO one ``ck_core`` cycle after its slot. Each lane has an egress FIFO of four
 entries, which loads a response from either stage in any cycle. Each partition tells the top, on
 ``rsp_want``, which lanes it holds a response for, and each lane gives its free entries first to
 those partitions. A partition therefore returns any ready line, not only the oldest, and one response
 per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries. At these depths the
-``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition in
-three streams: each lane on its own partition, the four lanes crossing the partitions in turn with
-each lane in a bank group of its own, and the four lanes reading consecutive host lines in step.
-``test=random`` gives about 306, which row misses limit.
+``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition with
+each lane on its own partition, and with the four lanes crossing the partitions in turn, each lane in a
+bank group of its own. ``test=random`` gives about 306, which row misses limit. With the four lanes
+reading consecutive host lines in step the slowest partition returns only 852, which is a known miss
+of the one line per ``ck_half`` cycle.
 
-The egress depth is set by the stream of consecutive host lines. There each partition takes the
-same line of one bank group from the four lanes at four edges running, and tCCD_L spaces those RDs
-more than one ``ck_half`` cycle apart, so the partition returns the next bank groups' lines first and
-no longer serves the lanes in turn. A partition offers one of its two output entries at an edge, and
-``rsp_want`` does not say which, so two partitions often offer one lane at the same edge while the
-response for another lane waits in a younger entry. A lane needs free entries for such a pair beyond
-the one that its egress register takes at each edge. On that stream four entries give 852 lines per
-1,000 ``ck_half`` cycles, five give 912 and six give 1,000, and a top that knew each partition's
-offered entry exactly would still give only 887 with four (run record Consecutive read rate).
+In that stream each partition takes the same line of one bank group from the four lanes at four edges
+running, and tCCD_L spaces those RDs more than one ``ck_half`` cycle apart, so the partition returns
+the next bank groups' lines first and no longer serves the lanes in turn. A partition offers one of
+its two output entries at an edge, and ``rsp_want`` does not say which, so two partitions often offer
+one lane at the same edge while the response for another lane waits in a younger entry. A lane then
+needs free entries for such a pair beyond the one that its egress register takes at each edge. On the
+RTL, five entries give 912 and six give 1,000, while a room decision that knew each partition's offered
+entry exactly gives 887 with four. Six entries, each behind a clock gate of its own, bring the top to
+87,128 cells and 142,190 um2 with scan flops, which keeps the die within its area limit only at 62.5%
+utilization or more, and at 62.5% to 63.5% the strip beside the partitions' pins did not route (run
+record Consecutive read rate). The top therefore keeps four entries.
 
 A lane that reads consecutive lines on its own bank group is served by the partitions in turn. The
-partition after the one that last sent to the lane then offers the lane's response as its older
-entry, and the partition after that holds one as its younger entry. Each lane therefore ranks the
-partitions from the partition after its last sender, so the older holder gets an entry first when
-there are fewer free entries than holders. This also serves the partitions in turn, like a
-round-robin pointer.
+partition after the one that last sent to the lane then offers the lane's response as its older entry,
+and the partition after that holds one as its younger entry. A lane often has only one free entry to
+give, so each lane ranks the partitions from the partition after its last sender, and the older holder
+gets the entry first. This also serves the partitions in turn, like a round-robin pointer.
 
 A lane decides the room for the next ck_half edge at the end of the first ``ck_core`` cycle after an
 edge, from its own count, the pop of that cycle, the responses that the partitions launched to it at
@@ -994,10 +995,10 @@ come from registers of their own unit through a few gates or, for a lane's ingre
 lane's host pins. Their slack on the synthesized netlist is given in the run record Idle power,
 section RTL change. That netlist has ideal clocks and no wires, so the budget below takes the gate's
 own arrival instead. A local gate is clocked ahead of its registers by the depth of its own subtree.
-Each gate of an egress FIFO clocks one entry of about 522 flops, so the entry needs no hold
-multiplexer. The budget below was taken with one gate for three such entries, which at a fanout near
-20 took two buffer levels after the gate. At the 38 to 49 ps per step measured for the trunk, and with
-the gate itself, that is about 100 ps. The enable's launching register sits at the leaf level of the
+The egress FIFO's gate clocks four entries of about 522 flops each. The budget below was taken with
+three entries, which at a fanout near 20 took two buffer levels after the gate. At the 38 to 49 ps
+per step measured for the trunk, and with the gate itself, that is about 100 ps. No layout has yet
+shown whether the fourth entry adds a level. The enable's launching register sits at the leaf level of the
 same tree.
 
 .. list-table::
@@ -1131,7 +1132,10 @@ the simulator.
    * - ``test=workload``
      - Sustained reads on all lanes. Prints ``FIGURE read_lines_per_kcycle N``, the read lines
        returned per 1,000 ``ck_half`` cycles by the slowest partition over a window free of refresh
-       (goal at least 1,000). Gives the activity for power.
+       (goal at least 1,000). Gives the activity for power. Then, with refresh off, the four lanes
+       cross the partitions in turn (``FIGURE crossing_lines_per_kcycle``) and read consecutive host
+       lines in step (``FIGURE consecutive_lines_per_kcycle``, rounded to the nearest line), each
+       judged against 1,000.
    * - ``test=latency``
      - Uncontended reads in both bus slots. Prints ``FIGURE act_latency_cycles N``, the most
        ``ck_core`` cycles from the ``req_`` pins to the ACT (goal at most 6). Then a row change in one

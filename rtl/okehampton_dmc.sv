@@ -5,7 +5,7 @@ module okehampton_dmc
 #(
   parameter int QUEUE_DEPTH = 48,
   parameter int REQUEST_FIFO_DEPTH = 2,
-  parameter int EGRESS_FIFO_DEPTH = 6
+  parameter int EGRESS_FIFO_DEPTH = 4
 ) (
   input logic ck_core,
   input logic ck_scan,

@@ -54,6 +54,7 @@ module okh_egress_fifo
   logic held_next;
   logic drain_next;
   logic drain_q;
+  logic ck_entry;
 
   // Thermometer count of four bits, bit k set for at least k of them
   function automatic logic [4:0] at_least(input logic [3:0] bits);
@@ -144,30 +145,22 @@ module okh_egress_fifo
     end
   end
 
-  // Clock each entry only in the cycles that write it
-  // An entry then needs no hold multiplexer, only the choice of stage. Its enable comes from the stage
-  // bits and the write pointer, all registers, and stays up through a reset like the stage flags.
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic write_from_a;
-    logic write_from_b;
-    logic ck_entry;
+  // Clock the entries only in cycles that take a response
+  // take_ahead is registered with the bus stages from the same slot bits, so it is up exactly when
+  // a stage holds a response for this lane, and through a reset.
+  dmc_clock_gate u_entry_gate (
+    .clk(ck_root),
+    .enable(take_ahead),
+    .test_enable(scan_en),
+    .gclk(ck_entry)
+  );
 
-    assign write_from_a = take_a && write_a == POINTER_BITS'(index);
-    assign write_from_b = take_b && write_b == POINTER_BITS'(index);
-
-    dmc_clock_gate u_gate (
-      .clk(ck_root),
-      .enable(reset || write_from_a || write_from_b),
-      .test_enable(scan_en),
-      .gclk(ck_entry)
-    );
-
-    always_ff @(posedge ck_entry) begin
-      if (write_from_b) begin
-        entry_q[index] <= '{tag: bus_b.tag, write: bus_b.write, poison: bus_b.poison, data: bus_b.data};
-      end else begin
-        entry_q[index] <= '{tag: bus_a.tag, write: bus_a.write, poison: bus_a.poison, data: bus_a.data};
-      end
+  always_ff @(posedge ck_entry) begin
+    if (take_a) begin
+      entry_q[write_a] <= '{tag: bus_a.tag, write: bus_a.write, poison: bus_a.poison, data: bus_a.data};
+    end
+    if (take_b) begin
+      entry_q[write_b] <= '{tag: bus_b.tag, write: bus_b.write, poison: bus_b.poison, data: bus_b.data};
     end
   end
 
