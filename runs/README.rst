@@ -73,6 +73,13 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
                                                                                              none short
 `area-relayout`_          okehampton_dmc  final       84,218   +7.5      0.0       +9.5      11,438 over margin,  0          731.4 x 313.6
                                                                                              none short
+`consecutive-read-rate`_  okehampton_dmc  global      100,468  -228.3    -12.78    +7.8      53,321 over margin,  27 in ECO  731.4 x 312.6
+                                          route                                              1,074 short
+`consecutive-read-rate`_  okehampton_dmc  global      87,128   -139.9    -30.57    +9.1      127,193 over         not        731.4 x 312.6
+                                          route                                              margin, 3,463 short  converged
+`consecutive-read-rate`_  okehampton_dmc  placement   87,128   -439.5    -285.1    +16.2     failed               not run    731.4 x 312.6
+`consecutive-read-rate`_  okehampton_dmc  global      87,128   -33.6     -0.13     +7.6      98,269 over margin,  not run    731.4 x 314.4
+                                          route                                              2,052 short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -107,6 +114,11 @@ stage by stage and from the RTL to the final netlist, are recorded in `equivalen
 The idle power of the partition and of the
 whole block, with its breakdown by clock group and unit, is in `idle-power`_.
 
+The `consecutive-read-rate`_ rows are the top with six egress entries a lane, which did not lay out
+within the die area limit: with the entries' hold multiplexers at 63.5%, then with a gate per entry at
+63%, with request FIFO regions, and at 62.5%. Their figures are the flow's own. The top then went back
+to four entries and rebuilt to the last `area-relayout`_ layout.
+
 `handoff-views`_ measures the partition's timing views against flat timing on the layouts of commit
 ``baacb1c``, records their fix, the first hand-off views of both levels and their checks, and the
 instance counts of that build.
@@ -138,6 +150,7 @@ instance counts of that build.
 .. _idle-power: idle-power.rst
 .. _handoff-views: handoff-views.rst
 .. _repeat-run: repeat-run.rst
+.. _consecutive-read-rate: consecutive-read-rate.rst
 .. _clock-insertion: clock-insertion.rst
 .. _closure-round: closure-round.rst
 .. _test-control-slew: test-control-slew.rst
