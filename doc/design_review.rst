@@ -510,4 +510,4 @@ No requirement was eased by any fix.
      - None in the layout. Six egress entries per lane give 1,000 on the RTL, but the top's die keeps
        its area limit with them only at 62.5% utilization or more, and there the strip beside the
        partitions' pins did not route. The miss is listed.
-     - test=workload (consecutive stream, fails at 852), run record Consecutive read rate
+     - test=random (consecutive stream, fails at 846), run record Consecutive read rate

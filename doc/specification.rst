@@ -379,10 +379,10 @@ entries, which loads a response from either stage in any cycle. Each partition t
 those partitions. A partition therefore returns any ready line, not only the oldest, and one response
 per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries. At these depths the
 ``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition with
-each lane on its own partition, and with the four lanes crossing the partitions in turn, each lane in a
-bank group of its own. ``test=random`` gives about 306, which row misses limit. With the four lanes
-reading consecutive host lines in step the slowest partition returns only 852, which is a known miss
-of the one line per ``ck_half`` cycle.
+each lane on its own partition. ``test=random`` gives about 306 on random traffic, which row misses
+limit, and 1,000 with the four lanes crossing the partitions in turn, each lane in a bank group of its
+own. With the four lanes reading consecutive host lines in step, also in ``test=random``, the slowest
+partition returns only 846, which is a known miss of the one line per ``ck_half`` cycle.
 
 In that stream each partition takes the same line of one bank group from the four lanes at four edges
 running, and tCCD_L spaces those RDs more than one ``ck_half`` cycle apart, so the partition returns
@@ -1132,10 +1132,7 @@ the simulator.
    * - ``test=workload``
      - Sustained reads on all lanes. Prints ``FIGURE read_lines_per_kcycle N``, the read lines
        returned per 1,000 ``ck_half`` cycles by the slowest partition over a window free of refresh
-       (goal at least 1,000). Gives the activity for power. Then, with refresh off, the four lanes
-       cross the partitions in turn (``FIGURE crossing_lines_per_kcycle``) and read consecutive host
-       lines in step (``FIGURE consecutive_lines_per_kcycle``, rounded to the nearest line), each
-       judged against 1,000.
+       (goal at least 1,000). Gives the activity for power.
    * - ``test=latency``
      - Uncontended reads in both bus slots. Prints ``FIGURE act_latency_cycles N``, the most
        ``ck_core`` cycles from the ``req_`` pins to the ACT (goal at most 6). Then a row change in one
@@ -1146,7 +1143,10 @@ the simulator.
    * - ``test=random``
      - Random traffic on four lanes with collisions on one line across lanes and back-to-back odd
        then even lane requests to one partition. Prints ``FIGURE random_lines_per_kcycle N``, which
-       sets the FIFO depths.
+       sets the FIFO depths. Then, with refresh off, the four lanes cross the partitions in turn
+       (``FIGURE crossing_lines_per_kcycle``) and read consecutive host lines in step
+       (``FIGURE consecutive_lines_per_kcycle``, rounded to the nearest line), each judged against
+       1,000.
    * - ``test=copy``
      - A live copy under traffic to the row, with host writes between a line's copy read and its copy
        write, and jobs queued on two partitions. Then two spare jobs on partition 0 while lane 0

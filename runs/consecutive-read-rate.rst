@@ -14,7 +14,18 @@ cycles after the lanes open, with refresh off. On the RTL of ``501d730`` it fail
     ck_half cycles, less than the one line per ck_half cycle of a partition
 
 This rate is not met, and the top keeps the RTL and layout of its last sign-off. The stream stays in
-the bench as a failing check.
+the bench as a failing check. In ``test=workload`` it also stopped sign-off's power and IR checks,
+which take their activity from that run, and the goal on its read rate, so both streams that cross
+the partitions now close ``test=random``, whose rate sets the FIFO depths. There the crossing stream
+still gives 1,000 and the consecutive stream fails at 846, from the state that the random traffic
+leaves::
+
+    FIGURE crossing_lines_per_kcycle 1000
+    FIGURE consecutive_lines_per_kcycle 846
+    ERROR at cycle 26339: consecutive stream: slowest partition returned 846 read lines per 1000
+    ck_half cycles, less than the one line per ck_half cycle of a partition
+
+The figures below were taken with the stream at the end of ``test=workload``.
 
 Cause
 -----

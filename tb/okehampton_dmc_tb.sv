@@ -977,8 +977,6 @@ module okehampton_dmc_tb;
     if (slowest < 1000) begin
       fail($sformatf("slowest partition returned %0d read lines per 1000 ck_half cycles, less than 1000", slowest));
     end
-    check_crossing_rate();
-    check_consecutive_rate();
   endtask
 
   // Read stream with every lane served by every partition
@@ -2023,6 +2021,10 @@ module okehampton_dmc_tb;
     check_held_writes();
     check_held_return_buffer();
     check_refresh_after_miss();
+
+    // Judge the egress depth on the two streams that cross the partitions
+    check_crossing_rate();
+    check_consecutive_rate();
   endtask
 
   // Write completions held on one lane
