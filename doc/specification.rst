@@ -1200,5 +1200,7 @@ partition, and the reset overlap that makes a cold start, the egress room decisi
 the job's lines done at the top. The freeze moved to commit ``9be79e7``, which holds them. An ACT pick
 that an early activate, a refresh or a repair command refused at issue still gave up its place
 (design review W2), which changes only the partition's scheduler. The freeze moves to commit
-``501d730``, which holds that mend. Coverage of the RTL's lines and branches by the testbench runs in
-CI from the freeze on.
+``501d730``, which holds that mend. Six egress entries a lane for the stream of consecutive host lines
+(design review I17) were made after it and taken back, because the top did not lay out with them
+within its die area limit, so the freeze stays at ``501d730``. Coverage of the RTL's lines and
+branches by the testbench runs in CI from the freeze on.
