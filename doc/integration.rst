@@ -152,10 +152,10 @@ or bumps to the M9 straps from above.
 The static drop limit of 3% per rail is shared between the levels: 1.5% inside each partition and
 1.5% at the top, counted from the mesh, so your grid's drop comes on top of both. At the nominal
 0.7 V each level's share is 10.5 mV. The block's 36 SRAMs draw 81 mW. In the testbench's workload
-the whole block draws 392.1 mW by the top's sign-off power check at TT, which counts each of the four
-partition copies at the 71.18 mW of the partition's own sign-off run (run record Refused ACT picks
-and the area limits, on the layouts of commits ``de5b0ea`` and ``a4082e9``). Use these figures
-for your own analysis of the rails that feed the block.
+the whole block draws 386.1 mW by the top's sign-off power check at TT, which counts each of the four
+partition copies at the 71.18 mW of the partition's last whole sign-off run, on the layouts of commits
+``de5b0ea`` and ``a4082e9``. The partition's own check gives 69.3 mW on the same workload, so that
+count errs high. Use these figures for your own analysis of the rails that feed the block.
 
 Scan
 ----

@@ -20,20 +20,21 @@ dmc_subchannel,synth_cells,73345
 dmc_subchannel,timed_endpoints,62448
 dmc_subchannel,wire_length_um,743649
 okehampton_dmc,bench_act_latency_cycles,4
+okehampton_dmc,bench_full_load_job_half_cycles,3334
+okehampton_dmc,bench_full_load_job_no_refresh_half_cycles,3169
 okehampton_dmc,bench_idle_end_ns,14962
 okehampton_dmc,bench_idle_start_ns,2105
-okehampton_dmc,bench_random_lines_per_kcycle,292
-okehampton_dmc,bench_read_lines_per_kcycle,1000
-okehampton_dmc,cell_area_um2,17705.3
-okehampton_dmc,core_area_um2,222385
-okehampton_dmc,die_area_um2,224771
-okehampton_dmc,excepted_endpoints,140
-okehampton_dmc,exceptions,12
-okehampton_dmc,hold_slack_ns,-0.005762
+okehampton_dmc,bench_random_lines_per_kcycle,306
+okehampton_dmc,cell_area_um2,20509.2
+okehampton_dmc,core_area_um2,227012
+okehampton_dmc,die_area_um2,229330
+okehampton_dmc,excepted_endpoints,724
+okehampton_dmc,exceptions,16
+okehampton_dmc,hold_slack_ns,0.009516
 okehampton_dmc,max_delays_ns,0.952381
+okehampton_dmc,multicycles,7
 okehampton_dmc,period_ns,0.952381
-okehampton_dmc,power_mw,103.197
-okehampton_dmc,setup_slack_ns,-0.105969
-okehampton_dmc,synth_cells,70506
-okehampton_dmc,timed_endpoints,87408
-okehampton_dmc,wire_length_um,2.83411e+06
+okehampton_dmc,setup_slack_ns,0.007535
+okehampton_dmc,synth_cells,84210
+okehampton_dmc,timed_endpoints,103596
+okehampton_dmc,wire_length_um,3.04893e+06
