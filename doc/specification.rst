@@ -389,9 +389,10 @@ running, and tCCD_L spaces those RDs more than one ``ck_half`` cycle apart, so t
 the next bank groups' lines first and no longer serves the lanes in turn. A partition offers one of
 its two output entries at an edge, and ``rsp_want`` does not say which, so two partitions often offer
 one lane at the same edge while the response for another lane waits in a younger entry. A lane then
-needs free entries for such a pair beyond the one that its egress register takes at each edge. On the
-RTL, five entries give 912 and six give 1,000, while a room decision that knew each partition's offered
-entry exactly gives 887 with four. Six entries, each behind a clock gate of its own, bring the top to
+needs free entries for such a pair beyond the one that its egress register takes at each edge. With
+the stream run after the sustained reads of ``test=workload``, where four entries give 852, five
+entries give 912 and six give 1,000 on the RTL, while a room decision that knew each partition's
+offered entry exactly gives 887 with four. Six entries, each behind a clock gate of its own, bring the top to
 87,128 cells and 142,190 um2 with scan flops, which keeps the die within its area limit only at 62.5%
 utilization or more, and at 62.5% to 63.5% the strip beside the partitions' pins did not route (run
 record Consecutive read rate). The top therefore keeps four entries.
