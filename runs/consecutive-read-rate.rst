@@ -99,3 +99,22 @@ is that of ``501d730`` again (``e8ce68f``). Its layout rebuilt to the one signed
 global route, 93 SLVT swaps, 2,971 hold pads and 108 slew cells on 45 nets. Moving the request FIFOs
 beside their partitions needs local copies of the arbiter's slot selects in the RTL, which was not
 tried. Not run on the six-entry RTL: equivalence, scan, gate-level simulation and sign-off.
+
+Sign-off of this state
+----------------------
+
+The top's whole sign-off run at ``e8ce68f``, the first of the top in one run, passed 21 checks, with
+setup at +7.5 ps and hold at +9.5 ps as on the layout it repeats, and DRC on 474 windows::
+
+    SIGNOFF FAIL okehampton_dmc (not signed off): 21 passed; failed: bench, coverage, gatesim,
+    power, ir, levels, goals; open: mutants
+
+Every failure but levels came from the consecutive stream at the end of ``test=workload``: power and
+IR take their activity from that run, and the goal its read rate. After the move to ``test=random``
+(``07a284c``), runs of ``--only`` passed power (386.1 mW for the block, 69.3 mW for the partition),
+IR (1.14% and 0.53% on the worst rail) and the top's goals, and left bench (15 of 16 items, 14 of
+15 for the partition), gate-level simulation (22 of 24) and coverage and mutants open at both
+levels. The levels check failed because the partition's whole run of this state was stopped for
+memory after its layout, timing, equivalence and RTL checks had passed. The project's flat timing,
+clock, scan, floorplan, route and hand-off checks gave the earlier figures on the rebuilt top; its
+idle-power check was not run.
