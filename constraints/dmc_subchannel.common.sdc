@@ -1,7 +1,7 @@
 # Partition ports, loads and derates
 
 # Group the ports by interface
-set host_inputs [get_ports {req_valid req_write req_kind* req_lane* req_tag* req_bg* req_bank* req_row* req_line* req_data* req_poison rsp_room*}]
+set host_inputs [get_ports {req_valid req_write req_kind* req_lane* req_tag* req_bg* req_bank* req_row* req_line* req_data* req_poison rsp_room* rsp_index*}]
 set host_outputs [get_ports {req_ready req_credit_host* req_credit_ctl* rsp_valid rsp_ctl rsp_lane* rsp_tag* rsp_write rsp_poison rsp_data* rsp_want*}]
 set sparing_inputs [get_ports {spr_cmd_*}]
 set sparing_outputs [get_ports {spr_ready spr_evt_*}]

@@ -13,7 +13,7 @@ idle clock gates, made from the requirements and the specification alone. Each c
 bench on the RTL, and where the case passes the row gives the reason. Rows W1 to W3 came from an
 independent review of the changed plan for the RTL mends (run record RTL mends and relayout), made
 from the specification and the interface alone, with probe tests in a copy of the bench. Row I17
-came from a read stream of consecutive host lines on the laid-out top, and it is not fixed.
+came from a read stream of consecutive host lines on the laid-out top.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -507,7 +507,8 @@ No requirement was eased by any fix.
        younger entry, and with four egress entries the slowest partition returned 852 lines per
        1,000 ``ck_half`` cycles.
      - medium
-     - None in the layout. Six egress entries per lane give 1,000 on the RTL, but the top's die keeps
-       its area limit with them only at 62.5% utilization or more, and there the strip beside the
-       partitions' pins did not route. The miss is listed.
-     - test=random (consecutive stream, fails at 846), run record Consecutive read rate
+     - The partitions take turns at the lanes. Each counts the ``ck_half`` edges since the last
+       restart, and partition ``p`` picks first a ready line of lane ``(p - k) mod 4``, so at every
+       edge the four pick for four different lanes. The partition gets the input ``rsp_index``,
+       which the top ties.
+     - test=random (consecutive stream, 1,000), run record Consecutive read rate

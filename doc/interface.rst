@@ -332,6 +332,11 @@ and ``sts_`` on ``ck_quarter``. All ports but ``dfi_`` are on the north side.
      - 4
      - Bit ``n`` set while the partition holds a response for lane ``n`` that it has not sent,
        see Response room
+   * - ``rsp_index``
+     - in
+     - 2
+     - Partition's place in the lanes' turns, tied by the top to ``N`` at ``u_subN``, see Response
+       room
    * - ``spr_cmd_valid``, ``spr_cmd_op``
      - in
      - 1, 4
@@ -399,9 +404,14 @@ asserted, because the sparing controller always takes its responses.
 
 ``rsp_want`` is a ``ck_half`` register. Bit ``n`` is set at a ck_half edge if the partition then
 holds a response for lane ``n`` that it did not send at that edge, in one of its two output entries
-or in the line it has just placed in one. The partition fills its output entries with any ready
-line or write completion, whether or not the lane has room. It offers the older entry, unless that
-entry's lane had no room at the previous edge while the other entry's lane had.
+or in the line it has just placed in one. The partition fills its output entries with a ready line
+or write completion at each edge, whether or not the lane has room. It offers the older entry, unless
+that entry's lane had no room at the previous edge while the other entry's lane had.
+
+Reads are picked by turns. The partition counts the ``ck_half`` edges from the end of a
+``div_sync`` restart modulo 4. When it picks a read at the edge after the one counted ``k``, it takes
+a ready line of lane ``(rsp_index - k) mod 4`` if it holds one, and any ready line otherwise. The
+order in which a partition returns its lines stays free.
 
 Each lane's egress FIFO holds four responses. A response reaches it through the register stage
 of its response bus, one ``ck_core`` cycle after its bus slot. At the end of the first ``ck_core``

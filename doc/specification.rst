@@ -377,25 +377,21 @@ reaches its egress FIFO one ``ck_core`` cycle after its slot. Each lane has an e
 entries, which loads a response from either stage in any cycle. Each partition tells the top, on
 ``rsp_want``, which lanes it holds a response for, and each lane gives its free entries first to
 those partitions. A partition therefore returns any ready line, not only the oldest, and one response
-per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries. At these depths the
-``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition with
-each lane on its own partition. ``test=random`` gives about 306 on random traffic, which row misses
-limit, and 1,000 with the four lanes crossing the partitions in turn, each lane in a bank group of its
-own. With the four lanes reading consecutive host lines in step, also in ``test=random``, the slowest
-partition returns only 846, which is a known miss of the one line per ``ck_half`` cycle.
+per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries.
 
-In that stream each partition takes the same line of one bank group from the four lanes at four edges
-running, and tCCD_L spaces those RDs more than one ``ck_half`` cycle apart, so the partition returns
-the next bank groups' lines first and no longer serves the lanes in turn. A partition offers one of
-its two output entries at an edge, and ``rsp_want`` does not say which, so two partitions often offer
-one lane at the same edge while the response for another lane waits in a younger entry. A lane then
-needs free entries for such a pair beyond the one that its egress register takes at each edge. With
-the stream run after the sustained reads of ``test=workload``, where four entries give 852, five
-entries give 912 and six give 1,000 on the RTL, while a room decision that knew each partition's
-offered entry exactly gives 887 with four. Six entries, each behind a clock gate of its own, bring the top to
-87,128 cells and 142,190 um2 with scan flops, which keeps the die within its area limit only at 62.5%
-utilization or more, and at 62.5% to 63.5% the strip beside the partitions' pins did not route (run
-record Consecutive read rate). The top therefore keeps four entries.
+The partitions take turns at the lanes. Each partition counts the ``ck_half`` edges since the last
+``div_sync`` restart, modulo 4, and at the edge that follows the one counted ``k``, partition ``p``
+(its ``rsp_index``, which the top ties to 0 to 3) picks a ready line of lane ``(p - k) mod 4`` if it
+holds one, and any ready line otherwise. At every edge the four partitions therefore pick lines for
+four different lanes, and these reach the lanes together two ``ck_half`` cycles later, in whatever
+order the DRAM returned them. This matters when tCCD_L spaces the reads of one bank group and a
+partition returns other bank groups' lines first (design review I17). A line is in its lane's turn
+at one edge in four, so the turns hold no line back for long.
+
+The ``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition
+with each lane on its own partition. ``test=random`` gives about 306 on random traffic, which row
+misses limit, 1,000 with the four lanes crossing the partitions in turn, each lane in a bank group
+of its own, and 1,000 with the four lanes reading consecutive host lines in step.
 
 A lane that reads consecutive lines on its own bank group is served by the partitions in turn. The
 partition after the one that last sent to the lane then offers the lane's response as its older entry,

@@ -16,6 +16,7 @@ module dmc_clocking
   output logic work_enable,
   output logic [1:0] phase,
   output logic half_edge,
+  output logic [1:0] half_slot,
   output logic restart,
   output logic rst_core,
   output logic rst_half,
@@ -31,6 +32,7 @@ module dmc_clocking
   logic quarter_enable_q;
   logic half_edge_q;
   logic root_enable_q;
+  logic [1:0] half_slot_q;
 
   // Count phases and run the restart
   dmc_phase_counter u_phase (
@@ -51,6 +53,16 @@ module dmc_clocking
     half_enable_q <= phase_next[0] & gates_open_next;
     quarter_enable_q <= (phase_next == 2'd3) & gates_open_next;
     half_edge_q <= phase_next[0] & gates_open_next;
+  end
+
+  // Count ck_half edges modulo 4
+  // Like the phase, the count restarts only with div_sync, so every partition keeps one count.
+  always_ff @(posedge ck_core) begin
+    if (!gates_open_next) begin
+      half_slot_q <= 2'd0;
+    end else if (phase_next[0]) begin
+      half_slot_q <= half_slot_q + 2'd1;
+    end
   end
 
   // Register the idle gate enable
@@ -102,6 +114,7 @@ module dmc_clocking
 
   assign phase = phase_q;
   assign half_edge = half_edge_q;
+  assign half_slot = half_slot_q;
   assign restart = restart_q;
   assign work_enable = root_enable_q;
 

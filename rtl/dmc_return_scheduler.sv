@@ -8,6 +8,8 @@ module dmc_return_scheduler (
   input logic restart,
   input logic div_sync,
   input logic half_edge,
+  input logic [1:0] half_slot,
+  input logic [1:0] partition_index,
 
   input logic rd_issue_valid,
   input logic [1:0] rd_issue_lane,
@@ -76,6 +78,9 @@ module dmc_return_scheduler (
   logic [1:0] done_lane_q [64];
   logic [7:0] done_tag_q [64];
 
+  logic [1:0] turn_lane_q;
+  logic [63:0] turn_match;
+  logic turn_ready_q;
   logic [63:0] read_eligible;
   logic [63:0] write_eligible;
   logic read_found;
@@ -212,9 +217,30 @@ module dmc_return_scheduler (
     end
   end
 
-  // Pick any ready line or completion
+  // Take the lane of this partition's turn
+  // At the edge counted as half_slot s, partition p prefers lane (p - s) mod 4, so the four
+  // partitions pick lines for four different lanes whenever each holds one. The lane is
+  // constant from the cycle after a pick to the next pick.
+  always_ff @(posedge ck_work) begin
+    turn_lane_q <= partition_index - half_slot;
+  end
+
+  always_comb begin
+    for (int line = 0; line < 64; line++) begin
+      turn_match[line] = line_lane_q[line] == turn_lane_q;
+    end
+  end
+
+  // Note a ready line for the turn's lane one cycle ahead
+  // Only a pick clears a ready flag, and picks are two cycles apart, so a line found here is still
+  // ready at the next pick. This keeps the 64-bit OR out of the pick path.
+  always_ff @(posedge ck_work) begin
+    turn_ready_q <= (line_ready_q & turn_match) != 64'd0;
+  end
+
+  // Pick a ready line of the turn's lane, else any ready line or completion
   // The top gives room first to the lanes that rsp_want names, so the pick need not wait for room.
-  assign read_eligible = line_ready_q;
+  assign read_eligible = turn_ready_q ? (line_ready_q & turn_match) : line_ready_q;
   assign write_eligible = done_valid_q;
 
   dmc_round_robin u_read_pick (
@@ -451,6 +477,8 @@ module dmc_return_scheduler (
         else $error("return scheduler: write completion with no free entry");
       assert (!(line_done && !issue_pending))
         else $error("return scheduler: read data with no read outstanding");
+      assert (!(pick && turn_ready_q && (line_ready_q & turn_match) == 64'd0))
+        else $error("return scheduler: no ready line for the turn's lane at the pick");
     end
   end
 

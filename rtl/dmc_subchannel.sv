@@ -38,6 +38,7 @@ module dmc_subchannel #(
   output logic rsp_poison,
   output logic [511:0] rsp_data,
   input logic [4:0] rsp_room,
+  input logic [1:0] rsp_index,
   output logic [3:0] rsp_want,
 
   input logic spr_cmd_valid,
@@ -75,6 +76,7 @@ module dmc_subchannel #(
   logic work_enable;
   logic [1:0] phase;
   logic half_edge;
+  logic [1:0] half_slot;
   logic restart;
   logic rst_core;
   logic rst_half;
@@ -185,6 +187,7 @@ module dmc_subchannel #(
     .work_enable(work_enable),
     .phase(phase),
     .half_edge(half_edge),
+    .half_slot(half_slot),
     .restart(restart),
     .rst_core(rst_core),
     .rst_half(rst_half),
@@ -347,6 +350,8 @@ module dmc_subchannel #(
     .restart(restart),
     .div_sync(div_sync),
     .half_edge(half_edge),
+    .half_slot(half_slot),
+    .partition_index(rsp_index),
     .rd_issue_valid(rd_issue_valid),
     .rd_issue_lane(rd_issue_lane),
     .rd_issue_tag(rd_issue_tag),
