@@ -13,7 +13,9 @@ idle clock gates, made from the requirements and the specification alone. Each c
 bench on the RTL, and where the case passes the row gives the reason. Rows W1 to W3 came from an
 independent review of the changed plan for the RTL mends (run record RTL mends and relayout), made
 from the specification and the interface alone, with probe tests in a copy of the bench. Row I17
-came from a read stream of consecutive host lines on the laid-out top.
+came from a read stream of consecutive host lines on the laid-out top. Rows X1 to X4 came from an
+independent review of the partitions' turns at the lanes that mend I17, made from the specification
+and the interface alone, with probe tests in a copy of the bench.
 No requirement was eased by any fix.
 
 .. list-table::
@@ -512,3 +514,41 @@ No requirement was eased by any fix.
        edge the four pick for four different lanes. The partition gets the input ``rsp_index``,
        which the top ties.
      - test=random (consecutive stream, 1,000), run record Consecutive read rate
+   * - X1
+     - Lane 0 reads partition 0 without a break and takes a response at one ``ck_half`` edge in four,
+       so both output entries hold its lines and only the pick before its edge is kept. The turn
+       picks at the other edges took lane 1's ready line at its turn and moved the round-robin order
+       past it at every round, and at three phases of four the read of lane 1 was not answered after
+       30,000 cycles. A spare job on partition 0 made no progress in the same way, because the
+       controller's requests carry lane 0.
+     - high
+     - The turns are left out while both output entries hold a response and for four picks after a
+       pick that was not kept, so the round-robin order alone serves the partition while a slow lane
+       holds it back. A read of lane 1 is then answered within 848 cycles at every phase, and the
+       spare job ends within 4,778.
+     - test=random (slow lane at four phases and a spare job beside it), which failed on the RTL
+       with turns at every pick.
+   * - X2
+     - Lanes 0 and 2 read consecutive host lines in step. The partitions whose turn names an idle
+       lane take any ready line, so lane 0 or 2 is offered two lines at some edges and none at
+       others, and the slowest lane took 874 lines per 1,000 ``ck_half`` cycles, where a pick
+       without turns gives 971.
+     - medium
+     - The same suspension of the turns gives 963 for lanes 0 and 2, 944 for lanes 1 and 3 and 971 for
+       lanes 0 and 1, against 971, 973 and 962 without turns, and 1,000 for all four lanes against 862.
+       No rate is stated for fewer than four lanes in step.
+     - A probe in a copy of the bench, not in the bench.
+   * - X3
+     - The interface named neither the edge that the count starts from nor the pick that is made
+       ready again, so the turn of a given edge could not be checked from it.
+     - low
+     - The interface's Response room counts the first edge after a restart as 0 and states the kept
+       and returned picks, the alternation with write completions and the bound that the bench
+       checks.
+     - test=random (slow lane)
+   * - X4
+     - The README, ``signoff/pending`` and row I17 still gave the consecutive stream's miss after the
+       turns had mended it.
+     - low
+     - Each states the rate that the design returns.
+     - Documents only.

@@ -408,10 +408,18 @@ or in the line it has just placed in one. The partition fills its output entries
 or write completion at each edge, whether or not the lane has room. It offers the older entry, unless
 that entry's lane had no room at the previous edge while the other entry's lane had.
 
-Reads are picked by turns. The partition counts the ``ck_half`` edges from the end of a
-``div_sync`` restart modulo 4. When it picks a read at the edge after the one counted ``k``, it takes
-a ready line of lane ``(rsp_index - k) mod 4`` if it holds one, and any ready line otherwise. The
-order in which a partition returns its lines stays free.
+The partition picks one ready line or write completion at each edge, alternating between the two
+where both wait, and otherwise in round-robin order over its 64 lines. A pick is kept only if an
+output entry is free or sent at the next edge, and is otherwise made ready again.
+
+Reads are picked by turns while the responses flow. The partition counts the ``ck_half`` edges from
+the end of a ``div_sync`` restart, the first edge after it counted 0, modulo 4. At the edge counted
+``k`` it takes a ready line of lane ``(rsp_index - k) mod 4`` if it holds one, and the next ready line
+in round-robin order otherwise. The turns are left out while both output entries hold a response and
+for four picks after a pick that was not kept, so a lane that takes few responses does not hold back
+the other lanes' lines. The order in which a partition returns its lines stays free. The testbench
+checks that a read of one lane is answered within 2,000 ``ck_core`` cycles while another lane of the
+same partition takes a response at one edge in four.
 
 Each lane's egress FIFO holds four responses. A response reaches it through the register stage
 of its response bus, one ``ck_core`` cycle after its bus slot. At the end of the first ``ck_core``

@@ -380,13 +380,18 @@ those partitions. A partition therefore returns any ready line, not only the old
 per ``ck_half`` cycle when the lanes keep up. The request FIFOs hold two entries.
 
 The partitions take turns at the lanes. Each partition counts the ``ck_half`` edges since the last
-``div_sync`` restart, modulo 4, and at the edge that follows the one counted ``k``, partition ``p``
-(its ``rsp_index``, which the top ties to 0 to 3) picks a ready line of lane ``(p - k) mod 4`` if it
-holds one, and any ready line otherwise. At every edge the four partitions therefore pick lines for
-four different lanes, and these reach the lanes together two ``ck_half`` cycles later, in whatever
-order the DRAM returned them. This matters when tCCD_L spaces the reads of one bank group and a
-partition returns other bank groups' lines first (design review I17). A line is in its lane's turn
-at one edge in four, so the turns hold no line back for long.
+``div_sync`` restart, modulo 4, and at the edge counted ``k`` partition ``p`` (its ``rsp_index``, which
+the top ties to 0 to 3) picks a ready line of lane ``(p - k) mod 4`` if it holds one, and the next
+ready line in its round-robin order otherwise. At every edge the four partitions therefore pick lines
+for four different lanes, and these reach the lanes together two ``ck_half`` cycles later, in
+whatever order the DRAM returned them. This matters when tCCD_L spaces the reads of one bank group
+and a partition returns other bank groups' lines first (design review I17).
+
+A pick is kept only if an output entry is free or sent at the next edge. Behind a lane that takes a
+response at one edge in four, only one pick in four is kept, and turn picks at the other edges would
+move the round-robin order past another lane's line at every round (design review X1). The turns are
+therefore left out while both output entries hold a response, and for four picks after a pick that
+was not kept, so that the round-robin order alone serves a partition that a slow lane holds back.
 
 The ``test=workload`` run returns 1,000 lines per 1,000 ``ck_half`` cycles at the slowest partition
 with each lane on its own partition. ``test=random`` gives about 306 on random traffic, which row
@@ -1143,7 +1148,10 @@ the simulator.
        sets the FIFO depths. Then, with refresh off, the four lanes cross the partitions in turn
        (``FIGURE crossing_lines_per_kcycle``) and read consecutive host lines in step
        (``FIGURE consecutive_lines_per_kcycle``, rounded to the nearest line), each judged against
-       1,000.
+       1,000. Last, lane 0 takes a response at one ``ck_half`` edge in four while it reads partition
+       0, and at each of the four phases a read of lane 1 to the same partition must be answered
+       within 2,000 ``ck_core`` cycles. A spare job on partition 0 must then keep making progress
+       while lane 2 holds the partition back the same way.
    * - ``test=copy``
      - A live copy under traffic to the row, with host writes between a line's copy read and its copy
        write, and jobs queued on two partitions. Then two spare jobs on partition 0 while lane 0

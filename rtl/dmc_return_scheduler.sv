@@ -81,6 +81,7 @@ module dmc_return_scheduler (
   logic [1:0] turn_lane_q;
   logic [63:0] turn_match;
   logic turn_ready_q;
+  logic [2:0] picks_since_cancel_q;
   logic [63:0] read_eligible;
   logic [63:0] write_eligible;
   logic read_found;
@@ -231,11 +232,24 @@ module dmc_return_scheduler (
     end
   end
 
+  // Count the picks since the last cancelled one
+  always_ff @(posedge ck_work) begin
+    if (rst_core || cancel_q) begin
+      picks_since_cancel_q <= 3'd0;
+    end else if (pick && picks_since_cancel_q != 3'd7) begin
+      picks_since_cancel_q <= picks_since_cancel_q + 3'd1;
+    end
+  end
+
   // Note a ready line for the turn's lane one cycle ahead
   // Only a pick clears a ready flag, and picks are two cycles apart, so a line found here is still
-  // ready at the next pick. This keeps the 64-bit OR out of the pick path.
+  // ready at the next pick. This keeps the 64-bit OR out of the pick path. The turn is left out
+  // while both output entries are held and for four picks after a cancelled one. Behind a lane that
+  // takes few responses, only one pick in four is kept, and turn picks in the other edges would move
+  // the round-robin order past another lane's line at every round, so that line would wait for as
+  // long as the slow lane keeps its pattern.
   always_ff @(posedge ck_work) begin
-    turn_ready_q <= (line_ready_q & turn_match) != 64'd0;
+    turn_ready_q <= (line_ready_q & turn_match) != 64'd0 && entry_valid_q != 2'b11 && picks_since_cancel_q >= 3'd4;
   end
 
   // Pick a ready line of the turn's lane, else any ready line or completion

@@ -386,6 +386,10 @@ package dmc_tb_pkg;
   int lane_gap_percent [4] = '{default: 0};
   int response_ready_percent [4] = '{default: 100};
 
+  // A lane that takes a response at one ck_half edge in every period edges, at the given phase
+  int response_ready_period [4] = '{default: 0};
+  int response_ready_phase [4] = '{default: 0};
+
   // Writes seen per host line, with the times that order them
   typedef struct {
     int lane;

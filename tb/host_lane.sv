@@ -28,6 +28,7 @@ module host_lane #(
   import dmc_tb_pkg::*;
 
   int next_tag;
+  longint edges_seen = 0;
 
   function automatic int free_tag();
     for (int step = 0; step < 256; step++) begin
@@ -62,6 +63,9 @@ module host_lane #(
       // Sample before the edge
       @(negedge ck_core);
       edge_next = ck_half_phase;
+      if (edge_next) begin
+        edges_seen++;
+      end
       request_fire = req_valid && req_ready && edge_next;
       response_fire = rsp_valid && rsp_ready && edge_next;
       tag_seen = rsp_tag;
@@ -111,7 +115,12 @@ module host_lane #(
           next_tag = (tag + 1) % 256;
         end
       end
-      rsp_ready = ($urandom % 100) < response_ready_percent[LANE];
+      if (response_ready_period[LANE] > 0) begin
+        rsp_ready = (edges_seen % response_ready_period[LANE]) == response_ready_phase[LANE];
+      end
+      else begin
+        rsp_ready = ($urandom % 100) < response_ready_percent[LANE];
+      end
     end
   end
 

@@ -2025,6 +2025,83 @@ module okehampton_dmc_tb;
     // Judge the egress depth on the two streams that cross the partitions
     check_crossing_rate();
     check_consecutive_rate();
+    check_slow_lane();
+  endtask
+
+  // A lane that takes few responses beside the others
+  // Lane 0 reads one row of partition 0 without a break and takes a response at one ck_half edge in
+  // four. A read of lane 1 to the same row must then be answered within the bound, at each of the
+  // four phases of the slow lane's edges against the partitions' turns. Last, lane 2 holds partition 0
+  // back the same way while a spare job copies another row of it, which must keep making progress.
+  localparam int SLOW_LANE_WARM_CYCLES = 600;
+  localparam int SLOW_LANE_READ_BOUND = 2000;
+  localparam int SLOW_LANE_JOB_BOUND = 12000;
+
+  task automatic run_slow_lane(int lane, int phase);
+    response_ready_period[lane] = 4;
+    response_ready_phase[lane] = phase;
+    fork
+      begin
+        int step;
+        step = 0;
+        while (response_ready_period[lane] > 0) begin
+          while (lane_queue[lane].size() < 2) begin
+            queue_request(lane, 0, owned_address(lane, 0, 4, 16'h0200, step % 16), '0);
+            step++;
+          end
+          wait_cycles(1);
+        end
+      end
+    join_none
+    wait_cycles(SLOW_LANE_WARM_CYCLES);
+  endtask
+
+  task automatic end_slow_lane(int lane);
+    response_ready_period[lane] = 0;
+    wait_cycles(2);
+    stop_traffic("slow lane drain");
+  endtask
+
+  task automatic check_slow_lane();
+    longint taken_before;
+    longint sent_at;
+    logic [31:0] status;
+    max_cycles += 4 * (SLOW_LANE_WARM_CYCLES + SLOW_LANE_READ_BOUND + 1000) + SLOW_LANE_JOB_BOUND + 12000;
+    reg_write(REG_CONTROL, RESET_CONTROL & ~32'h2);
+    refresh_grid_on = 0;
+    wait_cycles(64);
+
+    // Read beside the slow lane at each phase
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("[%0d] lane 0 takes one response in four edges at phase %0d, lane 1 reads its row", now_cycle,
+               phase);
+      run_slow_lane(0, phase);
+      taken_before = responses_taken[1];
+      queue_request(1, 0, owned_address(1, 0, 4, 16'h0200, phase), '0);
+      sent_at = now_cycle;
+      while (responses_taken[1] == taken_before && now_cycle - sent_at < SLOW_LANE_READ_BOUND) begin
+        wait_cycles(1);
+      end
+      $display("[%0d] lane 1 read answered after %0d cycles", now_cycle, now_cycle - sent_at);
+      if (responses_taken[1] == taken_before) begin
+        fail($sformatf("lane 1 read unanswered for %0d cycles while lane 0 takes one response in four edges at phase %0d",
+                       SLOW_LANE_READ_BOUND, phase));
+      end
+      else begin
+        pass_check();
+      end
+      end_slow_lane(0);
+    end
+
+    // Spare job beside the slow lane
+    write_row(0, 9, 16'h0300);
+    wait_idle(5000, "slow lane row fill");
+    $display("[%0d] lane 2 takes one response in four edges, spare job on partition 0", now_cycle);
+    run_slow_lane(2, 0);
+    start_job(0, 0, 9, 16'h0300, 8'h01);
+    wait_jobs(SLOW_LANE_JOB_BOUND, status);
+    end_slow_lane(2);
+    reg_write(REG_CONTROL, RESET_CONTROL);
   endtask
 
   // Write completions held on one lane
