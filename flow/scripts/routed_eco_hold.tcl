@@ -42,8 +42,10 @@ proc short_paths {functional target} {
         -slack_max $target]
 }
 
-# Take the fill out and hold every placed cell where it is
-# Only the pads move in legalization, so every other wire stays valid.
+# Take the fill out and hold the registers and the clock network where they are
+# Where the lanes' input registers stand packed with the hold buffers of the tree stage, a pad that only it
+# could move went up to 27 um away, and its two long wires left thousands of router violations. The logic
+# cells beside it may shift a few sites instead, and every net of a cell that moved is routed again.
 set filler_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -53,12 +55,26 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set held {}
+set free {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set clocked [[$inst getMaster] isSequential]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clocked 1
+        }
+    }
+    if {$clocked} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
+    } else {
+        lappend free [list $inst [$inst getLocation]]
     }
 }
+puts "routed_eco_hold: [llength $held] registers and clock cells held, [llength $free] logic cells free to shift"
 
 # Pad each short path at its register, one buffer a round
 # The shift mode's input ports are timed here from the top's own registers' mean clock arrival, while flat
@@ -137,10 +153,24 @@ foreach entry [lrange [lsort -real -index 0 $left] 0 4] {
     puts [format "routed_eco_hold: left %s at %.1f ps" [lindex $entry 1] [lindex $entry 0]]
 }
 
-# Route the pads
+# Route the pads and the nets of every logic cell that shifted
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+set shifted 0
+foreach entry $free {
+    lassign $entry inst location
+    if {[$inst getLocation] ne $location} {
+        incr shifted
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend rerouted [$net getName]
+            }
+        }
+    }
+}
+puts "routed_eco_hold: $shifted logic cells shifted for the pads"
 foreach name [lsort -unique $rerouted] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
