@@ -4,12 +4,15 @@
 ECO_SETUP_TARGET_PS = 8
 ECO_PIN_SETUP_TARGET_PS = 28
 
-# Hold pads: only at registers with at least this much setup at the slow corner, which a pad's delay leaves
-# above the swaps' target
-ECO_PAD_SETUP_PS = 50
+# Hold pads: only at registers with at least this much setup at the slow corner
+# A pad at the D pin costs 26 to 31 ps there, so 35 ps leaves at least 4 ps. At 50 ps, three lane inputs
+# kept 21 to 22 ps of hold in the pads' own timing and missed by up to 3.1 ps in flat timing.
+ECO_PAD_SETUP_PS = 35
 
 # Hold target of the pads at the fast corner in shift mode
-ECO_HOLD_TARGET_PS = 22
+# The pads time the inputs from the top's own mean clock arrival, and flat timing from the whole block's,
+# which the partitions' registers set earlier while the top's tree leads them.
+ECO_HOLD_TARGET_PS = 35
 
 # A register moved one clock buffer earlier keeps at least this much hold at its outputs beyond the move
 ECO_LEND_HOLD_MARGIN_PS = 30

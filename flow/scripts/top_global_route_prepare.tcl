@@ -67,13 +67,14 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -global_routing
 }
 
-# Delay the top's own tree until its registers lead the partitions' registers by 38 ps on these wires
+# Delay the top's own tree until its registers lead the partitions' registers by 15 ps on these wires
 # Each stage goes between the clock mux and every load but the trunk, as at the clock tree. Once routed and
 # extracted, the top's tree reads about 36 ps earlier than on the global route's wires, and the partitions'
 # registers about 19 ps later than their pin plus the partition's mean, which is taken with no driver on
-# its clock pin. Balanced to within 10 ps here, the partitions' outputs were launched 145 ps after the top
-# registers that capture them, against the 120 ps boundary skew limit, while the top's launches into the
-# partitions stood within 48 ps of their capture.
+# its clock pin. Balanced to within 10 ps here, the partitions' outputs were launched up to 145 ps after
+# the top registers that capture them, against the 120 ps boundary skew limit. Led by 50 ps, the top's
+# launches into the partitions came 107 ps before their capture, and flat timing missed hold at the fast
+# corner on inputs whose budget counts from the whole block's mean clock arrival.
 set file [open $::env(PARTITION_LATENCY)]
 regexp {mean_ps ([0-9.]+)} [read $file] -> inside_ps
 close $file
@@ -93,7 +94,7 @@ for {set round 0} {$round < 12} {incr round} {
     set target_ps [expr {[mean_arrival_ps $partition_pins] + $inside_ps}]
     set top_ps [mean_arrival_ps $top_pins]
     puts [format "top_global_route_prepare: partitions' registers %.1f ps, top's registers %.1f ps" $target_ps $top_ps]
-    if {$top_ps - $target_ps >= 38.0} {
+    if {$top_ps - $target_ps >= 15.0} {
         break
     }
     set loads {}
