@@ -1,5 +1,6 @@
 name,figure,value
 dmc_subchannel,bench_act_latency_cycles,4
+dmc_subchannel,bench_consecutive_lines_per_kcycle,1000
 dmc_subchannel,bench_crossing_lines_per_kcycle,1000
 dmc_subchannel,bench_full_load_job_half_cycles,3334
 dmc_subchannel,bench_full_load_job_no_refresh_half_cycles,3169
@@ -7,18 +8,18 @@ dmc_subchannel,bench_idle_end_ns,14962
 dmc_subchannel,bench_idle_start_ns,2105
 dmc_subchannel,bench_random_lines_per_kcycle,306
 dmc_subchannel,bench_read_lines_per_kcycle,1000
-dmc_subchannel,cell_area_um2,12523.3
-dmc_subchannel,core_area_um2,29195.5
-dmc_subchannel,die_area_um2,29947
+dmc_subchannel,cell_area_um2,12456.4
+dmc_subchannel,core_area_um2,29133
+dmc_subchannel,die_area_um2,29908.4
 dmc_subchannel,excepted_endpoints,0
 dmc_subchannel,exceptions,4
-dmc_subchannel,hold_slack_ns,0.008283
+dmc_subchannel,hold_slack_ns,0.004139
 dmc_subchannel,period_ns,0.952381
-dmc_subchannel,power_mw,71.1812
-dmc_subchannel,setup_slack_ns,0.004235
-dmc_subchannel,synth_cells,73345
-dmc_subchannel,timed_endpoints,62448
-dmc_subchannel,wire_length_um,743649
+dmc_subchannel,power_mw,69.5952
+dmc_subchannel,setup_slack_ns,0.004276
+dmc_subchannel,synth_cells,72711
+dmc_subchannel,timed_endpoints,62480
+dmc_subchannel,wire_length_um,744669
 okehampton_dmc,bench_act_latency_cycles,4
 okehampton_dmc,bench_full_load_job_half_cycles,3334
 okehampton_dmc,bench_full_load_job_no_refresh_half_cycles,3169

@@ -49,7 +49,7 @@ lib = { slow = "build/flow/dmc_subchannel/views/dmc_subchannel_ss.lib", fast = "
 # Each partition copy draws the workload power of the partition's own sign-off run (runs/signoff.csv),
 # stated here so that the top's drop counts it whether or not that run lies in the build
 [power]
-macro_mw.dmc_subchannel = 71.181
+macro_mw.dmc_subchannel = 69.595
 
 # Macros with their own simulation models
 [[macro]]
