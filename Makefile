@@ -179,7 +179,7 @@ endef
 # Routed ECO of the top
 # SLVT swaps lift the setup paths below 8 ps at the slow corner in functional mode, and those into a
 # partition below 28 ps, with no change to the wires. Then each register behind a host or register-interface
-# input whose shift-mode hold at the fast corner is below 35 ps gets buffers at its D pin, where its setup
+# input whose shift-mode hold at the fast corner is below 50 ps gets buffers at its D pin, where its setup
 # slack at the slow corner is at least 35 ps, and so does the first register of each of the top's scan chains.
 # A register that starts a path into a partition still below 28 ps after the swaps takes its clock from the net
 # that feeds its leaf buffer, where its inputs' setup and its outputs' hold leave room for that. Last, the nets

@@ -11,8 +11,9 @@ ECO_PAD_SETUP_PS = 35
 
 # Hold target of the pads at the fast corner in shift mode
 # The pads time the inputs from the top's own mean clock arrival, and flat timing from the whole block's,
-# which the partitions' registers set earlier while the top's tree leads them.
-ECO_HOLD_TARGET_PS = 35
+# which the partitions' registers set earlier while the top's tree leads them. At 35 ps, a lane input
+# still missed by 3.1 ps in flat timing.
+ECO_HOLD_TARGET_PS = 50
 
 # A register moved one clock buffer earlier keeps at least this much hold at its outputs beyond the move
 ECO_LEND_HOLD_MARGIN_PS = 30
