@@ -184,6 +184,8 @@ endef
 # A register that starts a path into a partition still below 28 ps after the swaps takes its clock from the net
 # that feeds its leaf buffer, where its inputs' setup and its outputs' hold leave room for that. Last, the nets
 # that drive a pin within 20 ps of the 320 ps slew limit at the slow corner are repaired and routed again.
+# The swaps run once more on the final wires, because the pads and the cells that shifted for them cost setup
+# that the first swaps did not see (sign-off read -41.4 ps without this stage). Its register moves are not made.
 ECO_DIR = $(FLOW_DIR)/$(TOP)/eco
 ECO_SETTINGS = flow/$(TOP)/eco.mk
 include $(ECO_SETTINGS)
@@ -204,6 +206,11 @@ define routed_eco
 	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).func.sdc ECO_SPEF=$(ECO_DIR)/slew.spef \
 	  ECO_LIBS='$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ss.lib' DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) ECO_SLEW_MARGIN_PS=$(ECO_SLEW_MARGIN_PS) ECO_DRC=$(ECO_DIR)/slew_drc.rpt)
+	$(call layout_script,flow/scripts/routed_eco_setup.tcl,$(ECO_DIR)/final_setup.log,\
+	  ECO_ODB=$(call results,$(TOP))/6_1_fill.odb ECO_SDC=constraints/$(TOP).func.sdc ECO_SPEF=$(ECO_DIR)/final_setup.spef \
+	  ECO_LIBS='$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_ss.lib' ECO_PADS=$(ECO_DIR)/final_pads.txt \
+	  ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_PIN_SETUP_TARGET_PS=$(ECO_PIN_SETUP_TARGET_PS) \
+	  ECO_PAD_SETUP_PS=$(ECO_PAD_SETUP_PS) ECO_LEND=$(ECO_DIR)/final_lend.txt ECO_LEND_HOLD_MARGIN_PS=$(ECO_LEND_HOLD_MARGIN_PS))
 endef
 
 $(eval $(call cts_rule,$(PARTITION),))
