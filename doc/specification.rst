@@ -1204,8 +1204,9 @@ bound on a passed-over request and its ACT order, and the refresh after a ``ck_q
 partition, and the reset overlap that makes a cold start, the egress room decision and depth, and
 the job's lines done at the top. The freeze moved to commit ``9be79e7``, which holds them. An ACT pick
 that an early activate, a refresh or a repair command refused at issue still gave up its place
-(design review W2), which changes only the partition's scheduler. The freeze moves to commit
-``501d730``, which holds that mend. Six egress entries a lane for the stream of consecutive host lines
-(design review I17) were made after it and taken back, because the top did not lay out with them
-within its die area limit, so the freeze stays at ``501d730``. Coverage of the RTL's lines and
+(design review W2), which changes only the partition's scheduler. The freeze moved to commit
+``501d730``, which holds that mend. The partitions' turns at the lanes, for the stream of consecutive
+host lines (design review I17), and their suspension behind a slow lane (design review X1) change the
+partition's return scheduler and clocking, add the ``rsp_index`` pins and tie them at the top. The
+freeze moves to commit ``110ecc9``, which holds them. Coverage of the RTL's lines and
 branches by the testbench runs in CI from the freeze on.
