@@ -80,6 +80,18 @@ Run                       Level           Stage       Cells    WNS (ps)  TNS (ns
 `consecutive-read-rate`_  okehampton_dmc  placement   87,128   -439.5    -285.1    +16.2     failed               not run    731.4 x 312.6
 `consecutive-read-rate`_  okehampton_dmc  global      87,128   -33.6     -0.13     +7.6      98,269 over margin,  not run    731.4 x 314.4
                                           route                                              2,052 short
+`consecutive-read-rate`_  dmc_subchannel  final       72,601   +12.4     0.0       +4.2      56 over margin,      0          159.7 x 187.2
+                                                                                             none short
+`consecutive-read-rate`_  okehampton_dmc  final       84,276   not read  not read  not read  25,755 over margin,  3,894 in   731.0 x 313.4
+                                                                                             none short           ECO
+`consecutive-read-rate`_  okehampton_dmc  final       84,276   not read  not read  not read  27,305 over margin,  0          731.0 x 313.4
+                                                                                             none short
+`consecutive-read-rate`_  dmc_subchannel  final       72,711   +4.3      0.0       +4.1      13 over margin,      0          159.7 x 187.3
+                                                                                             none short
+`consecutive-read-rate`_  okehampton_dmc  final       84,276   -142.6    not read  not read  10,402 over margin,  0          731.0 x 313.4
+                                                                                             none short
+`consecutive-read-rate`_  okehampton_dmc  final       84,276   -2.2      -0.002    +6.9      13,100 over margin,  0          731.0 x 313.4
+                                                                                             none short
 ========================  ==============  ==========  =======  ========  ========  ========  ===================  =========  ================
 
 The cell counts are those of synthesis, without the buffers and taps that layout adds. The
@@ -114,10 +126,14 @@ stage by stage and from the RTL to the final netlist, are recorded in `equivalen
 The idle power of the partition and of the
 whole block, with its breakdown by clock group and unit, is in `idle-power`_.
 
-The `consecutive-read-rate`_ rows are the top with six egress entries a lane, which did not lay out
-within the die area limit: with the entries' hold multiplexers at 63.5%, then with a gate per entry at
-63%, with request FIFO regions, and at 62.5%. Their figures are the flow's own. The top then went back
-to four entries and rebuilt to the last `area-relayout`_ layout.
+The first four `consecutive-read-rate`_ rows are the top with six egress entries a lane, which did
+not lay out within the die area limit: with the entries' hold multiplexers at 63.5%, then with a gate
+per entry at 63%, with request FIFO regions, and at 62.5%. Their figures are the flow's own. The top
+then went back to four entries and rebuilt to the last `area-relayout`_ layout. The six rows after
+them are the partitions' turns at the lanes: the partition of ``be494e4`` and the top on it (the hold
+ECO left router violations, and then the boundary skew missed), then the partition of ``110ecc9``
+and the top on it with the tree led by 50 ps and by 15 ps. Their slack is sign-off's, and the last
+row's comes from the top's whole run.
 
 `handoff-views`_ measures the partition's timing views against flat timing on the layouts of commit
 ``baacb1c``, records their fix, the first hand-off views of both levels and their checks, and the
