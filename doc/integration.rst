@@ -11,10 +11,10 @@ specification.
 Outline and pins
 ----------------
 
-The block is 731.388 by 313.555 um. The partitions are 159.807 by 187.395 um each and stand along the
+The block is 730.976 by 313.434 um. The partitions are 159.704 by 187.274 um each and stand along the
 south edge, ``u_sub0`` in the west and ``u_sub3`` in the east, with the sparing controller's SRAMs in
 the column west of them. Every signal pin is on the outline. The figures are those of the layouts of
-commits ``de5b0ea`` and ``a4082e9`` (run record Refused ACT picks and the area limits).
+commit ``bb335e3`` (run record Consecutive read rate).
 
 .. list-table::
    :header-rows: 1
@@ -152,17 +152,17 @@ or bumps to the M9 straps from above.
 The static drop limit of 3% per rail is shared between the levels: 1.5% inside each partition and
 1.5% at the top, counted from the mesh, so your grid's drop comes on top of both. At the nominal
 0.7 V each level's share is 10.5 mV. The block's 36 SRAMs draw 81 mW. In the testbench's workload
-the whole block draws 386.1 mW by the top's sign-off power check at TT, which counts each of the four
-partition copies at the 71.18 mW of the partition's last whole sign-off run, on the layouts of commits
-``de5b0ea`` and ``a4082e9``. The partition's own check gives 69.3 mW on the same workload, so that
-count errs high. Use these figures for your own analysis of the rails that feed the block.
+each partition draws 69.6 mW by its own sign-off power check at TT, and the top's check counts each
+of the four partition copies at that figure, with 95.5 mW in the top's own standard cells, on the
+layouts of commit ``75a92be``. The worst static drop is 0.75% inside a partition and 1.11% at the
+top. Use these figures for your own analysis of the rails that feed the block.
 
 Scan
 ----
 
 The block has 40 scan chains, brought out as ``scan_in[39:0]`` and ``scan_out[39:0]``. Bits
 ``[8n+7:8n]`` belong to partition ``n`` and bits ``[39:32]`` to the top. Each partition chain holds
-1,808 flops and each of the top's own chains 2,215 or 2,216, 75,578 in all. A chain whose length is
+1,827 or 1,828 flops and each of the top's own chains 2,718 or 2,719, 80,213 in all. A chain whose length is
 odd inverts, because the scan flops have only an inverted output, and the block's chain description
 says which do.
 
@@ -331,5 +331,8 @@ block these matter most:
 
 - The block's timing models serve functional mode only, and its reset arcs are not checked against
   flat timing.
-- The block's views were written from the layouts of ``a4082e9`` and pass ``make check-handoff``
-  (run record Refused ACT picks and the area limits).
+- The block's views were written from the layouts of ``75a92be`` and pass ``make check-handoff``
+  (run record Consecutive read rate).
+- Timed on the partition's views, one DFI input (``dfi3_rddata[158]``) misses setup by 2.2 ps at SS
+  against its 380 ps budget, and flat timing meets it by 10.8 ps. If you time the block from its
+  views, leave subchannel 3's read data 2.2 ps more than the budget.

@@ -8,61 +8,52 @@ interleave, the sparing controller with its master remap log, and the registers.
 activates a read's row as soon as the read arrives, while its remap and post-package-repair
 tables are read, and it can copy a row into a spare row while traffic to that row goes on.
 
-![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (layout of a4082e9, runs/area-relayout.rst)](runs/okehampton_dmc_route.png)
+![The routed top level: the west column with the top's SRAMs, the strip with the lanes and the lane bus, and the four partitions along the south edge as their abstracts (layout of bb335e3, runs/consecutive-read-rate.rst)](runs/okehampton_dmc_route.png)
 
 The design is **not signed off**. The tables below say what is met, what is open and which run
 gave each figure.
 
 ## Targets and results
 
-The RTL is frozen at commit `501d730`, which holds the mends of eight defects that failing tests
-showed and of the refused ACT pick of design review row W2 (`doc/specification.rst`, RTL freeze,
-`runs/rtl-mends.rst` and `runs/area-relayout.rst`). Both levels were laid out with that RTL: the
-partition from commit `de5b0ea` and the top from commit `a4082e9`, which commit `e8ce68f` rebuilds
-to the same layout (the same global route and ECO, and the same sign-off slack). Timing is
-sign-off's, on the routed layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with
-the 5% derates and the specification's uncertainty, in the functional and shift modes. The top's
-layout, timing, equivalence and DRC figures come from its whole sign-off run with `--record` at
-commit `e8ce68f` (`runs/signoff.csv`), its bench, coverage, mutant, gate-level, power and IR
-figures from a run of `--only` at commit `07a284c`, and its goals (die area and read rate) from one
-at commit `03a8518`. The partition's layout and timing figures
-come from its whole run with `--record` at commit `d56098d`, and the same bench-related, power and
-IR figures from a run of `--only` at commit `07a284c`. The project's checks were run on the
-rebuilt top, except the idle-power check, whose figures come from the layout of `a4082e9`.
-
-The bench now holds a read stream of consecutive host lines on four lanes in step, on which the
-slowest partition returns 846 lines per 1,000 `ck_half` cycles against 1,000. It closes
-`test=random`, with the stream that crosses the partitions in turn, and that run fails at both
-levels, on the RTL and on the netlists. The coverage and mutant checks stop before they measure,
-because they need every run to pass, and the top's levels check fails because no whole run of the
-partition has judged it in this state. Six egress entries a lane give 1,000 on the RTL, but the top
-does not lay out with them within its die area limit (`runs/consecutive-read-rate.rst`). Every other
-check of both levels passes.
+The RTL is frozen at commit `110ecc9`. It holds the mends of eight defects that failing tests showed,
+of the refused ACT pick of design review row W2, and the partitions' turns at the lanes, which give
+four lanes reading consecutive host lines one line per `ck_half` cycle (rows I17 and X1 to X4,
+`doc/specification.rst`, Top and RTL freeze, and `runs/consecutive-read-rate.rst`). Both levels were
+laid out from that RTL with the flow of commit `75a92be`. Timing is sign-off's, on the routed
+layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the
+specification's uncertainty, in the functional and shift modes. The partition's figures come from its
+whole sign-off run with `--record` at commit `110ecc9`, on the same RTL and partition flow, and the
+top's from its whole run at commit `75a92be`, which had judged 19 of its checks when this state
+landed: lock, size, structure, design, placement, crossings, bench, coverage, grid, equivalence,
+parasitics, electrical, slack, power, corners, RTL proof, gate-level simulation, IR and macros, all
+passing but slack. Its DRC, LVS, mutants, routing, clocks, SDC, constraint, exception, levels and
+goals checks were still running, so `runs/signoff.csv` holds the top's figures of `e8ce68f`. The
+project's checks were run on the same layouts.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Clock | 952.38 ps | setup +4.2 ps, hold +8.3 ps | setup +7.5 ps, hold +9.5 ps | sign-off slack |
-| Flat timing across the hierarchy | no negative slack | | setup +10.1 ps, hold +9.1 ps | `make check-flat` |
-| Read rate (`test=workload`, and the streams that cross the partitions in `test=random`) | at least 1,000 lines per 1,000 `ck_half` cycles | the top's figures, from the same bench | 1,000; 1,000 with the lanes crossing the partitions in turn; **846** with consecutive host lines (miss) | testbench |
+| Clock | 952.38 ps | setup +4.3 ps, hold +4.1 ps | setup **-2.2 ps** on one DFI input (open), hold +6.9 ps | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | | setup +8.5 ps, hold +6.9 ps | `make check-flat` |
+| Read rate (`test=workload`, and the streams that cross the partitions in `test=random`) | at least 1,000 lines per 1,000 `ck_half` cycles | the top's figures, from the same bench | 1,000; 1,000 with the lanes crossing the partitions in turn; 1,000 with consecutive host lines | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
-| Testbench | every run passes | 14 of 15 items (`test=random` fails, open) | 15 of 16 items (`test=random` fails, open) | sign-off bench check |
-| Gate-level simulation | every run from three random starts and all ones | 22 of 24 (`test=random` fails on both netlists, open) | 22 of 24 (the same, open) | sign-off gatesim |
-| Insertion delay, `ck_core` | 650 ps | 294.3 ps inside the partition | partitions' registers up to 600.2 ps; top's up to 586.8 ps | crossing-skew report |
-| Skew within a partition | 60 ps | 16.1 ps | | crossing-skew report |
-| Skew across the boundary | 120 ps | | 113.6 ps | crossing-skew report |
-| Idle power | at most 15% of full load | 13.5% | 13.6% for the whole block (29.3 mW idle, 214.8 mW under the workload) | `make check-idle-LEVEL` |
+| Testbench | every run passes | 15 of 15 items | 16 of 16 items | sign-off bench check |
+| Gate-level simulation | every run from three random starts and all ones | 24 of 24 | 24 of 24 | sign-off gatesim |
+| Insertion delay, `ck_core` | 650 ps | 295.8 ps inside the partition | partitions' registers up to 605.6 ps; top's up to 605.4 ps | crossing-skew report |
+| Skew within a partition | 60 ps | 29.2 ps | | crossing-skew report |
+| Skew across the boundary | 120 ps | | 102.5 ps | crossing-skew report |
+| Idle power | at most 15% of full load | 14.0% (17.96 mW idle, 128.21 mW under the workload) | 14.2% for the whole block (31.2 mW idle, 220.4 mW under the workload) | `make check-idle-LEVEL` |
 | SLVT share | at most 35% of cells | 5.4% synthesized | 1.2% synthesized | `make check-slvt-LEVEL` |
-| Utilization at start | 62% | 63.0% (one point over, for the die area) | 62.0% (strip 118 um) | floorplan check, within two points |
-| Die area | 30,100 um2 and 230,000 um2 | 29,947 um2 | 229,331 um2 | sign-off goals |
+| Utilization at start | 62% | 63.1% (one point over, for the die area) | 62.0% | floorplan check, within two points |
+| Die area | 30,100 um2 and 230,000 um2 | 29,908 um2 | 229,112 um2 (the goals check had not finished) | sign-off goals |
 | Top channels | at most 12 um | | 10 um | floorplan check |
-| Static IR drop | 1.5% a level | 0.53% worst rail (69.3 mW) | 1.14% worst rail (386.1 mW for the block, with each partition copy at the 71.18 mW of its last whole run) | sign-off ir |
-| Slew | 320 ps | 278.8 ps | passes | sign-off electrical |
-| Size | 1.5 times the 144,000 and 68,000 planned cells | 73,353 synthesized | 84,218 synthesized | synthesis, sign-off size |
-| RTL coverage | 90% of lines and branches | not measured while `test=random` fails (open); 98.5% and 94.9% with the bench of `d56098d` | the same (open); 98.2% and 94.7% with the bench of `d56098d` | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | not counted while `test=random` fails (open); 80% and 75% with the bench of `d56098d` | the same (open); 80% and 70% with the bench of `d56098d` | sign-off mutants |
-| Equivalence, RTL to final netlist | proved | proved in 3 jobs | proved in 3 jobs | `make check-equivalence-LEVEL` |
+| Static IR drop | 1.5% a level | 0.75% worst rail (69.6 mW) | 1.11% worst rail, with each partition copy at the 69.6 mW of its whole run | sign-off ir |
+| Slew | 320 ps | passes | passes | sign-off electrical |
+| Size | 1.5 times the 144,000 and 68,000 planned cells | 72,711 synthesized | 84,276 synthesized | synthesis, sign-off size |
+| RTL coverage | 90% of lines and branches | 98.5% and 95.0% | passes (3 of 3 items) | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | **83.3%** (open) and 75% | not finished at landing; 80% and 70% in a run of `--only` on the RTL of `be494e4` (open) | sign-off mutants |
+| Equivalence, RTL to final netlist | proved | proved | proved | sign-off equiv, `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
-| DRC and LVS | clean | DRC (61 of 304 windows) and LVS pass | DRC (474 of 2,368 windows) and LVS pass | sign-off drc, lvs |
+| DRC and LVS | clean | DRC (61 of 304 windows) and LVS pass | not finished at landing; LVS and DRC passed on the layout of `a4082e9` | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
 
 The read rates with the lanes crossing the partitions and with consecutive host lines are the bench's
@@ -78,52 +69,49 @@ standard cells after placement with scan flops and repair buffers, without tap c
 
 | Level | Synthesized cells | Placed cells | SRAMs |
 |---|---|---|---|
-| `dmc_subchannel`, each of four | 73,353 | 83,388 | 8 |
-| `okehampton_dmc`, its own | 84,218 | 120,648 | 4 |
-| Whole block | 377,630 | 454,200 | 36 |
+| `dmc_subchannel`, each of four | 72,711 | 82,829 | 8 |
+| `okehampton_dmc`, its own | 84,276 | 120,620 | 4 |
+| Whole block | 375,120 | 451,936 | 36 |
 | First plan | 320,000 instances | | 36 |
 
 ## What is closed and what is open
 
-Closed in this state: the specification, interface and review table, with the independent review of
-the idle gates (rows V1 to V7); the reference model and both Murphi models; the RTL of both levels
-at full size, with the mends of the refresh and repair waits, long tRFC values, the scheduler's
-bound on a passed-over request and its ACT order, a refused ACT pick's place, the refresh after a
-`ck_quarter` reset, the reset overlap that makes a cold start, the egress room decision with four
-entries, and the job's lines done, each with a testbench check that failed before its mend
-(`runs/rtl-mends.rst`, `runs/area-relayout.rst`); the self-checking testbench, whose runs pass on the
-RTL but for the consecutive stream that closes `test=random`; the constraints of both levels and modes; synthesis; the floorplan, power grid, pins, scan
-chains, clock trees and routing of both levels to their GDS, within both die-area limits; the
-partition's whole sign-off but for the bench, coverage, gate-level simulation and mutants, which
-the consecutive stream holds open; the top's slack, slew and DRC at sign-off, with a
-scripted ECO on the routed database (93 SLVT swaps, 2,971 hold pads and a slew repair of 45 nets);
-flat timing across the hierarchy; insertion delay and skew within a partition and across the
-boundary; the idle ratio of the whole block on the layouts handed over (13.6%); the static drop of
-both levels; equivalence of both levels from the RTL to the final netlist; the scan shift of all 40
-chains; repeatable layouts at a fixed thread count; and the hand-off views of both levels written
-from these layouts, with every check of `make check-handoff` passing.
+Closed in this state: the specification, interface and review table, with the independent reviews of
+the idle gates (rows V1 to V7) and of the partitions' turns at the lanes (rows X1 to X4); the
+reference model and both Murphi models; the RTL of both levels at full size, with the mends of the
+refresh and repair waits, long tRFC values, the scheduler's bound on a passed-over request and its
+ACT order, a refused ACT pick's place, the refresh after a `ck_quarter` reset, the reset overlap that
+makes a cold start, the egress room decision with four entries, the job's lines done, and the read
+rate with consecutive host lines, each with a testbench check that failed before its mend
+(`runs/rtl-mends.rst`, `runs/area-relayout.rst`, `runs/consecutive-read-rate.rst`); the
+self-checking testbench, all of whose runs pass on the RTL and on the netlists; the constraints of
+both levels and modes; synthesis; the floorplan, power grid, pins, scan chains, clock trees and
+routing of both levels to their GDS, within both die-area limits; the partition's whole sign-off but
+for mutants; the top's sign-off checks that its whole run of `75a92be` had judged at landing, all
+passing but one DFI input's setup (2.2 ps); flat timing across the hierarchy; insertion delay and
+skew within a partition and across the boundary; the idle ratio of both levels; the static drop of both levels; equivalence of both levels from the RTL to the final netlist; the scan
+shift of all 40 chains; repeatable layouts at a fixed thread count; and the hand-off views of both
+levels written from these layouts, with every check of `make check-handoff` passing.
 
 Open, each listed in `signoff/pending` with its figure and cause, or below:
 
-- Read rate with consecutive host lines: when the four lanes read consecutive host lines in step,
-  the slowest partition returns 846 lines per 1,000 `ck_half` cycles against 1,000. Each partition
-  then returns its lines out of turn, and two partitions often offer one lane at an edge while
-  another lane's response waits, which four egress entries a lane can't absorb. Six entries give
-  1,000 on the RTL (commits `d90833e` and `0ef5e20`), but the top's die keeps its area limit with
-  them only at 62.5% utilization or more, where three different layouts did not route
-  (`runs/consecutive-read-rate.rst`). The top keeps four entries, so `test=random` fails at both
-  levels on the RTL and on the netlists, and design review row I17 stays open.
-- Mutants: the check stops before counting while `test=random` fails. With the bench of
-  `d56098d` the partition's bench caught 24 of 30 and the top's 24 of 30, against 26 of 30, and
-  both passed in control logic. By reasoning, not proof, each survivor left but the top's survivor 1
-  is equal to the RTL in legal use or at every port, or changes only order, speed or power. Two of
-  the partition's survivors show only inside the design, which sign-off's bench rules keep the bench
+- Mutants: the partition's bench catches 25 of 30 and the top's 24 of 30 in a run of `--only` on
+  the RTL of `be494e4` (its whole run had not counted them at landing), against 26 of 30, and both
+  pass in control logic. By reasoning, not proof, each survivor left but the top's survivor 1 is
+  equal to the RTL in legal use or at every port, or changes only order, speed or power. Two of the
+  partition's survivors show only inside the design, which sign-off's bench rules keep the bench
   from probing (`runs/area-relayout.rst`, Mutants).
-- The top's boundary timing on the views: 17 shift-mode setup groups where the single views carry
-  the divided clocks' margins, with over 8 ns of slack, and one functional hold group (`u_sub3`
-  status at SS, 11.3 ps apart with 251 ps of slack) whose cause is not found.
-- The partition's utilization at the start of placement is 63.0%, one point over the
+- The top's levels check, which needs the partition's whole run to pass, while that run is open on
+  mutants alone.
+- The top's boundary timing on the views: 19 shift-mode setup groups where the single views carry
+  the divided clocks' margins, with over 7.7 ns of slack, and two functional hold groups (`u_sub2`
+  and `u_sub3` status at SS, 11.1 and 11.3 ps apart with over 145 ps of slack) whose cause is not
+  found (measured on the layouts of `bb335e3`, before the last SLVT swaps).
+- The partition's utilization at the start of placement is 63.1%, one point over the
   specification's 62%, so that both dies keep their area limits.
+- Rates of fewer than four lanes reading consecutive host lines in step are not stated. In a probe,
+  two lanes gave 944 to 971 lines per 1,000 `ck_half` cycles, against 962 to 973 with a pick that
+  ignores the lanes (design review X2).
 - Known limits of the mends, none of them fixed:
   - The scheduler's bound on a passed-over request (39,000 `ck_core` cycles with refresh off,
     82,000 with it on) is derived and loose, and the 280 cycles in which an urgent request issues
@@ -134,13 +122,17 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
     interface now asks you to avoid (row W1).
   - The bench's hosts change `host_rspN_ready` in every `ck_core` cycle, which the interface does
     not ask of a host, and a cold start after traffic is not simulated.
+  - No bound on the wait of a line behind a slow lane is derived. The bench checks 2,000 `ck_core`
+    cycles for one read at each phase of one slow lane.
 - The bench's check that caught the top's survivor 1 no longer reaches its corner with the
   scheduler of `501d730`, because it depends on the random run's timing.
-- Not run: a release, and the idle-power check on the rebuilt top, whose layout repeats the one that
-  gave 13.6% (the other project checks were run again on it with the same figures). The partition's
-  whole sign-off run of this state was stopped after its layout, timing, equivalence and RTL checks
-  had passed, to keep memory for the top's, and its bench-related checks ran in a run of `--only`.
-  CI was not run as one script on this state before landing.
+- The top's sign-off slack: one DFI input (`dfi3_rddata[158]` into `u_sub3`) misses setup by 2.2 ps at
+  SS, because the DFI's budget counts from the mean clock arrival at the top's registers, which the
+  top's tree now reaches after the partitions' registers to keep the boundary skew within its limit.
+  Flat timing meets the same inputs by 10.8 ps. Every other endpoint and every hold check passes.
+- Not finished at landing: the top's DRC, LVS, mutant, routing, clock, SDC, constraint, exception,
+  levels and goals checks of its whole run on these layouts.
+- Not run: a release, and CI as one script on this state before landing.
 
 The design is not signed off.
 
