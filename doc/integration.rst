@@ -153,8 +153,8 @@ The static drop limit of 3% per rail is shared between the levels: 1.5% inside e
 1.5% at the top, counted from the mesh, so your grid's drop comes on top of both. At the nominal
 0.7 V each level's share is 10.5 mV. The block's 36 SRAMs draw 81 mW. In the testbench's workload
 each partition draws 69.6 mW by its own sign-off power check at TT, and the top's check counts each
-of the four partition copies at that figure, with 95.5 mW in the top's own standard cells, on the
-layouts of commit ``75a92be``. The worst static drop is 0.75% inside a partition and 1.11% at the
+of the four partition copies at that figure, which gives 382.9 mW for the whole block on the layouts
+of commit ``75a92be``. The worst static drop is 0.75% inside a partition and 1.11% at the
 top. Use these figures for your own analysis of the rails that feed the block.
 
 Scan

@@ -235,15 +235,21 @@ Its bench passes 15 of 15 items in 34.2 s of simulation, with ``bench_consecutiv
 at 1,000, gate-level simulation 24 of 24, coverage 98.5% of lines and 95.0% of branches, setup +4.3 ps,
 hold +4.1 ps, 69.6 mW and 0.75% of drop.
 
-The top's whole run on the layout of ``75a92be`` had judged 19 checks when this state landed, all
-passing but slack, where one DFI input of ``u_sub3`` misses setup by 2.2 ps::
+The top's whole run with ``--record`` on the layout of ``75a92be`` passes 26 checks, DRC on 474
+windows and LVS among them, and fails only on slack, where one DFI input of ``u_sub3`` misses setup
+by 2.2 ps; mutants (24 of 30) and levels are open. The slack row of ``signoff/pending`` was written
+while the run went on, so the run reads it as a failure::
 
     FAIL  slack        35 of 36 items passed, 2032 s
             fail setup/func/SS: -0.00221 ns (at least 0), dfi3_rddata[158] to u_sub3/dfi_rddata[158]; 1 of 48072 endpoints miss
+    SIGNOFF FAIL okehampton_dmc (not signed off): 26 passed; failed: slack; open: mutants, levels
+
+Its bench passes 16 of 16 items in 27.9 s, coverage is 98.2% of lines and 94.8% of branches, hold
++6.9 ps, and the block draws 382.9 mW with 1.11% of drop on the worst rail.
 
 The DFI's 380 ps count from the mean clock arrival at the top's registers, which the top's tree now
-reaches after the partitions' registers, and flat timing meets the same inputs by 10.8 ps. Its
-DRC, LVS, mutant and the remaining project checks had not finished. The project's checks on the same
+reaches after the partitions' registers, and flat timing meets the same inputs by 10.8 ps. The
+project's checks on the same
 layouts pass: flat timing (setup +8.5 ps, hold +6.9 ps), the crossing-skew report (102.5 ps across
 the boundary), scan (40 of 40 chains), the floorplan, route, SLVT, equivalence, view, abstract and
 reset checks, the hand-off views with ``make check-handoff``, and the idle ratio (14.0% for the

@@ -23,16 +23,14 @@ laid out from that RTL with the flow of commit `75a92be`. Timing is sign-off's, 
 layouts with extracted parasitics at SS (0.63 V, 100 C), TT and FF, with the 5% derates and the
 specification's uncertainty, in the functional and shift modes. The partition's figures come from its
 whole sign-off run with `--record` at commit `110ecc9`, on the same RTL and partition flow, and the
-top's from its whole run at commit `75a92be`, which had judged 19 of its checks when this state
-landed: lock, size, structure, design, placement, crossings, bench, coverage, grid, equivalence,
-parasitics, electrical, slack, power, corners, RTL proof, gate-level simulation, IR and macros, all
-passing but slack. Its DRC, LVS, mutants, routing, clocks, SDC, constraint, exception, levels and
-goals checks were still running, so `runs/signoff.csv` holds the top's figures of `e8ce68f`. The
-project's checks were run on the same layouts.
+top's from its whole run with `--record` at commit `75a92be` (`runs/signoff.csv`). That run gives
+SIGNOFF FAIL with 26 checks passed, failed on slack by one DFI input (2.2 ps), which
+`signoff/pending` has listed since, and open on mutants and levels. The project's checks were run on
+the same layouts.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Clock | 952.38 ps | setup +4.3 ps, hold +4.1 ps | setup **-2.2 ps** on one DFI input (open), hold +6.9 ps | sign-off slack |
+| Clock | 952.38 ps | setup +4.3 ps, hold +4.1 ps | setup **-2.2 ps** on one DFI input (listed), hold +6.9 ps | sign-off slack |
 | Flat timing across the hierarchy | no negative slack | | setup +8.5 ps, hold +6.9 ps | `make check-flat` |
 | Read rate (`test=workload`, and the streams that cross the partitions in `test=random`) | at least 1,000 lines per 1,000 `ck_half` cycles | the top's figures, from the same bench | 1,000; 1,000 with the lanes crossing the partitions in turn; 1,000 with consecutive host lines | testbench |
 | Activate latency (`test=latency`) | at most 6 `ck_core` cycles | 4 | 4 | testbench |
@@ -44,16 +42,16 @@ project's checks were run on the same layouts.
 | Idle power | at most 15% of full load | 14.0% (17.96 mW idle, 128.21 mW under the workload) | 14.2% for the whole block (31.2 mW idle, 220.4 mW under the workload) | `make check-idle-LEVEL` |
 | SLVT share | at most 35% of cells | 5.4% synthesized | 1.2% synthesized | `make check-slvt-LEVEL` |
 | Utilization at start | 62% | 63.1% (one point over, for the die area) | 62.0% | floorplan check, within two points |
-| Die area | 30,100 um2 and 230,000 um2 | 29,908 um2 | 229,112 um2 (the goals check had not finished) | sign-off goals |
+| Die area | 30,100 um2 and 230,000 um2 | 29,908 um2 | 229,113 um2 | sign-off goals |
 | Top channels | at most 12 um | | 10 um | floorplan check |
-| Static IR drop | 1.5% a level | 0.75% worst rail (69.6 mW) | 1.11% worst rail, with each partition copy at the 69.6 mW of its whole run | sign-off ir |
+| Static IR drop | 1.5% a level | 0.75% worst rail (69.6 mW) | 1.11% worst rail (382.9 mW for the block, with each partition copy at the 69.6 mW of its whole run) | sign-off ir |
 | Slew | 320 ps | passes | passes | sign-off electrical |
 | Size | 1.5 times the 144,000 and 68,000 planned cells | 72,711 synthesized | 84,276 synthesized | synthesis, sign-off size |
-| RTL coverage | 90% of lines and branches | 98.5% and 95.0% | passes (3 of 3 items) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | **83.3%** (open) and 75% | not finished at landing; 80% and 70% in a run of `--only` on the RTL of `be494e4` (open) | sign-off mutants |
+| RTL coverage | 90% of lines and branches | 98.5% and 95.0% | 98.2% and 94.8% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | **83.3%** (open) and 75% | **80%** (open) and 70% | sign-off mutants |
 | Equivalence, RTL to final netlist | proved | proved | proved | sign-off equiv, `make check-equivalence-LEVEL` |
 | Scan shift | every chain flushed | 8 of 8 | 40 of 40 | `make check-scan` |
-| DRC and LVS | clean | DRC (61 of 304 windows) and LVS pass | not finished at landing; LVS and DRC passed on the layout of `a4082e9` | sign-off drc, lvs |
+| DRC and LVS | clean | DRC (61 of 304 windows) and LVS pass | DRC (474 of 2,368 windows) and LVS pass | sign-off drc, lvs |
 | Router violations | none | 0 | 0 | detailed router |
 
 The read rates with the lanes crossing the partitions and with consecutive host lines are the bench's
@@ -87,16 +85,14 @@ rate with consecutive host lines, each with a testbench check that failed before
 self-checking testbench, all of whose runs pass on the RTL and on the netlists; the constraints of
 both levels and modes; synthesis; the floorplan, power grid, pins, scan chains, clock trees and
 routing of both levels to their GDS, within both die-area limits; the partition's whole sign-off but
-for mutants; the top's sign-off checks that its whole run of `75a92be` had judged at landing, all
-passing but one DFI input's setup (2.2 ps); flat timing across the hierarchy; insertion delay and
+for mutants; the top's whole sign-off but for one DFI input's setup (2.2 ps), mutants and levels; flat timing across the hierarchy; insertion delay and
 skew within a partition and across the boundary; the idle ratio of both levels; the static drop of both levels; equivalence of both levels from the RTL to the final netlist; the scan
 shift of all 40 chains; repeatable layouts at a fixed thread count; and the hand-off views of both
 levels written from these layouts, with every check of `make check-handoff` passing.
 
 Open, each listed in `signoff/pending` with its figure and cause, or below:
 
-- Mutants: the partition's bench catches 25 of 30 and the top's 24 of 30 in a run of `--only` on
-  the RTL of `be494e4` (its whole run had not counted them at landing), against 26 of 30, and both
+- Mutants: the partition's bench catches 25 of 30 and the top's 24 of 30, against 26 of 30, and both
   pass in control logic. By reasoning, not proof, each survivor left but the top's survivor 1 is
   equal to the RTL in legal use or at every port, or changes only order, speed or power. Two of the
   partition's survivors show only inside the design, which sign-off's bench rules keep the bench
@@ -130,8 +126,6 @@ Open, each listed in `signoff/pending` with its figure and cause, or below:
   SS, because the DFI's budget counts from the mean clock arrival at the top's registers, which the
   top's tree now reaches after the partitions' registers to keep the boundary skew within its limit.
   Flat timing meets the same inputs by 10.8 ps. Every other endpoint and every hold check passes.
-- Not finished at landing: the top's DRC, LVS, mutant, routing, clock, SDC, constraint, exception,
-  levels and goals checks of its whole run on these layouts.
 - Not run: a release, and CI as one script on this state before landing.
 
 The design is not signed off.
