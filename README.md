@@ -26,7 +26,9 @@ whole sign-off run with `--record` at commit `110ecc9`, on the same RTL and part
 top's from its whole run with `--record` at commit `75a92be` (`runs/signoff.csv`). That run gives
 SIGNOFF FAIL with 26 checks passed, failed on slack by one DFI input (2.2 ps), which
 `signoff/pending` has listed since, and open on mutants and levels. The project's checks were run on
-the same layouts.
+the same layouts, except the boundary, scan, floorplan, route and netlist reset checks, which ran on
+the top of `bb335e3`; the last SLVT swaps of `75a92be` change only the threshold voltage of some of its
+cells, with the same footprints and wires.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
